@@ -1,0 +1,523 @@
+Gharial-RRT design plan
+=======================
+
+Gharial-RRT tracks the packet sequence numbers (PSNs) of RoCEv2 reliable
+connections on the receive side of the NIC. Every header from the RX parser
+gets a verdict for RX DMA (in order, out of order, duplicate or drop). Gaps
+that stay open longer than an adaptive reorder time become NAK descriptors
+for the TX scheduler, and ACK requests become coalesced ACK descriptors. The
+block runs at 900 MHz (1.1111 ns) in ASAP7 and holds 2,048 connections.
+
+This plan is the specification. The ports and registers are given in the
+Gharial-RRT interface specification, which is the reference for
+verification. Figures in this plan that come from a run name that run, as
+recorded under ``runs/``.
+
+Levels
+------
+
+We build three hardened levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+     - Macros
+     - Utilization
+   * - Slice
+     - ``rrt_slice``
+     - ``u_slice_0`` to ``u_slice_3``
+     - 22,000 each
+     - 2 ``fakeram_256x128``, 2 ``fakeram7_256x32``
+     - 52%
+   * - NACK partition
+     - ``rrt_nack``
+     - ``u_nack``
+     - 19,000
+     - 2 ``fakeram_256x64``, 1 ``fakeregfile_64x64``
+     - 54%
+   * - Top
+     - ``rrt_top``
+     - (top)
+     - 10,000 of its own
+     - the five partitions
+     -
+
+Connection ``c`` (11 bits) belongs to slice ``c[1:0]`` and has the local
+index ``c[10:2]`` in that slice. Inside a slice, even local indices live in
+bank 0 and odd ones in bank 1 of each store, at word ``local[8:1]``.
+
+The slice's sizing parameter is ``CACHE_ENTRIES``, the number of context
+cache entries (16 planned, 8 to 24 accepted). It is set once at the first
+synthesis to bring the slice nearest its planned size.
+
+Time
+----
+
+The RX parser supplies ``rx_time`` and each header's arrival time as a
+free-running count of nanoseconds. The tracker keeps time in units of
+128 ns, taken as bits ``[22:7]`` of those counts. We call this 16-bit value
+a tick. Gap start times and the current time (``time_now``) are ticks and
+wrap at 65,536 ticks (8.4 ms). Durations are compared as
+``(later - earlier) mod 65536``. Every stored duration limit is below
+8,192 ticks (1.05 ms), and the store scanner visits every word well inside
+a microsecond, so a wrapped comparison never arises in operation.
+
+``rx_time`` is registered at the west edge and delivered to every partition
+as ``time_now`` after exactly two register stages, so all partitions see
+the same tick in the same cycle.
+
+Data formats
+------------
+
+Header (``rx*_hdr``, 96 bits)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Use
+   * - [10:0]
+     - ``conn``
+     - connection index
+   * - [34:11]
+     - ``psn``
+     - packet sequence number
+   * - [42:35]
+     - ``opcode``
+     - BTH opcode; ``opcode[7:5] == 3'b000`` marks a reliable-connection
+       opcode, any other value is dropped
+   * - [43]
+     - ``ack_req``
+     - BTH AckReq bit
+   * - [63:44]
+     - reserved
+     - not read
+   * - [95:64]
+     - ``arrival_time``
+     - arrival time in ns; bits [22:7] are the arrival tick
+
+Verdict (``vd*_data``, 32 bits)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [23:0]
+     - ``psn``
+     - the header's PSN
+   * - [25:24]
+     - ``kind``
+     - 0 in order, 1 out of order, 2 duplicate, 3 drop
+   * - [26]
+     - ``gap_open``
+     - the connection has an open gap after this header
+   * - [27]
+     - ``ack_req``
+     - the header's AckReq bit
+   * - [30:28]
+     - ``ranges``
+     - number of out-of-order ranges after this header (0 to 4)
+   * - [31]
+     - ``miss``
+     - the header missed in the context cache
+
+A header to a closed connection, a non-RC opcode, an arrival 4,096 or more
+ahead of the expected PSN, and an arrival that would need a fifth range get
+``kind`` 3. For a drop the other fields report the unchanged context.
+
+Descriptor (``tx_desc``, 64 bits)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [23:0]
+     - ``psn``
+     - NAK: the expected PSN. ACK: the last PSN received in order
+       (expected PSN minus 1)
+   * - [34:24]
+     - ``conn``
+     - connection index
+   * - [35]
+     - ``nak``
+     - 1 for a NAK (sequence error), 0 for an ACK
+   * - [36]
+     - ``immediate``
+     - the ACK was flushed by a duplicate's immediate ACK
+   * - [44:37]
+     - ``merged``
+     - ACK events merged into this descriptor (saturates at 255); 1 for a NAK
+   * - [60:45]
+     - ``stamp``
+     - ``time_now`` when the descriptor was written to the queue
+   * - [63:61]
+     - reserved
+     - 0
+
+Interval word (store and cache, 128 bits)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [127]
+     - ``open``
+     - the connection is open
+   * - [126:103]
+     - ``epsn``
+     - expected PSN
+   * - [102:100]
+     - ``count``
+     - number of valid ranges, 0 to 4
+   * - [99:96]
+     - reserved
+     - written 0
+   * - [24i+11:24i]
+     - ``start[i]``
+     - first PSN of range ``i`` as an offset from ``epsn`` (i = 0 to 3)
+   * - [24i+23:24i+12]
+     - ``end[i]``
+     - last PSN of range ``i`` as an offset from ``epsn``
+
+Valid ranges are ``0 .. count-1``. They are sorted, disjoint and never
+adjacent: ``1 <= start[0]``, ``start[i] <= end[i]``, and
+``end[i] + 1 < start[i+1]``. Offset 0 is the expected PSN itself, so a valid
+range never starts there. Range fields at or above ``count`` are written 0.
+
+Timer word (store and cache, 32 bits)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [31]
+     - ``gap_open``
+     - a gap is open
+   * - [30]
+     - ``nak_sent``
+     - a NAK has been raised for the current hole
+   * - [29]
+     - ``ack_owed``
+     - an ACK event could not be queued and is owed
+   * - [28:16]
+     - ``reorder``
+     - adaptive reorder time in ticks
+   * - [15:0]
+     - ``gap_start``
+     - tick at which the gap timer was last started
+
+A closed context is all zeros in both words. The open command writes
+``open = 1``, ``epsn`` from the command, ``count = 0``, zero ranges, and a
+timer word with only ``reorder = REORDER_INIT``.
+
+Event (slice to NACK partition, 35 bits)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [1:0]
+     - ``type``
+     - 0 coalescable ACK, 1 immediate ACK, 2 NAK, 3 close marker
+   * - [10:2]
+     - ``local``
+     - local connection index; the NACK partition adds the slice number
+   * - [34:11]
+     - ``psn``
+     - ACK: expected PSN minus 1. NAK: expected PSN. Close: 0
+
+Pacing lane (NACK partition, 16 bits)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Word ``c[9:2]`` of pacing bank ``c[10]`` holds four lanes, lane ``c[1:0]``
+at bits ``[16l+15:16l]``. A lane is ``{sent, last[14:0]}``: ``sent`` is set
+once a NAK has passed, and ``last`` is the low 15 bits of the tick at which
+it passed.
+
+Merge rules
+-----------
+
+The merge engine handles one operation per cycle in stage M. For a header
+it computes ``d = (psn - epsn) mod 2^24`` and applies the first rule that
+matches. ``arrival`` is the header's arrival tick.
+
+1. Closed connection or non-RC opcode: drop, no change.
+2. ``d >= 2^23`` (behind the expected PSN): duplicate.
+3. ``d == 0`` (in order): advance. Let ``n = 1``. If ``count > 0`` and
+   ``start[0] == 1``, the first range is absorbed and ``n = end[0] + 1``.
+   ``epsn`` moves on by ``n``, the absorbed range is removed, and every
+   remaining offset is reduced by ``n``.
+4. ``1 <= d < 4096`` and ``start[i] <= d <= end[i]`` for some ``i``:
+   duplicate.
+5. ``1 <= d < 4096`` otherwise: out of order. If ``d == end[i] + 1`` and
+   ``d == start[i+1] - 1`` the two ranges join. Else if ``d == end[i] + 1``
+   range ``i`` is extended at its end, and if ``d == start[i] - 1`` at its
+   start. Otherwise a new range ``[d, d]`` is inserted in order, and with
+   ``count == 4`` the header is dropped instead, with no change.
+6. ``4096 <= d < 2^23``: drop. If no gap is open, the gap opens (see below).
+
+Gap timer and events
+--------------------
+
+The timer word follows these rules, in the same M cycle as the merge.
+
+- Opening. A gap opens when the first range appears (rule 5 with
+  ``count == 0`` and no gap open) or on rule 6 with no gap open. Opening
+  sets ``gap_open``, clears ``nak_sent`` and sets ``gap_start = arrival``.
+  An out-of-order header while a gap is already open leaves the timer alone.
+- Advance inside a hole. An in-order header that absorbs no range while
+  ranges remain keeps ``gap_start`` and ``nak_sent`` unchanged, so the
+  timer still measures the hole from its first opening.
+- Advance to the next hole. An in-order header that absorbs the first range
+  while other ranges remain restarts the timer: ``gap_start = arrival`` and
+  ``nak_sent`` is cleared.
+- Closing. An in-order header that leaves no range while a gap is open
+  closes it (``gap_open`` and ``nak_sent`` clear). If ``nak_sent`` was clear,
+  the fill time ``f = min((arrival - gap_start) mod 65536, 8191)`` updates
+  the reorder time: ``reorder + ((f - reorder) >>> 3)`` in signed
+  arithmetic, then clamped to ``[REORDER_MIN, REORDER_MAX]``. A fill time
+  after a NAK measures a retransmission and is not used.
+- Expiry. A gap expires when ``(time_now - gap_start) mod 65536 >= limit``,
+  where ``limit`` is ``reorder`` while ``nak_sent`` is clear and
+  ``NAK_RETRY`` once it is set. At expiry a NAK event carries ``epsn``,
+  ``gap_start = time_now`` and ``nak_sent`` is set. At the first expiry of
+  a hole (``nak_sent`` clear) the reorder time also doubles, clamped to
+  ``REORDER_MAX``, so that a reorder time that has fallen too low recovers;
+  later fills without a NAK bring it down again.
+
+Events are raised as follows.
+
+- A duplicate raises an immediate ACK event.
+- An in-order header raises a coalescable ACK event when it carries AckReq
+  or when it absorbs a range. The second case covers an AckReq header that
+  arrived out of order and was absorbed later.
+- An expired gap raises a NAK event. A NAK also acknowledges everything
+  before ``epsn``, so it clears ``ack_owed``.
+- A close command raises a close marker.
+
+ACK events need a free event slot. If no unreserved slot is free in M, the
+ACK event is not sent and ``ack_owed`` is set instead; the scanners turn an
+owed ACK into a timeout op later, which sends a coalescable ACK with the
+live ``epsn - 1``. No ACK is dropped and no NAK is lost.
+
+Slice
+-----
+
+Pipeline
+~~~~~~~~
+
+One operation per cycle moves through these stages.
+
+- Q: two ingress queues (one per RX port, 8 entries each), a one-entry
+  command slot and a one-entry timeout slot. The arbiter picks the command
+  first, then the timeout op if it has waited 16 cycles or no header is
+  ready, then headers round-robin by port. A header leaving its queue
+  returns one credit on ``hdr_credit``.
+- L: the local index is compared with all ``CACHE_ENTRIES`` tags. A hit
+  registers the entry number for M. A miss issues the fill read of both of
+  the connection's words at the end of the same cycle and picks the victim,
+  the least recently used entry other than the one in M.
+- F (misses only): the read data arrive, a dirty victim moves into the
+  one-entry eviction buffer, and the victim entry is filled clean with the
+  new tag. The op goes on to M with that entry number and no second lookup.
+  Q holds its next op for this cycle, so a miss costs exactly one cycle.
+- M: the entry's contexts are read through the entry multiplexer, the merge
+  and timer logic compute the new contexts, the verdict and the event, and
+  the entry is written at the end of the cycle and marked dirty. This is
+  the merge loop. An op behind it on the same connection reads the entry
+  one cycle later, so no bypass is needed.
+- E: the verdict and the event are registered on the slice outputs.
+
+Header-only terms (the offset ``d`` against the entry's ``epsn`` aside)
+are computed in L so that M holds only the compares against the stored
+ranges and the write-back.
+
+Stores and eviction
+~~~~~~~~~~~~~~~~~~~
+
+Each bank has one interval macro (256x128) and one timer macro (256x32),
+accessed together. A bank serves, in priority order, a fill read, a
+write-back from the eviction buffer, then the store scanner. Only
+write-backs write the stores after initialization, and only fills and the
+scanner read them, so a fill always sees the last write of its connection.
+A miss on the connection that sits in the eviction buffer takes the
+buffer's copy instead of the stale store word and empties the buffer. A
+miss that needs a dirty victim while the buffer is still full waits in L
+until the buffer drains.
+
+Scanners and timeout ops
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The store scanner reads one timer word per bank in every cycle in which
+that bank is otherwise idle, walking the words in order. The cache scanner
+checks one cache entry per cycle. Either raises a timeout op for a
+connection whose timer word shows an expired gap or ``ack_owed``. The op
+waits in the timeout slot, reserves an event slot when it leaves Q, and
+goes through L and M like a header. M checks the live context again: an
+expired gap raises a NAK, else an owed ACK raises a coalescable ACK, else
+the reservation is released. A stale store word therefore costs one
+pipeline slot and nothing else.
+
+The store scanner visits each word at least once in every 512 cycles while
+headers leave the banks idle at least half the time, and the cache scanner
+visits each entry once every ``CACHE_ENTRIES`` cycles. An expired gap on a
+lightly loaded slice therefore raises its NAK within about 600 cycles
+(0.7 us, six ticks) of its expiry.
+
+Event slots
+~~~~~~~~~~~
+
+The slice keeps a count of free slots in its event queue in the NACK
+partition (8 after reset), returned one at a time on ``ev_credit``. Timeout
+ops and commands reserve a slot when they leave Q and wait in Q while no
+unreserved slot is free. ACK events of headers claim an unreserved slot in
+M, or set ``ack_owed``.
+
+Commands
+~~~~~~~~
+
+Open, close and query go through L, F and M like headers, so they see and
+update the live context. Open writes the opened context. Close writes the
+closed context and raises a close marker. Query sends the live interval
+word and timer word to the top in five beats on ``stat_query_*``. Each
+command ends with one ``stat_cmd_done`` pulse, raised with the last query
+beat for a query.
+
+Reset and initialization
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+After ``rst_core_n`` rises the slice writes the closed context into all 256
+words of every bank of both stores (256 cycles). Until that is done the
+arbiter, both scanners and the miss engine are idle, commands wait, and
+``stat_init_done`` is low. Cache valid bits, dirty bits, tags, queue
+pointers and credit counters are cleared by the reset, and the clock gates
+of state that reset must clear have the reset in their enable.
+
+NACK partition
+--------------
+
+- Four event queues, one for each slice, of 8 entries, each returning a
+  credit when an entry leaves. A round-robin merge takes one event per
+  cycle.
+- NAK events read, test and write their pacing lane. A NAK passes when the
+  lane's ``sent`` bit is clear or ``(time_now - last) mod 32768 >=
+  NAK_PACE``; a passing NAK writes ``{1, time_now[14:0]}``. The pacing
+  banks are single-port macros, so the read waits in any cycle in which its
+  bank is written, and an event whose word matches an older in-flight
+  event's word takes that event's new word.
+- ACK events go to a 16-entry coalescing table with one entry for each
+  connection that has an unsent ACK. A coalescable ACK updates the entry's
+  PSN and count, or allocates an entry (the first ACK's tick is its age
+  start). An entry is flushed as a descriptor when its count reaches
+  ``ACK_COUNT``, when it is ``ACK_AGE`` ticks old, when an immediate ACK
+  for its connection arrives (the descriptor then carries the immediate
+  ACK's PSN), when the table is full and a new connection needs an entry
+  (oldest first), or when a passing NAK for the same connection replaces it.
+  An immediate ACK with no entry becomes a descriptor directly.
+- A close marker deletes its connection's ACK entry without sending it and
+  clears its pacing lane. The partition pulses ``stat_close_done`` once
+  every descriptor written before the marker has left on ``tx_*``.
+- Descriptors are written into the 64x64 queue, NAKs first when both kinds
+  are ready in one cycle, and leave through a two-entry output buffer at
+  the east edge. ``tx_ready`` goes straight to that buffer's load enable
+  and nowhere else.
+- After reset the partition clears both pacing banks (256 cycles) and then
+  raises ``stat_init_done``.
+
+Top
+---
+
+- Each RX port has a two-entry skid buffer whose ``ready`` comes from a
+  flop. ``rx*_ready`` stays low while any partition's ``stat_init_done`` is
+  low, while ``CTRL.rx_enable`` is clear, and while the core is in reset.
+- A header is accepted when its port has a free completion tag (32 for
+  each port) and a credit for its slice (8 for each port and slice). It is
+  broadcast on that port's header bus with a one-hot slice valid, through
+  one repeater stage.
+- Each slice returns ``{port, tag, verdict}`` with no back-pressure. A
+  completion buffer for each port (32 entries, up to four writes a cycle)
+  releases verdicts to RX DMA in acceptance order through a two-entry
+  output buffer whose load enable is ``vd*_ready``.
+- The core registers, counters and command sequencer live in ``clk_core``.
+  The AHB-Lite slave lives in ``clk_fabric``.
+
+Latency and throughput
+----------------------
+
+Counting from the edge that accepts a header, an uncontended hit passes the
+skid buffer, the steer stage, the spine repeater, Q, L, M, E, the return
+repeater, the completion buffer and the verdict output buffer. A miss adds
+F. The limit is 12 cycles. The workload run measures
+``headers_per_kcycle`` (goal at least 1,900) and the latency run
+``verdict_latency_cycles`` (at most 12).
+
+Clock domains and reset
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Logic
+   * - ``clk_core``
+     - 1.1111 ns (``func``), 10 ns (``shift``)
+     - everything but the AHB slave
+   * - ``clk_fabric``
+     - 2.5 ns (``func``), 10 ns (``shift``)
+     - AHB slave and its synchronizers
+
+``rst_core_n`` and ``rst_fabric_n`` are asynchronous inputs. Each passes a
+two-flop synchronizer in its own domain. The synchronized core reset is
+stretched to 16 cycles and distributed to the partitions as the
+synchronous ``rst_core_n`` of each, through the same number of register
+stages. All other flops use synchronous resets, because no ASAP7 scan flop
+has an asynchronous reset. With ``test_mode`` high the reset pins drive the
+internal resets directly, so that scan controls them.
+
+A core reset alone clears every core-domain flop that the reset list names,
+in all partitions, and drops ``rx*_ready``, ``vd*_valid`` and ``tx_valid``.
+Headers and verdicts in flight are lost. After the stretch, the partitions
+clear their stores, and traffic resumes once every ``stat_init_done`` is
+high. The AHB slave answers any access that needs the core while the core
+is in reset with an ERROR response.
+
+A fabric reset alone clears the AHB slave's bus-side state. The request
+and acknowledge of an access already handed to the core are cleared only
+by the core reset, synchronized into ``clk_fabric``. After a fabric reset
+the slave lets such a handshake finish, discards its response, and holds
+``ahb_hreadyout`` low for a new access until then. The core never sees a
+fabric reset.
+
+Register transfer across domains
+--------------------------------
+
+The AHB slave holds the address, write flag and write data of an access in
+fabric registers that ``rst_fabric_n`` does not clear, raises a request,
+and waits for the acknowledge. Request and acknowledge each cross through a
+two-flop synchronizer. The core acts only on a synchronized rise of the
+request, and returns the read data and an error flag in core registers
+that are stable while the acknowledge is high. The slave drops the request
+once it has seen the acknowledge, and starts no new handshake until the
+acknowledge has fallen again.
