@@ -241,7 +241,9 @@ read 0. Ticks are 128 ns.
      - ``NAK_PACE``
      - RW
      - 39
-     - [15:0] least spacing of NAKs that pass for one connection
+     - [15:0] least spacing of NAKs that pass for one connection. The
+       pacing lane keeps 15 bits of time, so values of 32,768 and above
+       are not supported
    * - 0x24
      - ``ACK_COUNT``
      - RW

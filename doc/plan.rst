@@ -132,7 +132,9 @@ Verdict (``vd*_data``, 32 bits)
 
 A header to a closed connection, a non-RC opcode, an arrival 4,096 or more
 ahead of the expected PSN, and an arrival that would need a fifth range get
-``kind`` 3. For a drop the other fields report the unchanged context.
+``kind`` 3. A drop changes no range, so ``ranges`` reports the unchanged
+count. ``gap_open`` reports the timer after the header, which differs from
+before only when a drop beyond the window opens the gap.
 
 Descriptor (``tx_desc``, 64 bits)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,0 +1,190 @@
+Gharial-RRT design review
+=========================
+
+The plan was reviewed against the requirements before design work started,
+and a second reading of the plan added cases DR-15 to DR-19. Each finding
+below was shown with a concrete failing case. The table gives the fix that
+went into the design plan and the test or run that covers it. Bench runs are
+named by their ``+test`` argument. The status column says whether the
+covering test or run has passed on the current design, and with which run;
+a finding whose check has not run yet says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-01
+     - A header to an uncached connection pays a victim write, a fill read,
+       a second lookup and M: 13 to 14 cycles against 12, and an all-miss
+       load runs at one header per 4 to 5 cycles per slice.
+     - serious
+     - The fill read is issued at the end of the L cycle that misses; F
+       fills the victim entry, parks a dirty victim in a one-entry eviction
+       buffer and hands the entry to M with no second lookup. A miss costs
+       one cycle. A miss on the buffered connection takes the buffer's copy.
+     - ``test=latency`` (``verdict_latency_cycles`` at most 12),
+       ``test=misses`` (``miss_headers_per_kcycle``), slice pipeline model.
+   * - DR-02
+     - With ``tx_ready`` seen only through a register, a descriptor held at
+       the pins is taken twice when ready stays high, or the port runs at
+       half rate. The same holds for ``vd*_ready``.
+     - serious
+     - ``tx_ready`` and ``vd*_ready`` drive only the load enable of a
+       two-entry output buffer at the pins.
+     - ``test=backpressure`` (exactly-once count of verdicts and
+       descriptors), top port timing in sign-off.
+   * - DR-03
+     - AckReq on every header at full rate makes two ACK events a cycle
+       against one merge slot; a dropped last ACK of a burst leaves the
+       requester waiting for its timeout.
+     - serious
+     - ACK events are never dropped. Without an unreserved event slot, M
+       sets ``ack_owed`` and the scanners send it later.
+     - ``test=acks`` (every AckReq PSN covered by a later descriptor).
+   * - DR-04
+     - A NAK rejected by pacing, or a retransmission lost again after a
+       partial advance, leaves ``nak_sent`` set and nothing raises the NAK
+       again. A wrapped pacing lane can reject a quiet connection's first
+       NAK.
+     - serious
+     - A NAK restarts the gap timer, and a gap with ``nak_sent`` set expires
+       again after ``NAK_RETRY``, so pacing only thins repeats.
+     - ``test=timeout`` (lost retransmission, pacing interval longer than
+       the gap spacing), message model.
+   * - DR-05
+     - With one free event slot, a duplicate's immediate ACK takes the slot
+       ahead of a timeout op, and the NAK that M has already recorded as sent
+       is lost.
+     - serious
+     - A timeout op reserves its slot when it leaves Q; ACK events claim
+       only unreserved slots.
+     - Slice pipeline model; ``test=acks`` (full event path with
+       duplicates and timeouts).
+   * - DR-06
+     - A reset pulse shorter than a cycle leaves the top out of reset while
+       a slice still returns a pre-reset verdict, which shifts every later
+       verdict, and a stale credit return raises a counter past the queue
+       depth.
+     - serious
+     - The synchronized core reset is stretched to 16 cycles and
+       ``rx*_ready`` stays low until every partition has cleared its stores.
+     - ``test=core_reset`` (one-cycle pulse mid-traffic, no verdict for an
+       unissued tag, verdict count per port).
+   * - DR-07
+     - Port paths include clock latency. A tree balanced to its farthest
+       sink leaves the NACK partition's ``tx_*`` flops and the west block's
+       port flops far from the top's mean arrival, and the TX path fails.
+     - serious
+     - Every port register sits at its pin and is balanced to its level's
+       mean arrival; the top's tree allows for each partition's view
+       latency.
+     - Sign-off timing (sdc, clocks, slack) at each level; flat timing
+       script. Not run yet: needs the clock tree.
+   * - DR-08
+     - Repairing A0 only to 160 ps and zero hold slack leaves the spine
+       wires and every hold-fixed endpoint to change in B0, several times
+       the 3% budget.
+     - serious
+     - The A0 flow repairs transitions to 110 ps and hold to a 10 ps margin
+       while A0 signs off on its own limits; the B0 change count is measured
+       on the A0 database before A0 is frozen.
+     - Placement stage repairs to 110 ps from the first run; B0 dry run on
+       the first routed database. Dry run not run yet.
+   * - DR-09
+     - Clock-gated entries have their gate closed during reset, so a
+       synchronous reset never clears a valid bit inside them.
+     - minor
+     - Valid, dirty and tag bits stay on the free clock, or the gate's
+       enable includes the reset.
+     - ``test=core_reset`` with cached connections; four-state simulation
+       after reset (not run yet).
+   * - DR-10
+     - During post-reset clearing the store scanner reads an uncleared word
+       with an expired gap, and its timeout op revives an old open context.
+     - minor
+     - Until clearing ends the arbiter, both scanners and the miss engine
+       are idle and commands wait.
+     - ``test=core_reset`` with gaps expired before the reset.
+   * - DR-11
+     - The kit's SRAM models OR each write into the word, and the 64x64
+       register file's model has the wrong ports.
+     - minor
+     - Every macro has its own overwrite model with the LEF's pins, used in
+       RTL and netlist simulation.
+     - Every bench run (stores are overwritten by clearing and
+       write-backs); ``test=misses``.
+   * - DR-12
+     - A gap filled by a NAK-driven retransmission measures reorder time
+       plus a round trip, so the reorder time climbs to its bound under
+       plain loss.
+     - minor
+     - The reorder time is not updated when ``nak_sent`` was set at close.
+     - ``test=timeout`` (reorder time read back by query); model test.
+   * - DR-13
+     - A loss of more than 4,096 packets puts every later arrival beyond
+       the window: no range, no gap, no NAK.
+     - minor
+     - An arrival beyond the window opens the gap, if none is open, without
+       adding a range.
+     - ``test=reorder``; model test.
+   * - DR-14
+     - ``CACHE_ENTRIES`` is chosen by cell count, not by miss rate.
+     - minor
+     - No change. The requirements size it by cell count, and with DR-01
+       the latency limit holds for any value from 8 to 24.
+     - ``test=misses`` records the miss throughput.
+   * - DR-15
+     - Expected PSN 12. PSN 13, the message's only AckReq packet, arrives
+       first and becomes a range; PSN 12 without AckReq absorbs it. No ACK
+       event is raised and the requester waits for its timeout.
+     - serious
+     - An in-order header that absorbs a range raises a coalescable ACK
+       event whatever its AckReq bit.
+     - ``test=reorder`` (absorbed AckReq case), model test, message model.
+   * - DR-16
+     - Fills are sampled only while ``nak_sent`` is clear, and a NAK is set
+       once the gap outlives the reorder time, so every sample lies below
+       the current value and the reorder time can only fall, ending in
+       false NAKs on ordinary reordering.
+     - serious
+     - At a hole's first expiry the reorder time doubles, clamped to
+       ``REORDER_MAX``; later fills without a NAK bring it down again.
+     - ``test=timeout`` (doubling read back by query), model test.
+   * - DR-17
+     - Expected PSN 100, PSN 102 opens the gap at 0 us, PSN 100 at 8 us
+       restarts it, PSN 101 at 8.01 us closes it: a fill time of 0.01 us,
+       and after a NAK the retransmission clears ``nak_sent`` and its short
+       fill enters the average.
+     - serious
+     - An advance inside the same hole keeps ``gap_start`` and
+       ``nak_sent``. Only absorbing the first range restarts the timer, and
+       only closing the gap clears it.
+     - ``test=timeout`` (multi-packet hole), model test.
+   * - DR-18
+     - An ACK for PSN 999 waits in the coalescing table. Software closes the
+       connection and reopens it with initial PSN 500; the old ACK leaves
+       later and acknowledges PSNs the new peer may have lost.
+     - serious
+     - Close travels through the slice's event path as a marker. The NACK
+       partition deletes the connection's ACK entry unsent, clears its
+       pacing lane, and reports close complete once every earlier
+       descriptor has left; ``cmd_busy`` stays set until then.
+     - ``test=registers`` (close and reopen with a pending ACK and NAK),
+       message model.
+   * - DR-19
+     - After a core reset an open command waits for store clearing. A
+       fabric reset drops the request; the next access sees acknowledge low,
+       overwrites the held address and data, and completes with the open's
+       acknowledge and the wrong result.
+     - serious
+     - Request and handshake state are cleared only by the core reset,
+       synchronized into ``clk_fabric``. After a fabric reset the old
+       handshake finishes, its response is discarded, and a new access
+       waits with ``ahb_hreadyout`` low until then.
+     - ``test=fabric_reset`` (reset during a waiting write, access in the
+       first cycle after).
