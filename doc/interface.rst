@@ -364,8 +364,9 @@ Reset outcomes
    * - Case
      - Outcome
    * - Core reset alone, mid-traffic
-     - ``rx*_ready``, ``vd*_valid`` and ``tx_valid`` fall within three
-       core cycles of ``rst_core_n`` falling. Headers, verdicts, events and
+     - ``rx*_ready`` and ``vd*_valid`` fall within three core cycles of
+       ``rst_core_n`` falling, and ``tx_valid`` within four, because the
+       NACK partition sees the reset through its own input flop. Headers, verdicts, events and
        descriptors in flight are lost. Registers return to their reset
        values and every connection is closed. The fabric side keeps
        running.
@@ -376,7 +377,7 @@ Reset outcomes
        crossed back into ``clk_fabric``.
    * - First AHB access after ``rst_core_n`` rises
      - ERROR, because the reset stretch is still running. Accesses get OKAY
-       once the core's ready flag has crossed, about 30 fabric cycles after
+       once the core's ready flag has crossed, 11 to 12 fabric cycles after
        the rise. ``STATUS.init_done`` rises about 256 core cycles later.
    * - First header after ``rst_core_n`` rises
      - Not accepted until every partition has cleared its stores;
@@ -389,8 +390,12 @@ Reset outcomes
        the end and its response is discarded, so the core sees it once.
        A write still takes effect.
    * - First AHB access after ``rst_fabric_n`` rises
-     - Served normally. If an old handshake is still running, the new
-       access is held with wait states until it has finished.
+     - The fabric reset ends at the second ``clk_fabric`` edge after the
+       pin rises, when its synchronizer releases the slave. Until then the
+       slave is in reset and ignores the bus, as it does while the pin is
+       low. An access whose address phase is at the next edge is served
+       normally. If an old handshake is still running, that access is held
+       with wait states until the handshake has finished.
 
 Partition ports
 ---------------

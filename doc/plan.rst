@@ -474,6 +474,70 @@ F. The limit is 12 cycles. The workload run measures
 ``headers_per_kcycle`` (goal at least 1,900) and the latency run
 ``verdict_latency_cycles`` (at most 12).
 
+Partition port budgets
+----------------------
+
+Every partition port is driven by a flop and sampled into a flop, and the
+top adds a flop stage on its side of every spine wire. A partition's input
+budget is therefore the top's clock-to-output plus the spine wire, and its
+output budget is the spine wire plus the top's setup time. We size the wire
+for the longest leg in the floorplan, from the farthest slice pin to the
+NACK partition's west edge, about 300 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Basis
+   * - Clock to QN, SDFHx1 LVT at SS, into a repeater
+     - 80 ps
+     - OpenSTA, kit Liberty
+   * - Setup, SDFHx1 LVT at SS
+     - 28 ps
+     - OpenSTA, kit Liberty
+   * - Buffered wire at SS, M4/M5, BUFx12f LVT every 100 to 125 um
+     - 0.50 ps/um
+     - OpenSTA on a repeater chain with the platform's layer RC
+   * - Buffered wire at SS, M6/M7, same repeaters
+     - 0.40 ps/um
+     - as above
+   * - Longest spine leg
+     - 300 um
+     - floorplan
+   * - Port-register window around the mean arrival
+     - 30 ps
+     - sign-off clock rule for ASAP7
+
+The repeater chain keeps slews under 80 ps, so it also meets the B0 limit of
+110 ps. With the 5% late derate on both cell and wire:
+
+- Input: (80 + 300 x 0.50) x 1.05 + 30 = 272 ps, rounded up to 300 ps.
+- Output: (300 x 0.50 + 28) x 1.05 + 30 = 217 ps, rounded up to 250 ps.
+- Minimum delays are 0 in both directions.
+
+The descriptor port of the NACK partition goes straight to the top's pins.
+Its budget is the specification's 720 ps plus 30 ps for the top's port
+buffer and the short wire from the partition's east edge, so 750 ps in and
+out. That leaves 1111.1 - 35 - 750 = 326 ps inside the partition for
+``tx_ready`` to reach the output buffer's load enable and for clock-to-output
+on ``tx_desc``.
+
+The scan chains run straight from the top's pins to the partitions. In
+shift mode the top gives the tester 3000 ps (30% of 10 ns). The longest top
+wire to a partition scan pin is about 450 um, which is 236 ps with the
+derate, so the partitions take 3250 ps. In functional mode the partition
+scan ports take the ordinary budgets, and the top cuts the chain ports with
+false paths because ``scan_en`` is low.
+
+The register bank's flops in the west block reach the NACK partition over
+about 400 um, more than the 300 um leg. The partition side of those ports is
+a single flop at the pin, which uses a few tens of picoseconds of the more
+than 750 ps that the budget leaves inside, and the top times the longer wire
+itself. Sign-off does not compare the levels' budgets, so the flat timing
+script will check them. The wire figures rest on a repeater chain timed with
+the platform's layer RC, not on extracted wires.
+
 Clock domains and reset
 -----------------------
 

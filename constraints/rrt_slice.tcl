@@ -1,0 +1,26 @@
+source [file join [file dirname [info script]] common.tcl]
+
+# SRAM MACROS
+# The fakeram views are typical only, so they take twice the cell derate.
+set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
+set_timing_derate -early -cell_delay 0.90 $sram_cells
+set_timing_derate -late -cell_delay 1.10 $sram_cells
+
+# CLK_CORE PORTS
+set outside [at_mean_arrival clk_core]
+
+# Headers, commands, configuration and time from the spine
+set spine_inputs [get_ports {rst_core_n hdr_valid* hdr_data* ev_credit cmd_* cfg_* time_now*}]
+set_input_delay {*}$outside -max 300 $spine_inputs
+set_input_delay {*}$outside -min 0 $spine_inputs
+
+# Credits, verdicts, events and status to the spine
+set spine_outputs [get_ports {hdr_credit* vd_* ev_valid ev_data* stat_*}]
+set_output_delay {*}$outside -max 250 $spine_outputs
+set_output_delay {*}$outside -min 0 $spine_outputs
+
+# Scan chains
+set_input_delay {*}$outside -max $scan_input_budget [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max $scan_output_budget [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
