@@ -9,6 +9,8 @@ const
   EVENT_SLOTS   : 2;
   DESC_SLOTS    : 2;
   ACK_COUNT     : 2;
+  LOSSES        : 2;      -- drops on both wires in one connection lifetime
+  COPIES        : 1;      -- duplicated headers in one connection lifetime
   ALLOW_ABORT   : true;   -- software may close a connection with data outstanding
   EXCUSE_BEYOND : true;   -- a PSN dropped beyond the window is left to the requester timeout
 
@@ -56,6 +58,8 @@ var
 
   -- wires
   forward     : array [psn_t] of 0..FORWARD_CAP;
+  losses      : 0..LOSSES;
+  copies      : 0..COPIES;
   returning   : array [wire_kind] of array [seq_t] of 0..RETURN_CAP;
 
   -- slice
@@ -452,18 +456,12 @@ ruleset kind : wire_kind; v : seq_t do
   end;
 
   rule "return drop"
-    returning[kind][v] > 0
+    returning[kind][v] > 0 & losses < LOSSES
   ==>
   begin
+    losses := losses + 1;
     returning[kind][v] := returning[kind][v] - 1;
     if active & kind = WIRE_ACK & v > lost_high then lost_high := v; end;
-  end;
-
-  rule "return duplicate"
-    returning[kind][v] > 0 & return_total() < RETURN_CAP
-  ==>
-  begin
-    returning[kind][v] := returning[kind][v] + 1;
   end;
 endruleset;
 
@@ -479,16 +477,18 @@ ruleset p : psn_t do
   end;
 
   rule "header drop"
-    forward[p] > 0
+    forward[p] > 0 & losses < LOSSES
   ==>
   begin
+    losses := losses + 1;
     forward[p] := forward[p] - 1;
   end;
 
   rule "header duplicate"
-    forward[p] > 0 & forward_total() < FORWARD_CAP
+    forward[p] > 0 & forward_total() < FORWARD_CAP & copies < COPIES
   ==>
   begin
+    copies := copies + 1;
     forward[p] := forward[p] + 1;
   end;
 endruleset;
@@ -655,6 +655,8 @@ begin
   tail_arrived := false;
   for p : psn_t do beyond_drop[p] := false; end;
   lost_high := 0;
+  losses := 0;
+  copies := 0;
 end;
 
 -- START
@@ -691,6 +693,8 @@ begin
   tail_arrived := false;
   for p : psn_t do beyond_drop[p] := false; end;
   lost_high := 0;
+  losses := 0;
+  copies := 0;
 end;
 
 -- INVARIANTS

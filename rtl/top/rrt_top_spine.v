@@ -67,7 +67,7 @@ module rrt_top_spine (
 
     // TIME DISTRIBUTION
 
-    // West edge stage, then one shared stage for all partitions
+    // West edge stage, then one common stage for all partitions
     reg [15:0] time_west;
 
     always @(posedge clk_core) begin
