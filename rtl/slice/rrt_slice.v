@@ -62,6 +62,7 @@ module rrt_slice #(
     reg [12:0] reorder_init;
     reg [12:0] reorder_min;
     reg [12:0] reorder_max;
+    reg [11:0] reorder_half;
     reg [12:0] nak_retry;
     reg [15:0] now;
     reg        ev_credit_q;
@@ -87,6 +88,7 @@ module rrt_slice #(
         reorder_init <= cfg_reorder_init;
         reorder_min <= cfg_reorder_min;
         reorder_max <= cfg_reorder_max;
+        reorder_half <= cfg_reorder_max[12:1];
         nak_retry <= cfg_nak_retry;
         now <= time_now;
     end
@@ -126,6 +128,7 @@ module rrt_slice #(
     reg  [8:0]  f_local;
     reg  [23:0] f_psn;
     reg  [23:0] f_psn_next;
+    reg  [11:0] f_psn_high_prev;
     reg         f_ack_req;
     reg         f_rc;
     reg  [15:0] f_arrival;
@@ -134,19 +137,22 @@ module rrt_slice #(
     reg         f_take;           // fill from the eviction buffer
     reg         f_evict;          // victim is dirty
     reg  [8:0]  f_evict_local;
+    reg  [N-1:0] f_entry;         // victim
 
     reg         m_valid;
     reg  [4:0]  m_op;
     reg  [8:0]  m_local;
     reg  [23:0] m_psn;
     reg  [23:0] m_psn_next;
+    reg  [11:0] m_psn_high_prev;
     reg         m_ack_req;
     reg         m_rc;
     reg  [15:0] m_arrival;
     reg  [4:0]  m_tag;
     reg         m_port;
     reg         m_miss;
-    reg  [N-1:0] m_entry;
+    reg  [N-1:0] m_entry;         // write enable, zero while M is empty
+    reg  [159:0] m_context;
 
     // INGRESS QUEUES
     wire        head0_valid;
@@ -342,11 +348,17 @@ module rrt_slice #(
     assign l_to_f = l_miss & ~l_wait;
     assign l_to_m = l_valid & l_hit;
 
-    wire fill_read = l_to_f & ~evict_match;
-    wire [23:0] l_psn_next = l_psn + 24'd1;
+    // Header terms for M
+    wire [23:0] l_psn_next      = l_psn + 24'd1;
+    wire [11:0] l_psn_high_prev = l_psn[23:12] - 12'd1;
+
+    // An op in M on the same connection is writing the entry that L reads,
+    // so L takes the merge result instead.
+    wire l_bypass = m_valid & (l_local == m_local);
 
     // CONTEXT CACHE
-    wire [N-1:0]  write_onehot = m_entry & {N{f_valid | m_valid}};
+    wire [N-1:0]  fill_onehot = f_entry & {N{f_valid}};
+    wire [N-1:0]  read_onehot = hit_onehot | fill_onehot;
     wire [159:0]  entry_data;
     wire [159:0]  fill_data;
     wire [127:0]  interval_next;
@@ -363,22 +375,23 @@ module rrt_slice #(
         .clk           (clk_core),
         .reset         (reset),
         .scan_en       (scan_en),
+        .lookup_valid  (l_valid),
         .lookup_local  (l_local),
         .hit           (l_hit),
         .hit_onehot    (hit_onehot),
         .victim_onehot (victim_onehot),
         .victim_dirty  (victim_dirty),
         .victim_local  (victim_local),
-        .touch         (l_to_m | l_to_f),
-        .touch_onehot  (l_hit ? hit_onehot : victim_onehot),
-        .write_onehot  (write_onehot),
-        .write_data    (f_valid ? fill_data : {timer_next, interval_next}),
-        .fill          (f_valid),
+        .miss_touch    (l_to_f),
+        .read_onehot   (read_onehot),
+        .read_data     (entry_data),
+        .fill_onehot   (fill_onehot),
         .fill_local    (f_local),
         .fill_dirty    (f_take),
+        .write_onehot  (m_entry),
+        .write_data    ({timer_next, interval_next}),
         .mark_dirty    (m_valid & m_changed),
-        .read_onehot   (m_entry),
-        .read_data     (entry_data),
+        .current_timer (m_context[159:128]),
         .scan_onehot   (scan_entry),
         .scan_timer    (scan_timer),
         .scan_local    (scan_local),
@@ -400,6 +413,7 @@ module rrt_slice #(
             f_local <= l_local;
             f_psn <= l_psn;
             f_psn_next <= l_psn_next;
+            f_psn_high_prev <= l_psn_high_prev;
             f_ack_req <= l_ack_req;
             f_rc <= l_rc;
             f_arrival <= l_arrival;
@@ -408,6 +422,7 @@ module rrt_slice #(
             f_take <= evict_match;
             f_evict <= victim_dirty;
             f_evict_local <= victim_local;
+            f_entry <= victim_onehot;
         end
     end
 
@@ -433,7 +448,7 @@ module rrt_slice #(
         end
     end
 
-    // The victim is read through the M multiplexer, which is idle during F
+    // The victim is read through the L multiplexer, which is idle during F
     always @(posedge clk_core) begin
         if (f_valid & f_evict) begin
             evict_local <= f_evict_local;
@@ -445,16 +460,10 @@ module rrt_slice #(
     always @(posedge clk_core) begin
         if (reset) begin
             m_valid <= 1'b0;
+            m_entry <= {N{1'b0}};
         end else begin
             m_valid <= l_to_m | f_valid;
-        end
-    end
-
-    always @(posedge clk_core) begin
-        if (l_to_m) begin
-            m_entry <= hit_onehot;
-        end else if (l_to_f) begin
-            m_entry <= victim_onehot;
+            m_entry <= read_onehot;
         end
     end
 
@@ -464,6 +473,7 @@ module rrt_slice #(
             m_local <= l_local;
             m_psn <= l_psn;
             m_psn_next <= l_psn_next;
+            m_psn_high_prev <= l_psn_high_prev;
             m_ack_req <= l_ack_req;
             m_rc <= l_rc;
             m_arrival <= l_arrival;
@@ -475,6 +485,7 @@ module rrt_slice #(
             m_local <= f_local;
             m_psn <= f_psn;
             m_psn_next <= f_psn_next;
+            m_psn_high_prev <= f_psn_high_prev;
             m_ack_req <= f_ack_req;
             m_rc <= f_rc;
             m_arrival <= f_arrival;
@@ -484,6 +495,22 @@ module rrt_slice #(
         end
     end
 
+    // Context register of M, loaded at the end of L or F
+    wire context_clk;
+
+    rrt_clock_gate u_context_gate (
+        .clk       (clk_core),
+        .enable    (l_valid | f_valid),
+        .scan_en   (scan_en),
+        .gated_clk (context_clk)
+    );
+
+    wire [159:0] context_load = f_valid ? fill_data : entry_data;
+
+    always @(posedge context_clk) begin
+        m_context <= l_bypass ? {timer_next, interval_next} : context_load;
+    end
+
     wire [1:0]  kind;
     wire        event_valid;
     wire [1:0]  event_type;
@@ -491,14 +518,15 @@ module rrt_slice #(
     wire        ack_owed_set;
 
     rrt_slice_merge u_merge (
-        .interval      (entry_data[127:0]),
-        .timer         (entry_data[159:128]),
+        .interval      (m_context[127:0]),
+        .timer         (m_context[159:128]),
         .op_header     (m_op[OP_HEADER]),
         .op_timeout    (m_op[OP_TIMEOUT]),
         .op_open       (m_op[OP_OPEN]),
         .op_close      (m_op[OP_CLOSE]),
         .psn           (m_psn),
         .psn_next      (m_psn_next),
+        .psn_high_prev (m_psn_high_prev),
         .ack_req       (m_ack_req),
         .rc            (m_rc),
         .arrival       (m_arrival),
@@ -506,6 +534,7 @@ module rrt_slice #(
         .reorder_init  (reorder_init),
         .reorder_min   (reorder_min),
         .reorder_max   (reorder_max),
+        .reorder_half  (reorder_half),
         .nak_retry     (nak_retry),
         .slot_free     (event_slots != 4'd0),
         .interval_next (interval_next),
@@ -571,8 +600,8 @@ module rrt_slice #(
 
     always @(posedge clk_core) begin
         if (m_query) begin
-            stat_query_data <= entry_data[31:0];
-            query_rest <= entry_data[159:32];
+            stat_query_data <= m_context[31:0];
+            query_rest <= m_context[159:32];
         end else if (query_left != 3'd0) begin
             stat_query_data <= query_rest[31:0];
             query_rest <= {32'd0, query_rest[127:32]};
@@ -580,16 +609,23 @@ module rrt_slice #(
     end
 
     // STORE BANKS
-    // Per bank: clearing, then fill read, then write-back, then scanner read
+    // Per bank: clearing, then fill read, then write-back, then scanner read.
+    // Every term but the hit is known early in L, and the hit enters each
+    // enable and address last.
     wire       fill_bank1 = l_local[0];
     wire [7:0] fill_word  = l_local[8:1];
 
-    wire writeback_block = (l_miss & evict_match) | (f_valid & f_take);
+    // The connection in the eviction buffer is never cached while L holds
+    // an op, so a match in L is always a miss.
+    wire writeback_block = (l_valid & evict_match) | (f_valid & f_take);
+    wire fill_ready      = l_valid & ~evict_match & ~(victim_dirty & evict_valid);
 
-    wire fill0 = fill_read & ~fill_bank1;
-    wire fill1 = fill_read & fill_bank1;
-    wire writeback0 = init_done & evict_valid & ~writeback_block & ~evict_local[0] & ~fill0;
-    wire writeback1 = init_done & evict_valid & ~writeback_block & evict_local[0] & ~fill1;
+    wire fill0 = fill_ready & ~fill_bank1 & ~l_hit;
+    wire fill1 = fill_ready & fill_bank1 & ~l_hit;
+    wire writeback_want0 = init_done & evict_valid & ~writeback_block & ~evict_local[0];
+    wire writeback_want1 = init_done & evict_valid & ~writeback_block & evict_local[0];
+    wire writeback0 = writeback_want0 & ~fill0;
+    wire writeback1 = writeback_want1 & ~fill1;
 
     assign writeback = writeback0 | writeback1;
 
@@ -603,17 +639,19 @@ module rrt_slice #(
     wire       found0;
     wire       found1;
 
-    wire scan_read0 = init_done & ~fill0 & ~writeback0 & ~found0;
-    wire scan_read1 = init_done & ~fill1 & ~writeback1 & ~found1;
+    wire scan_read0 = init_done & ~fill0 & ~writeback_want0 & ~found0;
+    wire scan_read1 = init_done & ~fill1 & ~writeback_want1 & ~found1;
 
     wire       clear       = init_busy & ~reset;
-    wire [7:0] bank_word0  = clear ? init_word : fill0 ? fill_word : writeback0 ? evict_local[8:1] : scan_next0;
-    wire [7:0] bank_word1  = clear ? init_word : fill1 ? fill_word : writeback1 ? evict_local[8:1] : scan_next1;
+    wire [7:0] other_word0 = clear ? init_word : writeback_want0 ? evict_local[8:1] : scan_next0;
+    wire [7:0] other_word1 = clear ? init_word : writeback_want1 ? evict_local[8:1] : scan_next1;
+    wire [7:0] bank_word0  = fill0 ? fill_word : other_word0;
+    wire [7:0] bank_word1  = fill1 ? fill_word : other_word1;
     wire [159:0] bank_write_data = clear ? 160'd0 : evict_data;
 
     rrt_sram_256x128 u_interval_bank0 (
         .clk        (clk_core),
-        .enable     (clear | fill0 | writeback0),
+        .enable     (clear | writeback_want0 | fill0),
         .write      (clear | writeback0),
         .address    (bank_word0),
         .write_data (bank_write_data[127:0]),
@@ -622,7 +660,7 @@ module rrt_slice #(
 
     rrt_sram_256x128 u_interval_bank1 (
         .clk        (clk_core),
-        .enable     (clear | fill1 | writeback1),
+        .enable     (clear | writeback_want1 | fill1),
         .write      (clear | writeback1),
         .address    (bank_word1),
         .write_data (bank_write_data[127:0]),
@@ -631,7 +669,7 @@ module rrt_slice #(
 
     rrt_sram_256x32 u_timer_bank0 (
         .clk        (clk_core),
-        .enable     (clear | fill0 | writeback0 | scan_read0),
+        .enable     (clear | writeback_want0 | fill0 | (init_done & ~found0)),
         .write      (clear | writeback0),
         .address    (bank_word0),
         .write_data (bank_write_data[159:128]),
@@ -640,7 +678,7 @@ module rrt_slice #(
 
     rrt_sram_256x32 u_timer_bank1 (
         .clk        (clk_core),
-        .enable     (clear | fill1 | writeback1 | scan_read1),
+        .enable     (clear | writeback_want1 | fill1 | (init_done & ~found1)),
         .write      (clear | writeback1),
         .address    (bank_word1),
         .write_data (bank_write_data[159:128]),

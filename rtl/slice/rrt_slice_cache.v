@@ -7,26 +7,31 @@ module rrt_slice_cache #(
     input  wire               scan_en,
 
     // LOOKUP IN STAGE L
+    input  wire               lookup_valid,
     input  wire [8:0]         lookup_local,
     output wire               hit,
     output wire [ENTRIES-1:0] hit_onehot,
-    output wire [ENTRIES-1:0] victim_onehot,
-    output wire               victim_dirty,
+    output reg  [ENTRIES-1:0] victim_onehot,
+    output reg                victim_dirty,
     output wire [8:0]         victim_local,
-    input  wire               touch,
-    input  wire [ENTRIES-1:0] touch_onehot,
+    input  wire               miss_touch,
 
-    // ENTRY WRITE
-    input  wire [ENTRIES-1:0] write_onehot,
-    input  wire [159:0]       write_data,
-    input  wire               fill,
-    input  wire [8:0]         fill_local,
-    input  wire               fill_dirty,
-    input  wire               mark_dirty,
-
-    // ENTRY READ
+    // ENTRY READ IN STAGE L, VICTIM READ IN STAGE F
     input  wire [ENTRIES-1:0] read_onehot,
     output reg  [159:0]       read_data,
+
+    // FILL IN STAGE F
+    input  wire [ENTRIES-1:0] fill_onehot,
+    input  wire [8:0]         fill_local,
+    input  wire               fill_dirty,
+
+    // WRITE-BACK IN STAGE M
+    input  wire [ENTRIES-1:0] write_onehot,
+    input  wire [159:0]       write_data,
+    input  wire               mark_dirty,
+    input  wire [31:0]        current_timer,  // timer word in M before its write-back
+
+    // CACHE SCANNER
     input  wire [ENTRIES-1:0] scan_onehot,
     output reg  [31:0]        scan_timer,
     output reg  [8:0]         scan_local,
@@ -73,7 +78,7 @@ module rrt_slice_cache #(
                     entry_valid <= 1'b0;
                     entry_dirty <= 1'b0;
                     entry_tag <= 9'd0;
-                end else if (write_onehot[e] & fill) begin
+                end else if (fill_onehot[e]) begin
                     entry_valid <= 1'b1;
                     entry_dirty <= fill_dirty;
                     entry_tag <= fill_local;
@@ -87,7 +92,7 @@ module rrt_slice_cache #(
             assign tags[9*e +: 9] = entry_tag;
 
             assign contexts[160*e +: 160] = context_q;
-            assign hit_onehot[e] = valid[e] & (tags[9*e +: 9] == lookup_local);
+            assign hit_onehot[e] = lookup_valid & valid[e] & (tags[9*e +: 9] == lookup_local);
         end
     endgenerate
 
@@ -96,6 +101,8 @@ module rrt_slice_cache #(
     // LRU ORDER
     // One bit per pair of entries. Reset leaves entry 0 the oldest, so the
     // order is total from the start.
+    wire [ENTRIES-1:0] touch_onehot = hit_onehot | (victim_onehot & {ENTRIES{miss_touch}});
+
     generate
         for (e = 0; e < ENTRIES; e = e + 1) begin : gen_row
             wire [ENTRIES-1:0] older_than;
@@ -103,10 +110,10 @@ module rrt_slice_cache #(
                 if (k > e) begin : gen_upper
                     localparam integer PAIR = e * ENTRIES - (e * (e + 1)) / 2 + (k - e - 1);
                     assign older_next[PAIR] = touch_onehot[e] ? 1'b0 : touch_onehot[k] ? 1'b1 : older[PAIR];
-                    assign older_than[k] = older[PAIR];
+                    assign older_than[k] = older_next[PAIR];
                 end else if (k < e) begin : gen_lower
                     localparam integer PAIR = k * ENTRIES - (k * (k + 1)) / 2 + (e - k - 1);
-                    assign older_than[k] = ~older[PAIR];
+                    assign older_than[k] = ~older_next[PAIR];
                 end else begin : gen_self
                     assign older_than[k] = 1'b1;
                 end
@@ -118,17 +125,31 @@ module rrt_slice_cache #(
     always @(posedge clk) begin
         if (reset) begin
             older <= {PAIRS{1'b1}};
-        end else if (touch) begin
+        end else begin
             older <= older_next;
         end
     end
 
     // VICTIM
-    wire [ENTRIES-1:0] free       = ~valid;
+    // The victim of a miss in the next cycle is chosen now from the order
+    // after this cycle's touch, so a miss finds it in a register. A dirty
+    // mark from stage M is left out because the entry in M was touched in
+    // one of the two cycles before and cannot be the least recent.
+    wire [ENTRIES-1:0] valid_next = valid | fill_onehot;
+    wire [ENTRIES-1:0] dirty_next = (dirty & ~fill_onehot) | (fill_onehot & {ENTRIES{fill_dirty}});
+    wire [ENTRIES-1:0] free       = ~valid_next;
     wire [ENTRIES-1:0] first_free = free & (~free + {{(ENTRIES-1){1'b0}}, 1'b1});
+    wire [ENTRIES-1:0] victim_next = (|free) ? first_free : least_recent;
 
-    assign victim_onehot = (|free) ? first_free : least_recent;
-    assign victim_dirty = |(victim_onehot & valid & dirty);
+    always @(posedge clk) begin
+        if (reset) begin
+            victim_onehot <= {{(ENTRIES-1){1'b0}}, 1'b1};
+            victim_dirty <= 1'b0;
+        end else begin
+            victim_onehot <= victim_next;
+            victim_dirty <= |(victim_next & valid_next & dirty_next);
+        end
+    end
 
     reg [8:0] victim_tag;
     integer   victim_index;
@@ -153,12 +174,19 @@ module rrt_slice_cache #(
         end
     end
 
+    // The entry in M still holds the victim's data in the cycle after a
+    // fill, so the scanner takes that entry's timer from M instead.
+    wire scan_in_m = |(scan_onehot & write_onehot);
+
     always @(*) begin
         scan_timer = 32'd0;
         scan_local = 9'd0;
         for (scan_index = 0; scan_index < ENTRIES; scan_index = scan_index + 1) begin
-            scan_timer = scan_timer | (contexts[160*scan_index+128 +: 32] & {32{scan_onehot[scan_index]}});
+            scan_timer = scan_timer | (contexts[160*scan_index+128 +: 32] & {32{scan_onehot[scan_index] & ~scan_in_m}});
             scan_local = scan_local | (tags[9*scan_index +: 9] & {9{scan_onehot[scan_index]}});
+        end
+        if (scan_in_m) begin
+            scan_timer = current_timer;
         end
     end
 

@@ -8,6 +8,7 @@ module rrt_slice_merge (
     input  wire         op_close,
     input  wire [23:0]  psn,           // header PSN, or the initial PSN of an open
     input  wire [23:0]  psn_next,      // psn + 1, from stage L
+    input  wire [11:0]  psn_high_prev, // psn[23:12] - 1, from stage L
     input  wire         ack_req,
     input  wire         rc,
     input  wire [15:0]  arrival,
@@ -15,10 +16,11 @@ module rrt_slice_merge (
     input  wire [12:0]  reorder_init,
     input  wire [12:0]  reorder_min,
     input  wire [12:0]  reorder_max,
+    input  wire [11:0]  reorder_half,  // reorder_max / 2
     input  wire [12:0]  nak_retry,
     input  wire         slot_free,
-    output reg  [127:0] interval_next,
-    output reg  [31:0]  timer_next,
+    output wire [127:0] interval_next,
+    output wire [31:0]  timer_next,
     output reg  [1:0]   kind,
     output wire         event_valid,
     output reg  [1:0]   event_type,
@@ -38,6 +40,21 @@ module rrt_slice_merge (
     localparam [1:0] EVENT_IMMEDIATE = 2'd1;
     localparam [1:0] EVENT_NAK       = 2'd2;
     localparam [1:0] EVENT_CLOSE     = 2'd3;
+
+    // (a + b) mod 4096 == k without a carry chain. Each bit's needed carry
+    // in must equal the carry out of the bit below.
+    function sum_equals;
+        input [11:0] a;
+        input [11:0] b;
+        input [11:0] k;
+        reg   [11:0] carry_in;
+        reg   [10:0] carry_out;
+        begin
+            carry_in = a ^ b ^ k;
+            carry_out = (a[10:0] & b[10:0]) | ((a[10:0] ^ b[10:0]) & ~k[10:0]);
+            sum_equals = carry_in == {carry_out, 1'b0};
+        end
+    endfunction
 
     // CONTEXT FIELDS
     wire        open_bit  = interval[127];
@@ -63,15 +80,26 @@ module rrt_slice_merge (
     endgenerate
 
     // OFFSET OF THE HEADER
-    wire [23:0] offset       = psn - epsn;
-    wire [11:0] offset_below = psn[11:0] + ~epsn[11:0];
-    wire [11:0] offset_above = psn[11:0] - epsn[11:0] + 12'd1;
-    wire        in_order     = psn == epsn;
-    wire        behind       = offset[23];
-    wire        in_window    = (offset[23:12] == 12'd0) & ~in_order;
-    wire        beyond       = ~behind & ~in_window & ~in_order;
+    // The upper half of the offset is zero when the upper PSN bits match,
+    // allowing for a borrow out of the lower half.
+    wire [11:0] psn_low    = psn[11:0];
+    wire [11:0] epsn_low   = epsn[11:0];
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [23:0] offset     = psn - epsn;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire        low_borrow = psn_low < epsn_low;
+    wire        high_same  = epsn[23:12] == psn[23:12];
+    wire        high_prev  = epsn[23:12] == psn_high_prev;
+    wire        near       = low_borrow ? high_prev : high_same;
+    wire        in_order   = psn == epsn;
+    wire        behind     = offset[23];
+    wire        in_window  = near & ~in_order;
+    wire        beyond     = ~behind & ~near;
 
     // RANGE COMPARES
+    // Each compare sums the PSN, the expected PSN and the range field in
+    // one 13-bit adder, so none of them waits for the offset. Inside the
+    // window the 13-bit difference is exact and bit 12 is its sign.
     wire [3:0] in_range;
     wire [3:0] below;
     wire [3:0] touch_end;
@@ -79,182 +107,161 @@ module rrt_slice_merge (
 
     generate
         for (i = 0; i < 4; i = i + 1) begin : gen_compare
-            assign in_range[i]      = range_valid[i] & (offset[11:0] >= range_start[i]) & (offset[11:0] <= range_end[i]);
-            assign below[i]       = range_valid[i] & (offset[11:0] > range_end[i]);
-            assign touch_end[i]   = range_valid[i] & (offset_below == range_end[i]);
-            assign touch_start[i] = range_valid[i] & (offset_above == range_start[i]);
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire [12:0] start_diff = psn[12:0] + ~epsn[12:0] + {1'b1, ~range_start[i]} + 13'd2;
+            wire [12:0] end_diff   = psn[12:0] + ~epsn[12:0] + {1'b1, ~range_end[i]} + 13'd1;
+            /* verilator lint_on UNUSEDSIGNAL */
+            wire        from_start = ~start_diff[12];
+            wire        past_end   = ~end_diff[12];
+
+            assign in_range[i]    = range_valid[i] & from_start & ~past_end;
+            assign below[i]       = range_valid[i] & past_end;
+            assign touch_end[i]   = range_valid[i] & sum_equals(psn_low, ~range_end[i], epsn_low);
+            assign touch_start[i] = range_valid[i] & sum_equals(range_start[i], epsn_low, psn_next[11:0]);
         end
     endgenerate
-
-    // OUT-OF-ORDER CASES
-    wire [3:0] joins;
-    wire [3:0] extend_end;
-    wire [3:0] extend_start;
-    wire [3:0] joined_below;
-
-    assign joins = {1'b0, touch_end[2:0] & touch_start[3:1]};
-    assign extend_end = touch_end & ~joins;
-    assign extend_start = touch_start & ~{joins[2:0], 1'b0};
-    assign joined_below[0] = 1'b0;
-    assign joined_below[1] = joins[0];
-    assign joined_below[2] = joins[0] | joins[1];
-    assign joined_below[3] = joins[0] | joins[1] | joins[2];
-
-    wire any_join   = |joins;
-    wire any_extend = |extend_end | |extend_start;
-    wire insert     = ~any_join & ~any_extend;
-
-    // Ranges are sorted, so below[] is a thermometer code and the new range
-    // goes to the first slot that is not below the offset.
-    wire [3:0] below_ext = {below[2:0], 1'b1};
-
-    // Neighbour fields padded with zeros at both ends
-    wire [11:0] start_pad [0:5];
-    wire [11:0] end_pad   [0:5];
-    wire [3:0]  valid_above = {1'b0, range_valid[3:1]};
-
-    assign start_pad[0] = 12'd0;
-    assign end_pad[0] = 12'd0;
-    assign start_pad[5] = 12'd0;
-    assign end_pad[5] = 12'd0;
-
-    wire [95:0] merged_ranges;
-    wire [95:0] advanced_ranges;
-    wire [11:0] merged_start   [0:3];
-    wire [11:0] merged_end     [0:3];
-    wire [11:0] advanced_start [0:3];
-    wire [11:0] advanced_end   [0:3];
-
-    // An absorbed first range moves epsn by end[0] + 1, so every remaining
-    // offset x becomes x - end[0] - 1, which is x + ~end[0] in 12 bits.
-    wire absorb = range_valid[0] & (range_start[0] == 12'd1);
-
-    generate
-        for (i = 0; i < 4; i = i + 1) begin : gen_update
-            assign start_pad[i+1] = range_start[i];
-            assign end_pad[i+1] = range_end[i];
-
-            wire [11:0] inserted_start = below_ext[i] ? offset[11:0] : start_pad[i];
-            wire [11:0] inserted_end   = below_ext[i] ? offset[11:0] : end_pad[i];
-            wire [11:0] kept_start     = extend_start[i] ? offset[11:0] : range_start[i];
-            wire [11:0] kept_end       = extend_end[i] ? offset[11:0] : range_end[i];
-
-            assign merged_start[i] = insert ? (below[i] ? range_start[i] : inserted_start)
-                                   : joined_below[i] ? start_pad[i+2] : kept_start;
-            assign merged_end[i]   = insert ? (below[i] ? range_end[i] : inserted_end)
-                                   : (joined_below[i] | joins[i]) ? end_pad[i+2] : kept_end;
-
-            wire [11:0] shifted_start = start_pad[i+2] + ~range_end[0];
-            wire [11:0] shifted_end   = end_pad[i+2] + ~range_end[0];
-            wire [11:0] stepped_start = range_start[i] - 12'd1;
-            wire [11:0] stepped_end   = range_end[i] - 12'd1;
-
-            assign advanced_start[i] = absorb ? (valid_above[i] ? shifted_start : 12'd0)
-                                     : (range_valid[i] ? stepped_start : 12'd0);
-            assign advanced_end[i]   = absorb ? (valid_above[i] ? shifted_end : 12'd0)
-                                     : (range_valid[i] ? stepped_end : 12'd0);
-
-            assign merged_ranges[24*i +: 24] = {merged_end[i], merged_start[i]};
-            assign advanced_ranges[24*i +: 24] = {advanced_end[i], advanced_start[i]};
-        end
-    endgenerate
-
-    wire [2:0] merged_count = any_join ? count - 3'd1 : insert ? count + 3'd1 : count;
-
-    // ADVANCE
-    wire [2:0]  advanced_count = absorb ? count - 3'd1 : count;
-    wire [23:0] advanced_epsn  = absorb ? psn_next + {12'd0, range_end[0]} : psn_next;
-    wire [23:0] advanced_ack   = absorb ? psn + {12'd0, range_end[0]} : psn;
-    wire        ranges_left    = absorb ? range_valid[1] : range_valid[0];
 
     // HEADER OUTCOME
-    wire drop_closed = ~open_bit | ~rc;
-    wire duplicate   = ~drop_closed & (behind | (in_window & |in_range));
-    wire advance     = ~drop_closed & in_order;
-    wire out_order   = ~drop_closed & in_window & ~|in_range;
-    wire full        = insert & range_valid[3];
-    wire merged      = out_order & ~full;
-    wire far         = ~drop_closed & beyond;
+    wire [3:0] joins        = {1'b0, touch_end[2:0] & touch_start[3:1]};
+    wire [3:0] extend_end   = touch_end & ~joins;
+    wire [3:0] extend_start = touch_start & ~{joins[2:0], 1'b0};
+    wire       any_join     = |joins;
+    wire       insert       = ~any_join & ~|extend_end & ~|extend_start;
+    wire       absorb       = range_valid[0] & (range_start[0] == 12'd1);
 
-    wire ack_wanted  = duplicate | (advance & (ack_req | absorb));
-    wire ack_sent    = ack_wanted & slot_free;
-    wire ack_owed_h  = ack_wanted & ~slot_free;
+    wire header_ok = op_header & open_bit & rc;
+    wire duplicate = header_ok & (behind | (in_window & |in_range));
+    wire advance   = header_ok & in_order;
+    wire merged    = header_ok & in_window & ~|in_range & ~(insert & range_valid[3]);
+    wire far       = header_ok & beyond;
+
+    wire advance_plain  = advance & ~absorb;
+    wire advance_absorb = advance & absorb;
+    wire merge_join     = merged & any_join;
+    wire merge_insert   = merged & insert;
+    wire fixed          = op_open | op_close;
+    wire unchanged      = ~fixed & ~advance & ~merged;
+
+    // NEW RANGES
+    // Every candidate field is computed in parallel and picked by a one-hot
+    // select. Fields at or above count are zero, so shifting a range up or
+    // down moves zeros into the empty slots.
+    wire [3:0] joined_below = {joins[2] | joins[1] | joins[0], joins[1] | joins[0], joins[0], 1'b0};
+    wire [3:0] below_prev   = {below[2:0], 1'b1};
+    wire [3:0] valid_above  = {1'b0, range_valid[3:1]};
+    wire [95:0] ranges_next;
+
+    generate
+        for (i = 0; i < 4; i = i + 1) begin : gen_range
+            wire [11:0] start_prev  = (i == 0) ? 12'd0 : range_start[(i + 3) % 4];
+            wire [11:0] end_prev    = (i == 0) ? 12'd0 : range_end[(i + 3) % 4];
+            wire [11:0] start_next  = (i == 3) ? 12'd0 : range_start[(i + 1) % 4];
+            wire [11:0] end_next    = (i == 3) ? 12'd0 : range_end[(i + 1) % 4];
+
+            // An absorbed range moves epsn by end[0] + 1, so x becomes x + ~end[0]
+            wire [11:0] start_step  = range_start[i] - 12'd1;
+            wire [11:0] end_step    = range_end[i] - 12'd1;
+            wire [11:0] start_shift = start_next + ~range_end[0];
+            wire [11:0] end_shift   = end_next + ~range_end[0];
+
+            wire insert_here = merge_insert & below_prev[i] & ~below[i];
+            wire moved_up    = merge_insert & ~below_prev[i];
+
+            wire start_keep   = unchanged | (merged & ~insert_here & ~moved_up & ~joined_below[i] & ~extend_start[i]);
+            wire start_offset = insert_here | (merged & extend_start[i]);
+            wire start_down   = merged & joined_below[i];
+            wire end_keep     = unchanged | (merged & ~insert_here & ~moved_up & ~joined_below[i] & ~joins[i] & ~extend_end[i]);
+            wire end_offset   = insert_here | (merged & extend_end[i]);
+            wire end_down     = merged & (joined_below[i] | joins[i]);
+            wire step         = advance_plain & range_valid[i];
+            wire shift        = advance_absorb & valid_above[i];
+
+            assign ranges_next[24*i +: 12] = ({12{start_keep}} & range_start[i])
+                                           | ({12{start_offset}} & offset[11:0])
+                                           | ({12{moved_up}} & start_prev)
+                                           | ({12{start_down}} & start_next)
+                                           | ({12{step}} & start_step)
+                                           | ({12{shift}} & start_shift);
+            assign ranges_next[24*i+12 +: 12] = ({12{end_keep}} & range_end[i])
+                                              | ({12{end_offset}} & offset[11:0])
+                                              | ({12{moved_up}} & end_prev)
+                                              | ({12{end_down}} & end_next)
+                                              | ({12{step}} & end_step)
+                                              | ({12{shift}} & end_shift);
+        end
+    endgenerate
+
+    // NEW COUNT AND EXPECTED PSN
+    wire        count_down = merge_join | advance_absorb;
+    wire        count_up   = merge_insert;
+    wire        count_keep = ~fixed & ~count_down & ~count_up;
+    wire [2:0]  count_next = ({3{count_keep}} & count)
+                           | ({3{count_down}} & (count - 3'd1))
+                           | ({3{count_up}} & (count + 3'd1));
+
+    wire [23:0] epsn_absorbed = psn_next + {12'd0, range_end[0]};
+    wire        epsn_keep     = ~fixed & ~advance;
+    wire [23:0] epsn_next     = ({24{epsn_keep}} & epsn)
+                              | ({24{op_open}} & psn)
+                              | ({24{advance_plain}} & psn_next)
+                              | ({24{advance_absorb}} & epsn_absorbed);
+
+    wire open_next = op_open | (open_bit & ~op_close);
+
+    assign interval_next = {open_next, epsn_next, count_next, interval[99:96] & {4{~fixed}}, ranges_next};
+
+    // ACKS
+    wire ack_wanted = duplicate | (advance & (ack_req | absorb));
+    wire ack_sent   = ack_wanted & slot_free;
+    wire ack_owed_h = ack_wanted & ~slot_free;
 
     // HEADER TIMER
+    wire ranges_left  = absorb ? range_valid[1] : range_valid[0];
     wire gap_opens    = ~gap_open & ((merged & ~range_valid[0]) | far);
-    wire gap_restarts = advance & absorb & range_valid[1];
+    wire gap_restarts = advance_absorb & range_valid[1];
     wire gap_closes   = advance & gap_open & ~ranges_left;
 
-    // Fill time is saturated at 8191 so the smoothing stays in 14 bits.
-    wire [15:0] fill_elapsed = arrival - gap_start;
-    wire [12:0] fill_time    = (fill_elapsed[15:13] != 3'd0) ? 13'h1fff : fill_elapsed[12:0];
-    wire [13:0] fill_diff    = {1'b0, fill_time} - {1'b0, reorder};
-    wire [13:0] fill_step    = $signed(fill_diff) >>> 3;
-    wire [13:0] smoothed     = {1'b0, reorder} + fill_step;
-    wire [12:0] smoothed_low = (smoothed > {1'b0, reorder_max}) ? reorder_max : smoothed[12:0];
-    wire [12:0] reorder_fill = (smoothed < {1'b0, reorder_min}) ? reorder_min : smoothed_low;
+    // FILL TIME AVERAGE
+    // reorder + ((f - reorder) >>> 3) is (7 * reorder + f) >> 3, so one
+    // adder forms it for both the raw and the saturated fill time. The raw
+    // sum is exact whenever the fill time is below 8192.
+    wire        fill_saturates = (arrival - gap_start) > 16'd8191;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [15:0] weighted_raw   = {reorder, 3'd0} + {3'b111, ~reorder} + arrival - gap_start + 16'd1;
+    wire [15:0] weighted_full  = {reorder, 3'd0} + {3'd0, ~reorder};
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [12:0] smoothed       = fill_saturates ? weighted_full[15:3] : weighted_raw[15:3];
+    wire [12:0] smoothed_low   = (smoothed > reorder_max) ? reorder_max : smoothed;
+    wire [12:0] reorder_fill   = (smoothed < reorder_min) ? reorder_min : smoothed_low;
 
     // TIMEOUT CHECK
-    wire [15:0] elapsed        = now - gap_start;
-    wire [12:0] limit          = nak_sent ? nak_retry : reorder;
-    wire        expired        = open_bit & gap_open & (elapsed >= {3'd0, limit});
-    wire        owed_ack_sent  = ~expired & open_bit & ack_owed;
-    wire [13:0] doubled        = {reorder, 1'b0};
-    wire [12:0] reorder_nak    = (doubled > {1'b0, reorder_max}) ? reorder_max : doubled[12:0];
+    wire [15:0] elapsed       = now - gap_start;
+    wire [12:0] limit         = nak_sent ? nak_retry : reorder;
+    wire        expired       = open_bit & gap_open & (elapsed >= {3'd0, limit});
+    wire        owed_ack_sent = ~expired & open_bit & ack_owed;
+    wire [12:0] reorder_nak   = (reorder > {1'b0, reorder_half}) ? reorder_max : {reorder[11:0], 1'b0};
 
-    // NEW CONTEXT
+    wire timeout_nak = op_timeout & expired;
 
-    always @(*) begin
-        interval_next = interval;
-        timer_next = timer;
-        if (op_open) begin
-            interval_next = {1'b1, psn, 103'd0};
-            timer_next = {3'b000, reorder_init, 16'd0};
-        end
-        if (op_close) begin
-            interval_next = 128'd0;
-            timer_next = 32'd0;
-        end
-        if (op_timeout) begin
-            if (expired) begin
-                timer_next[30] = 1'b1;
-                timer_next[29] = 1'b0;
-                timer_next[15:0] = now;
-                if (~nak_sent) begin
-                    timer_next[28:16] = reorder_nak;
-                end
-            end
-            if (owed_ack_sent) begin
-                timer_next[29] = 1'b0;
-            end
-        end
-        if (op_header) begin
-            if (advance) begin
-                interval_next[126:103] = advanced_epsn;
-                interval_next[102:100] = advanced_count;
-                interval_next[95:0] = advanced_ranges;
-            end
-            if (merged) begin
-                interval_next[102:100] = merged_count;
-                interval_next[95:0] = merged_ranges;
-            end
-            if (gap_opens | gap_restarts) begin
-                timer_next[31] = 1'b1;
-                timer_next[30] = 1'b0;
-                timer_next[15:0] = arrival;
-            end
-            if (gap_closes) begin
-                timer_next[31] = 1'b0;
-                timer_next[30] = 1'b0;
-                if (~nak_sent) begin
-                    timer_next[28:16] = reorder_fill;
-                end
-            end
-            if (ack_owed_h) begin
-                timer_next[29] = 1'b1;
-            end
-        end
-    end
+    // NEW TIMER
+    wire gap_start_arrival = op_header & (gap_opens | gap_restarts);
+    wire gap_start_keep    = ~fixed & ~gap_start_arrival & ~timeout_nak;
+    wire reorder_from_fill = op_header & gap_closes & ~nak_sent;
+    wire reorder_from_nak  = timeout_nak & ~nak_sent;
+    wire reorder_keep      = ~fixed & ~reorder_from_fill & ~reorder_from_nak;
+
+    wire        gap_open_next  = ~fixed & ((gap_open | gap_start_arrival) & ~(op_header & gap_closes));
+    wire        nak_sent_next  = ~fixed & ((nak_sent & ~(op_header & (gap_opens | gap_restarts | gap_closes))) | timeout_nak);
+    wire        ack_owed_next  = ~fixed & ((ack_owed & ~(op_timeout & (expired | owed_ack_sent))) | (op_header & ack_owed_h));
+    wire [12:0] reorder_next   = ({13{reorder_keep}} & reorder)
+                               | ({13{op_open}} & reorder_init)
+                               | ({13{reorder_from_fill}} & reorder_fill)
+                               | ({13{reorder_from_nak}} & reorder_nak);
+    wire [15:0] gap_start_next = ({16{gap_start_keep}} & gap_start)
+                               | ({16{gap_start_arrival}} & arrival)
+                               | ({16{timeout_nak}} & now);
+
+    assign timer_next = {gap_open_next, nak_sent_next, ack_owed_next, reorder_next, gap_start_next};
 
     // VERDICT KIND
     always @(*) begin
@@ -277,15 +284,17 @@ module rrt_slice_merge (
             event_type = EVENT_CLOSE;
             event_psn = 24'd0;
         end
-        if (op_timeout & expired) begin
+        if (timeout_nak) begin
             event_type = EVENT_NAK;
             event_psn = epsn;
         end
         if (op_header) begin
             if (duplicate) begin
                 event_type = EVENT_IMMEDIATE;
+            end else if (absorb) begin
+                event_psn = psn + {12'd0, range_end[0]};
             end else begin
-                event_psn = advanced_ack;
+                event_psn = psn;
             end
         end
     end
@@ -294,6 +303,6 @@ module rrt_slice_merge (
     assign slot_claim = op_header & ack_sent;
     assign slot_release = op_timeout & ~expired & ~owed_ack_sent;
     assign ack_owed_set = op_header & ack_owed_h;
-    assign changed = op_open | op_close | (op_timeout & ~slot_release) | (op_header & (advance | merged | gap_opens | ack_owed_h));
+    assign changed = fixed | (op_timeout & ~slot_release) | (op_header & (advance | merged | gap_opens | ack_owed_h));
 
 endmodule
