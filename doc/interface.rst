@@ -449,8 +449,9 @@ active low, driven by a top-level flop.
      - completion tag of the header
    * - ``vd_data``
      - out
-     - 32
-     - verdict
+     - 7
+     - verdict status: [1:0] kind, [2] gap open, [5:3] ranges, [6] miss.
+       The top adds the PSN and AckReq bit, which it kept from the header
    * - ``ev_valid``
      - out
      - 1

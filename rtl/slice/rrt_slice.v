@@ -11,7 +11,7 @@ module rrt_slice #(
     output reg         vd_valid,
     output reg         vd_port,
     output reg  [4:0]  vd_tag,
-    output reg  [31:0] vd_data,
+    output reg  [6:0]  vd_data,
     output reg         ev_valid,
     output reg  [34:0] ev_data,
     input  wire        ev_credit,
@@ -568,7 +568,7 @@ module rrt_slice #(
         if (m_valid & m_op[OP_HEADER]) begin
             vd_port <= m_port;
             vd_tag <= m_tag;
-            vd_data <= {m_miss, interval_next[102:100], m_ack_req, timer_next[31], kind, m_psn};
+            vd_data <= {m_miss, interval_next[102:100], timer_next[31], kind};
         end
         if (m_valid & event_valid) begin
             ev_data <= {event_psn, m_local, event_type};

@@ -122,7 +122,6 @@ module rrt_top (
     wire [3:0]   slice_vd_valid;
     wire [3:0]   slice_vd_port;
     wire [19:0]  slice_vd_tag;
-    wire [127:0] slice_vd_data;
     wire [3:0]   return_valid;
     wire [3:0]   return_port;
     wire [19:0]  return_tag;
@@ -168,10 +167,6 @@ module rrt_top (
     // COMPLETION BUFFERS
 
     // Verdict status bits
-    assign slice_vd_status = {slice_vd_data[127:124], slice_vd_data[122:120],
-                              slice_vd_data[95:92],   slice_vd_data[90:88],
-                              slice_vd_data[63:60],   slice_vd_data[58:56],
-                              slice_vd_data[31:28],   slice_vd_data[26:24]};
 
     wire       verdict_taken0;
     wire       verdict_taken1;
@@ -323,7 +318,7 @@ module rrt_top (
         .vd_valid         (slice_vd_valid[0]),
         .vd_port          (slice_vd_port[0]),
         .vd_tag           (slice_vd_tag[4:0]),
-        .vd_data          (slice_vd_data[31:0]),
+        .vd_data          (slice_vd_status[6:0]),
         .ev_valid         (slice_ev_valid[0]),
         .ev_data          (slice_ev_data[34:0]),
         .ev_credit        (slice_ev_credit[0]),
@@ -357,7 +352,7 @@ module rrt_top (
         .vd_valid         (slice_vd_valid[1]),
         .vd_port          (slice_vd_port[1]),
         .vd_tag           (slice_vd_tag[9:5]),
-        .vd_data          (slice_vd_data[63:32]),
+        .vd_data          (slice_vd_status[13:7]),
         .ev_valid         (slice_ev_valid[1]),
         .ev_data          (slice_ev_data[69:35]),
         .ev_credit        (slice_ev_credit[1]),
@@ -391,7 +386,7 @@ module rrt_top (
         .vd_valid         (slice_vd_valid[2]),
         .vd_port          (slice_vd_port[2]),
         .vd_tag           (slice_vd_tag[14:10]),
-        .vd_data          (slice_vd_data[95:64]),
+        .vd_data          (slice_vd_status[20:14]),
         .ev_valid         (slice_ev_valid[2]),
         .ev_data          (slice_ev_data[104:70]),
         .ev_credit        (slice_ev_credit[2]),
@@ -425,7 +420,7 @@ module rrt_top (
         .vd_valid         (slice_vd_valid[3]),
         .vd_port          (slice_vd_port[3]),
         .vd_tag           (slice_vd_tag[19:15]),
-        .vd_data          (slice_vd_data[127:96]),
+        .vd_data          (slice_vd_status[27:21]),
         .ev_valid         (slice_ev_valid[3]),
         .ev_data          (slice_ev_data[139:105]),
         .ev_credit        (slice_ev_credit[3]),
