@@ -77,7 +77,9 @@
     "fakeram_256x128",
     "fakeram7_256x32",
     "fakeram_256x64",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "rrt_slice",
+    "rrt_nack"
   ],
   "platform": "asap7",
   "flow": {

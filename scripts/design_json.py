@@ -61,7 +61,8 @@ def main():
         "plusargs": RUNS,
     }
     top = design("rrt_top", everything,
-                 ["fakeram_256x128", "fakeram7_256x32", "fakeram_256x64", "fakeregfile_64x64"],
+                 ["fakeram_256x128", "fakeram7_256x32", "fakeram_256x64", "fakeregfile_64x64",
+                  "rrt_slice", "rrt_nack"],
                  top_bench, [core, fabric], "doc/plan.rst")
     top["more_resets"] = [{"port": "rst_fabric_n", "active": "low", "sync": False}]
     top["bench"]["timescale"] = "1ns/1ps"
