@@ -23,6 +23,19 @@ mutants:
 
 # CONSTRAINTS BEFORE ROUTING
 early: slice-global-place nack-synth top-synth
-	$(SIGNOFF) run signoff/rrt_slice.toml --early build/rrt_slice/global_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/early_slice
-	$(SIGNOFF) run signoff/rrt_nack.toml --early build/rrt_nack/synth.v -j $(SIGNOFF_JOBS) --out build/signoff/early_nack
-	$(SIGNOFF) run signoff/rrt_top.toml --early build/rrt_top/synth.v -j $(SIGNOFF_JOBS) --out build/signoff/early_top
+	$(SIGNOFF) run signoff/rrt_slice.toml --early $(BUILD_slice)/global_place.odb -j $(SIGNOFF_JOBS) --out $(BUILD_ROOT)/signoff/early_slice
+	$(SIGNOFF) run signoff/rrt_nack.toml --early $(BUILD_nack)/synth.v -j $(SIGNOFF_JOBS) --out $(BUILD_ROOT)/signoff/early_nack
+	$(SIGNOFF) run signoff/rrt_top.toml --early $(BUILD_top)/synth.v -j $(SIGNOFF_JOBS) --out $(BUILD_ROOT)/signoff/early_top
+
+# CI
+# Every step runs and is counted; the last line is a plain pass/fail count.
+CI_STEPS := model-test bench ci-flow early
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "=== $$step: pass"; \
+	    else failed=$$((failed + 1)); echo "=== $$step: FAIL"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -159,40 +159,84 @@ module rrt_tb;
   // and the slave takes an address phase one edge after the bus did.
   always @(negedge clk_fabric) ahb_hready <= ahb_hreadyout;
 
+  // Pins driven at the falling edge. The bench's tasks change their
+  // variables just after a rising edge, and Verilator does not always carry
+  // such a change through the design's combinational logic before the next
+  // rising edge (seen on a synthesized netlist of the top). Copying every
+  // input at the falling edge from a module process keeps the cycle timing
+  // and makes each change an ordinary event.
+  logic        pin_rx_valid [2] = '{1'b0, 1'b0};
+  logic [95:0] pin_rx_hdr [2] = '{96'd0, 96'd0};
+  logic        pin_vd_ready [2] = '{1'b0, 1'b0};
+  logic [31:0] pin_rx_time = 32'd0;
+  logic        pin_tx_ready = 1'b1;
+  logic        pin_ahb_hsel = 1'b0;
+  logic [7:0]  pin_ahb_haddr = 8'd0;
+  logic [1:0]  pin_ahb_htrans = 2'd0;
+  logic        pin_ahb_hwrite = 1'b0;
+  logic [2:0]  pin_ahb_hsize = 3'd2;
+  logic [31:0] pin_ahb_hwdata = 32'd0;
+  logic        pin_scan_en = 1'b0;
+  logic        pin_test_mode = 1'b0;
+  logic [12:0] pin_scan_in = 13'd0;
+
+  always @(negedge clk_core) begin
+    pin_rx_valid[0] <= rx_valid[0];
+    pin_rx_valid[1] <= rx_valid[1];
+    pin_rx_hdr[0]   <= rx_hdr[0];
+    pin_rx_hdr[1]   <= rx_hdr[1];
+    pin_vd_ready[0] <= vd_ready[0];
+    pin_vd_ready[1] <= vd_ready[1];
+    pin_rx_time     <= rx_time;
+    pin_tx_ready    <= tx_ready;
+    pin_scan_en     <= scan_en;
+    pin_test_mode   <= test_mode;
+    pin_scan_in     <= scan_in;
+  end
+
+  always @(negedge clk_fabric) begin
+    pin_ahb_hsel   <= ahb_hsel;
+    pin_ahb_haddr  <= ahb_haddr;
+    pin_ahb_htrans <= ahb_htrans;
+    pin_ahb_hwrite <= ahb_hwrite;
+    pin_ahb_hsize  <= ahb_hsize;
+    pin_ahb_hwdata <= ahb_hwdata;
+  end
+
   rrt_top dut (
     .clk_core      (clk_core),
     .clk_fabric    (clk_fabric),
     .rst_core_n    (rst_core_n),
     .rst_fabric_n  (rst_fabric_n),
-    .rx0_valid     (rx_valid[0]),
+    .rx0_valid     (pin_rx_valid[0]),
     .rx0_ready     (rx0_ready),
-    .rx0_hdr       (rx_hdr[0]),
-    .rx1_valid     (rx_valid[1]),
+    .rx0_hdr       (pin_rx_hdr[0]),
+    .rx1_valid     (pin_rx_valid[1]),
     .rx1_ready     (rx1_ready),
-    .rx1_hdr       (rx_hdr[1]),
-    .rx_time       (rx_time),
+    .rx1_hdr       (pin_rx_hdr[1]),
+    .rx_time       (pin_rx_time),
     .vd0_valid     (vd0_valid),
-    .vd0_ready     (vd_ready[0]),
+    .vd0_ready     (pin_vd_ready[0]),
     .vd0_data      (vd0_data),
     .vd1_valid     (vd1_valid),
-    .vd1_ready     (vd_ready[1]),
+    .vd1_ready     (pin_vd_ready[1]),
     .vd1_data      (vd1_data),
     .tx_valid      (tx_valid),
-    .tx_ready      (tx_ready),
+    .tx_ready      (pin_tx_ready),
     .tx_desc       (tx_desc),
-    .ahb_hsel      (ahb_hsel),
-    .ahb_haddr     (ahb_haddr),
-    .ahb_htrans    (ahb_htrans),
-    .ahb_hwrite    (ahb_hwrite),
-    .ahb_hsize     (ahb_hsize),
-    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hsel      (pin_ahb_hsel),
+    .ahb_haddr     (pin_ahb_haddr),
+    .ahb_htrans    (pin_ahb_htrans),
+    .ahb_hwrite    (pin_ahb_hwrite),
+    .ahb_hsize     (pin_ahb_hsize),
+    .ahb_hwdata    (pin_ahb_hwdata),
     .ahb_hready    (ahb_hready),
     .ahb_hreadyout (ahb_hreadyout),
     .ahb_hresp     (ahb_hresp),
     .ahb_hrdata    (ahb_hrdata),
-    .scan_en       (scan_en),
-    .test_mode     (test_mode),
-    .scan_in       (scan_in),
+    .scan_en       (pin_scan_en),
+    .test_mode     (pin_test_mode),
+    .scan_in       (pin_scan_in),
     .scan_out      (scan_out)
   );
 
