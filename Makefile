@@ -25,7 +25,7 @@ mutants:
 early: slice-global-place nack-synth top-synth
 	$(SIGNOFF) run signoff/rrt_slice.toml --early $(BUILD_slice)/global_place.odb -j $(SIGNOFF_JOBS) --out $(BUILD_ROOT)/signoff/early_slice
 	$(SIGNOFF) run signoff/rrt_nack.toml --early $(BUILD_nack)/synth.v -j $(SIGNOFF_JOBS) --out $(BUILD_ROOT)/signoff/early_nack
-	$(SIGNOFF) run signoff/rrt_top.toml --early $(BUILD_top)/synth.v -j $(SIGNOFF_JOBS) --out $(BUILD_ROOT)/signoff/early_top
+	$(SIGNOFF) run signoff/rrt_top.toml -D views=none --early $(BUILD_top)/synth.v -j $(SIGNOFF_JOBS) --out $(BUILD_ROOT)/signoff/early_top
 
 # CI
 # Every step runs and is counted; the last line is a plain pass/fail count.

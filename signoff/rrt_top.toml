@@ -1,5 +1,10 @@
-include = "signoff/rrt_top.limits.toml"
+include = ["signoff/rrt_top.limits.toml", "signoff/rrt_top_views_$views.toml"]
 design = "design.json"
+
+# The partitions' views exist once they are placed; CI's early run of the
+# top, which places no partition, takes them without views.
+[vars]
+views = "built"
 
 [files]
 synth = "build/rrt_top/synth.v"
@@ -74,19 +79,6 @@ load_ff = 10
 name = "clk_*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
-
-# PARTITIONS
-[[macro]]
-name = "rrt_slice"
-lef = "build/rrt_slice/abstract/rrt_slice.lef"
-gds = "build/rrt_slice/final.gds"
-lib = { slow = "build/rrt_slice/abstract/rrt_slice_ss.lib", typical = "build/rrt_slice/abstract/rrt_slice_tt.lib", fast = "build/rrt_slice/abstract/rrt_slice_ff.lib" }
-
-[[macro]]
-name = "rrt_nack"
-lef = "build/rrt_nack/abstract/rrt_nack.lef"
-gds = "build/rrt_nack/final.gds"
-lib = { slow = "build/rrt_nack/abstract/rrt_nack_ss.lib", typical = "build/rrt_nack/abstract/rrt_nack_tt.lib", fast = "build/rrt_nack/abstract/rrt_nack_ff.lib" }
 
 # MEMORIES INSIDE THE PARTITIONS
 [[macro]]

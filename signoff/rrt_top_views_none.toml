@@ -1,0 +1,5 @@
+[[macro]]
+name = "rrt_slice"
+
+[[macro]]
+name = "rrt_nack"
