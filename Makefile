@@ -10,6 +10,7 @@ all: place
 
 include flow/flow.mk
 include model/murphi/model.mk
+include scripts/checks.mk
 
 # FUNCTION
 model-test:

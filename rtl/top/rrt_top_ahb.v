@@ -104,8 +104,12 @@ module rrt_top_ahb (
         end
     end
 
+    // Cleared by the fabric reset, so that an access ignored in the reset's
+    // synchronizer tail reads zero rather than an unknown word.
     always @(posedge clk_fabric) begin
-        if (respond & !hold_write) begin
+        if (fabric_reset) begin
+            ahb_hrdata <= 32'd0;
+        end else if (respond & !hold_write) begin
             ahb_hrdata <= core_rdata;
         end
     end

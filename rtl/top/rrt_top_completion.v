@@ -42,10 +42,12 @@ module rrt_top_completion (
     // return ports only carry the seven status bits of each verdict.
     wire [31:0] allocate_select = {31'd0, tag_allocate} << tail[4:0];
 
-    wire [31:0] select0 = {31'd0, write_valid[0]} << write_tag[4:0];
-    wire [31:0] select1 = {31'd0, write_valid[1]} << write_tag[9:5];
-    wire [31:0] select2 = {31'd0, write_valid[2]} << write_tag[14:10];
-    wire [31:0] select3 = {31'd0, write_valid[3]} << write_tag[19:15];
+    // The tag of an idle return slot is not reset, so it must not reach the
+    // decode while the slot is invalid.
+    wire [31:0] select0 = write_valid[0] ? (32'd1 << write_tag[4:0]) : 32'd0;
+    wire [31:0] select1 = write_valid[1] ? (32'd1 << write_tag[9:5]) : 32'd0;
+    wire [31:0] select2 = write_valid[2] ? (32'd1 << write_tag[14:10]) : 32'd0;
+    wire [31:0] select3 = write_valid[3] ? (32'd1 << write_tag[19:15]) : 32'd0;
 
     wire [1023:0] entry_data;
 
