@@ -474,6 +474,183 @@ F. The limit is 12 cycles. The workload run measures
 ``headers_per_kcycle`` (goal at least 1,900) and the latency run
 ``verdict_latency_cycles`` (at most 12).
 
+Sizes
+-----
+
+Cell counts
+~~~~~~~~~~~
+
+The requirements' counts are estimates. We counted cells at the first
+synthesis of each level and corrected the plan where the design differs.
+The counts are those of the project's synthesis script, recorded in the
+run table under ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - First estimate
+     - Synthesized (run synth-1)
+     - Planned now
+   * - Slice, 16 cache entries
+     - 22,000
+     - 21,764
+     - 22,000
+   * - NACK partition
+     - 19,000
+     - 13,408
+     - 13,500
+   * - Top, own logic
+     - 10,000
+     - 15,760
+     - 16,000
+
+``CACHE_ENTRIES`` was set at 16. The slice synthesized to 21,764, 24,198 and
+25,896 cells at 16, 20 and 24 entries, so 16 is nearest the planned 22,000.
+The NACK partition is smaller than first estimated because its tables are
+narrow: the coalescing table holds 16 entries and the event queues 32, and
+the descriptor queue and pacing store are macros. It keeps all of its
+function. The top is larger because the two completion buffers hold 64
+verdicts with their PSNs (about 3,800 cells each). The five partitions and
+the top add up to 117,200 synthesized cells.
+
+Queue depths
+~~~~~~~~~~~~
+
+A header credit leaves the top's steer stage at edge 1 after acceptance,
+the header reaches the slice's input register at edge 3, leaves the queue
+at edge 4 at the earliest, and its credit returns through the slice's output
+flop, the return repeater and the top's input flop, so it is counted again at
+edge 7. One port can stream one connection at full rate only if the credits
+cover that round trip of 6 cycles, so each ingress queue holds 8 headers.
+Events return their credits over the same distance, and the event queues in
+the NACK partition also hold 8. Event traffic is lighter than header
+traffic, and ``ack_owed`` absorbs bursts.
+
+The completion buffer needs one tag for each header between acceptance and
+the verdict transfer: 11 cycles on a miss, plus output back-pressure. With
+32 tags a port keeps accepting one header per cycle while RX DMA stalls for
+up to 21 cycles.
+
+Spine
+~~~~~
+
+The spine carries the header buses of both ports (60 wires each with the
+one-hot slice valids), the verdict returns (14 wires for each slice), the
+events to the NACK partition (36 for each slice), credits, the command bus
+and query beats (about 190), the configuration (88), ``time_now`` (16), the
+status pulses, resets and scan: about 650 wires. The spine runs east-west on
+the horizontal layers M4 (0.048 um pitch) and M6 (0.064 um pitch). At half
+of their tracks that is 18 wires per um of height, so the spine is 36 um
+high.
+
+Latency
+~~~~~~~
+
+Counting from the edge that accepts a header: edge 1 steer, edge 2 spine
+repeater, edge 3 slice input, edge 4 L, edge 5 M, edge 6 E, edge 7 return
+repeater, edge 8 completion buffer, edge 9 verdict output buffer, transfer
+at edge 10 on a hit and 11 on a miss. The limit is 12. The latency run
+measured 11 (the worst case, a miss) on the RTL.
+
+Floorplan
+---------
+
+The outlines follow from the placed cell area at the utilization targets
+(cells, taps and macros over the core), from the flow's floorplan stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Utilization target
+     - Pins
+   * - ``rrt_slice``
+     - 141.5 x 102.1
+     - 52%
+     - all on the south (spine) edge
+   * - ``rrt_nack``
+     - 33.5 x 225.7
+     - 54%
+     - events and configuration on the west edge, ``tx_*`` on the east
+   * - ``rrt_top``
+     - 448.2 x 240.3
+     - none
+     - RX west, verdicts north, AHB, test, resets and ``clk_fabric`` south,
+       ``clk_core`` south between the south slices, ``tx_*`` east
+
+In the slice, interval bank 0 is flush with the north-west corner (MY) and
+bank 1 with the north-east corner (R0), so the macros' pins, which sit on
+their west edge, face inward. The two timer banks sit back to back at the
+north centre, bank 0 in R0 and bank 1 in MY, so their pins face the
+interval banks. Each macro has a 2.16 um keep-out for the hold buffers that
+its inputs need. The cache, merge engine, queues and outputs fill the south
+half along the spine edge.
+
+In the NACK partition the two pacing banks are stacked beside the west edge
+near mid-height, and the descriptor queue sits by the east edge next to the
+output buffer.
+
+At the top a west block of 120 um holds the RX skid buffers, completion
+buffers, registers, synchronizers and test control. The slices sit in two
+rows east of it, ``u_slice_0`` and ``u_slice_1`` in R0 in the north row and
+``u_slice_2`` and ``u_slice_3`` in MX in the south row, so every slice's pin
+edge faces the 36 um spine. The NACK partition spans the height at the east
+end. Plain channels between partitions are 6 um, within the 12 um limit.
+Leftover space in the west block takes decap and spare cells.
+
+Clocking
+--------
+
+``clk_core`` enters on the south edge between the south slices and reaches
+the spine centre through that channel. Each partition builds its own tree,
+and the top's tree balances its own registers and the partitions' clock
+pins with the latencies of their timing views. The SRAM clock pins are
+taken off the tree builder's macro tree and hung on the register tree, so
+that an SRAM is not clocked far ahead of its flops. Port budgets count from
+the mean clock arrival of each level's registers, and every port register
+sits at its pin within sign-off's port-skew window (5% of the period or
+30 ps on ASAP7). ``clk_fabric`` clocks only the AHB slave and its
+synchronizers in the west block.
+
+Power
+-----
+
+The partitions carry their grid up to M6 with M6 supply pins. The top adds
+M7, M8 and M9, with M8 and M9 for power only, and is fed from a bump pattern
+given to sign-off as its power sources. The static drop limit of 3% is
+split into 0.9% inside a partition and 2.0% at the top, because the drops
+add. Macro power is taken as 6 mW for each 256x128, 4 mW for each 256x64
+and 3 mW for each smaller macro.
+
+Scan and test
+-------------
+
+Flops are replaced by ``SDFHx1`` scan flops after the floorplan and
+stitched by location after placement, one clock domain to a chain, with no
+chain ending on a synchronizer's first stage. Each partition has two chains
+on ``scan_in[1:0]`` and ``scan_out[1:0]``. The top connects slice ``s`` to
+bits ``2s+1:2s`` and the NACK partition to bits 9:8 of its scan ports, and
+stitches its own flops into two ``clk_core`` chains (bits 11:10) and one
+``clk_fabric`` chain (bit 12). ``SDFHx1`` has only an inverted output, so
+each stage inverts. Clock gates are ``ICGx1`` with the test enable on
+``scan_en``. In shift mode both clocks run at 100 MHz, ``scan_en`` and
+``test_mode`` are high, and the reset pins drive the internal resets.
+
+B0 revision
+-----------
+
+B0 tightens hold uncertainty to 10 ps and the maximum transition to 110 ps
+on the frozen A0 database, by a scripted ECO for each level that keeps the
+clock tree, macros and pins, changes at most 3% of the instances, stays
+equivalent to the A0 netlist and keeps setup slack at or above zero at SS.
+Repairing A0 only to its own limits would leave every long spine wire and
+every hold-fixed endpoint to change in B0. So the A0 flow repairs
+transitions to 110 ps and hold to a 10 ps margin from placement on, while
+A0 is signed off on its own limits, and the number of B0 changes is
+measured on the A0 routed database before A0 is frozen.
+
 Partition port budgets
 ----------------------
 
