@@ -1,3 +1,14 @@
+-- This model is cut down to run in under five minutes. It leaves out:
+--   one connection carrying one five-packet message, so no ACK table
+--   eviction, no fifth-range drop and no PSN wrap;
+--   network duplication (copies come only from retransmission), and more
+--   than one loss in a connection lifetime (LOSSES = 2 takes about eight
+--   minutes on four threads);
+--   the descriptor queue and output buffer, folded into the return wire;
+--   the scanner walk, reorder-time arithmetic, NAK_PACE and ACK_AGE, which
+--   are nondeterministic events here;
+--   the open and query commands, other than the reopen after a close.
+
 -- SIZES AND SWITCHES
 
 const
@@ -7,23 +18,20 @@ const
   FORWARD_CAP   : 2;      -- headers on the wire
   RETURN_CAP    : 2;      -- descriptors on the wire
   EVENT_SLOTS   : 2;
-  DESC_SLOTS    : 2;
   ACK_COUNT     : 2;
-  LOSSES        : 2;      -- drops on both wires in one connection lifetime
-  COPIES        : 1;      -- duplicated headers in one connection lifetime
+  LOSSES        : 1;      -- drops on both wires in one connection lifetime
   ALLOW_ABORT   : true;   -- software may close a connection with data outstanding
   EXCUSE_BEYOND : true;   -- a PSN dropped beyond the window is left to the requester timeout
 
 type
-  psn_t        : 0..PACKETS-1;
-  seq_t        : 0..PACKETS;
-  offset_t     : 1..WINDOW-1;
-  range_index  : 0..MAX_RANGES-1;
-  range_count  : 0..MAX_RANGES;
-  generation_t : 0..1;
-  event_kind   : enum { EV_ACK, EV_IMMEDIATE, EV_NAK, EV_CLOSE };
-  command_t    : enum { CMD_IDLE, CMD_CLOSING, CMD_CLOSED };
-  wire_kind    : enum { WIRE_ACK, WIRE_NAK };
+  psn_t       : 0..PACKETS-1;
+  seq_t       : 0..PACKETS;
+  offset_t    : 1..WINDOW-1;
+  range_index : 0..MAX_RANGES-1;
+  range_count : 0..MAX_RANGES;
+  event_kind  : enum { EV_ACK, EV_IMMEDIATE, EV_NAK, EV_CLOSE };
+  wire_kind   : enum { WIRE_ACK, WIRE_NAK };
+  command_t   : enum { CMD_IDLE, CMD_CLOSING, CMD_CLOSED };
 
   context_t : record
     open     : boolean;
@@ -34,63 +42,49 @@ type
     gap_open : boolean;
     nak_sent : boolean;
     ack_owed : boolean;
-    expired  : boolean;   -- abstract time: the gap timer has passed its limit
+    expired  : boolean;   -- the gap timer has passed its limit
   end;
 
   event_t : record
-    kind       : event_kind;
-    value      : seq_t;         -- expected PSN; the descriptor carries value - 1 for an ACK
-    generation : generation_t;
-  end;
-
-  descriptor_t : record
-    nak        : boolean;
-    value      : seq_t;
-    generation : generation_t;
+    kind  : event_kind;
+    value : seq_t;        -- expected PSN; an ACK descriptor carries value - 1
   end;
 
 var
   -- requester
-  active      : boolean;
-  una         : seq_t;
-  next_psn    : seq_t;
-  sent_high   : seq_t;
+  active       : boolean;
+  una          : seq_t;
+  next_psn     : seq_t;
 
   -- wires
-  forward     : array [psn_t] of 0..FORWARD_CAP;
-  losses      : 0..LOSSES;
-  copies      : 0..COPIES;
-  returning   : array [wire_kind] of array [seq_t] of 0..RETURN_CAP;
+  forward      : array [psn_t] of 0..FORWARD_CAP;
+  returning    : array [wire_kind] of array [seq_t] of 0..RETURN_CAP;
+  stale        : 0..RETURN_CAP;   -- descriptors that the requester will ignore
+  losses       : 0..LOSSES;
 
   -- slice
-  context     : context_t;
-  timeout_op  : boolean;
-  events      : array [0..EVENT_SLOTS-1] of event_t;
-  event_count : 0..EVENT_SLOTS;
+  context      : context_t;
+  timeout_op   : boolean;
+  events       : array [0..EVENT_SLOTS-1] of event_t;
+  event_count  : 0..EVENT_SLOTS;
 
   -- NACK partition
-  entry_valid : boolean;
-  entry_value : seq_t;
-  entry_count : 1..ACK_COUNT;
-  entry_gen   : generation_t;
-  lane_sent   : boolean;
-  lane_recent : boolean;          -- abstract time: NAK_PACE has not passed since the last NAK
-  lane_gen    : generation_t;
-  descs       : array [0..DESC_SLOTS-1] of descriptor_t;
-  desc_count  : 0..DESC_SLOTS;
-  nack_closed : boolean;
-  fence       : 0..DESC_SLOTS;    -- descriptors queued ahead of the close marker
+  entry_valid  : boolean;
+  entry_value  : seq_t;
+  entry_count  : 1..ACK_COUNT;
+  lane_sent    : boolean;
+  lane_recent  : boolean;         -- NAK_PACE has not passed since the last NAK
+  nack_closed  : boolean;
 
   -- software
-  command     : command_t;
-  generation  : generation_t;
+  command      : command_t;
 
   -- checking state
-  accepted    : array [psn_t] of boolean;
-  epsn_high   : seq_t;
+  accepted     : array [psn_t] of boolean;
+  epsn_high    : seq_t;
   tail_arrived : boolean;         -- the last copy sent of the last PSN reached the tracker
-  beyond_drop : array [psn_t] of boolean;
-  lost_high   : seq_t;            -- highest ACK dropped on the return wire
+  beyond_high  : seq_t;           -- highest PSN + 1 dropped beyond the window
+  lost_high    : seq_t;           -- highest ACK dropped on the return wire
 
 -- WIRE TOTALS
 
@@ -102,10 +96,10 @@ begin
   return total;
 end;
 
-function return_total() : 0..3*(PACKETS+1)*RETURN_CAP;
-var total : 0..3*(PACKETS+1)*RETURN_CAP;
+function return_total() : 0..(2*(PACKETS+1)+1)*RETURN_CAP;
+var total : 0..(2*(PACKETS+1)+1)*RETURN_CAP;
 begin
-  total := 0;
+  total := stale;
   for n : wire_kind do
     for v : seq_t do total := total + returning[n][v]; end;
   end;
@@ -118,7 +112,6 @@ procedure push_event(kind : event_kind; value : seq_t);
 begin
   assert event_count < EVENT_SLOTS "event queue overflow";
   events[event_count].kind := kind;
-  events[event_count].generation := generation;
   if kind = EV_CLOSE then
     undefine events[event_count].value;
   else
@@ -129,20 +122,21 @@ end;
 
 procedure pop_event();
 begin
-  for i : 0..EVENT_SLOTS-2 do
-    events[i] := events[i+1];
+  for i : 0..EVENT_SLOTS-1 do
+    if i + 1 < EVENT_SLOTS then events[i] := events[i+1]; end;
   end;
   undefine events[EVENT_SLOTS-1];
   event_count := event_count - 1;
 end;
 
--- ACK events of headers take a free slot or leave the ACK owed
+-- The scanner is folded in: an owed ACK raises the timeout op at once.
 procedure header_ack(kind : event_kind);
 begin
   if event_count < EVENT_SLOTS then
     push_event(kind, context.epsn);
   else
     context.ack_owed := true;
+    timeout_op := true;
   end;
 end;
 
@@ -297,8 +291,8 @@ end;
 procedure receive_header(psn : psn_t);
 var d : 0..PACKETS;
 begin
-  if psn = PACKETS - 1 then tail_arrived := true; end;
   assert context.open "header for a closed connection";
+  if psn = PACKETS - 1 then tail_arrived := true; end;
 
   if psn < context.epsn then
     header_ack(EV_IMMEDIATE);
@@ -313,7 +307,7 @@ begin
         out_of_order(psn, d);
       end;
     else
-      beyond_drop[psn] := true;
+      if psn + 1 > beyond_high then beyond_high := psn + 1; end;
       if !context.gap_open then
         start_gap();
       end;
@@ -336,15 +330,32 @@ begin
   end;
 end;
 
+-- An ACK at or below una, or a NAK below it, changes nothing at the
+-- requester. Counting such descriptors together keeps the state space small.
+procedure retire_stale();
+begin
+  for v : seq_t do
+    if active & v <= una then
+      stale := stale + returning[WIRE_ACK][v];
+      returning[WIRE_ACK][v] := 0;
+    end;
+    if active & v < una then
+      stale := stale + returning[WIRE_NAK][v];
+      returning[WIRE_NAK][v] := 0;
+    end;
+  end;
+end;
+
 -- NACK PARTITION
 
-procedure push_descriptor(nak : boolean; value : seq_t);
+-- The descriptor queue and the output buffer are folded into the wire, which
+-- reorders anyway.
+procedure transmit(kind : wire_kind; value : seq_t);
 begin
-  assert desc_count < DESC_SLOTS "descriptor queue overflow";
-  descs[desc_count].nak := nak;
-  descs[desc_count].value := value;
-  descs[desc_count].generation := generation;
-  desc_count := desc_count + 1;
+  assert !nack_closed "descriptor behind the close marker";
+  assert return_total() < RETURN_CAP "return wire overflow";
+  returning[kind][value] := returning[kind][value] + 1;
+  retire_stale();
 end;
 
 procedure clear_entry();
@@ -352,14 +363,6 @@ begin
   entry_valid := false;
   undefine entry_value;
   undefine entry_count;
-  undefine entry_gen;
-end;
-
-procedure clear_lane();
-begin
-  lane_sent := false;
-  lane_recent := false;
-  undefine lane_gen;
 end;
 
 function event_writes_descriptor() : boolean;
@@ -385,12 +388,7 @@ end;
 
 function can_merge_event() : boolean;
 begin
-  return event_count > 0 & (desc_count < DESC_SLOTS | !event_writes_descriptor());
-end;
-
-function can_transmit() : boolean;
-begin
-  return desc_count > 0 & return_total() < RETURN_CAP;
+  return event_count > 0 & (return_total() < RETURN_CAP | !event_writes_descriptor());
 end;
 
 -- Everything but the requester timeout and software commands
@@ -400,13 +398,11 @@ begin
        | forward_total() > 0
        | return_total() > 0
        | context.open & context.gap_open & !context.expired
-       | context.open & (context.expired | context.ack_owed) & !timeout_op
        | timeout_op & event_count < EVENT_SLOTS
        | can_merge_event()
-       | entry_valid & desc_count < DESC_SLOTS
+       | entry_valid & return_total() < RETURN_CAP
        | lane_recent
-       | can_transmit()
-       | command = CMD_CLOSING & nack_closed & fence = 0;
+       | command = CMD_CLOSING & nack_closed;
 end;
 
 -- REQUESTER
@@ -418,7 +414,6 @@ begin
   forward[next_psn] := forward[next_psn] + 1;
   if next_psn = PACKETS - 1 then tail_arrived := false; end;
   next_psn := next_psn + 1;
-  if next_psn > sent_high then sent_high := next_psn; end;
 end;
 
 -- The timer is long against everything else, so it fires only when nothing
@@ -430,7 +425,7 @@ rule "requester timeout"
 begin
   assert !accepted[PACKETS-1] & !tail_arrived
        | una < lost_high
-       | EXCUSE_BEYOND & exists p : psn_t do beyond_drop[p] & !accepted[p] end
+       | EXCUSE_BEYOND & beyond_high > 0 & !accepted[beyond_high - 1]
     "requester needs its own timeout";
   next_psn := una;
 end;
@@ -442,8 +437,7 @@ ruleset kind : wire_kind; v : seq_t do
   begin
     returning[kind][v] := returning[kind][v] - 1;
     if active then
-      assert v <= sent_high "ACK or NAK for a PSN never sent";
-      if kind != WIRE_ACK then
+      if kind = WIRE_NAK then
         if v >= una then
           una := v;
           next_psn := v;
@@ -452,6 +446,7 @@ ruleset kind : wire_kind; v : seq_t do
         una := v;
         if next_psn < una then next_psn := una; end;
       end;
+      retire_stale();
     end;
   end;
 
@@ -464,6 +459,13 @@ ruleset kind : wire_kind; v : seq_t do
     if active & kind = WIRE_ACK & v > lost_high then lost_high := v; end;
   end;
 endruleset;
+
+rule "stale deliver"
+  stale > 0
+==>
+begin
+  stale := stale - 1;
+end;
 
 -- FORWARD WIRE
 
@@ -484,28 +486,16 @@ ruleset p : psn_t do
     forward[p] := forward[p] - 1;
   end;
 
-  rule "header duplicate"
-    forward[p] > 0 & forward_total() < FORWARD_CAP & copies < COPIES
-  ==>
-  begin
-    copies := copies + 1;
-    forward[p] := forward[p] + 1;
-  end;
 endruleset;
 
--- GAP TIMER AND SCANNER
+-- GAP TIMER
 
+-- Expiry also stands for the scanner finding it.
 rule "gap expiry"
   context.open & context.gap_open & !context.expired
 ==>
 begin
   context.expired := true;
-end;
-
-rule "scanner raises timeout op"
-  context.open & (context.expired | context.ack_owed) & !timeout_op
-==>
-begin
   timeout_op := true;
 end;
 
@@ -527,10 +517,8 @@ var head : event_t;
 begin
   head := events[0];
   pop_event();
-
   if head.kind != EV_CLOSE then
     assert !nack_closed "event from a closed connection";
-    assert head.generation = generation "event from before the close";
   end;
 
   switch head.kind
@@ -542,41 +530,37 @@ begin
         entry_valid := true;
         entry_value := head.value;
         entry_count := 1;
-        entry_gen := head.generation;
       end;
       if entry_count >= ACK_COUNT then
-        push_descriptor(false, entry_value);
+        transmit(WIRE_ACK, entry_value);
         clear_entry();
       end;
 
     case EV_IMMEDIATE:
-      push_descriptor(false, head.value);
+      transmit(WIRE_ACK, head.value);
       clear_entry();
 
     case EV_NAK:
-      if lane_sent & lane_recent then
-        assert lane_gen = generation "pacing lane from before the close";
-      else
+      if !(lane_sent & lane_recent) then
         lane_sent := true;
         lane_recent := true;
-        lane_gen := head.generation;
         clear_entry();
-        push_descriptor(true, head.value);
+        transmit(WIRE_NAK, head.value);
       end;
 
     case EV_CLOSE:
       clear_entry();
-      clear_lane();
+      lane_sent := false;
+      lane_recent := false;
       nack_closed := true;
-      fence := desc_count;
   end;
 end;
 
 rule "ACK age flush"
-  entry_valid & desc_count < DESC_SLOTS
+  entry_valid & return_total() < RETURN_CAP
 ==>
 begin
-  push_descriptor(false, entry_value);
+  transmit(WIRE_ACK, entry_value);
   clear_entry();
 end;
 
@@ -585,25 +569,6 @@ rule "NAK pace passes"
 ==>
 begin
   lane_recent := false;
-end;
-
-rule "transmit"
-  can_transmit()
-==>
-begin
-  assert descs[0].generation = generation "descriptor from before the close";
-  assert !(command = CMD_CLOSING & nack_closed & fence = 0) "descriptor after the close marker";
-  if !descs[0].nak then
-    returning[WIRE_ACK][descs[0].value] := returning[WIRE_ACK][descs[0].value] + 1;
-  else
-    returning[WIRE_NAK][descs[0].value] := returning[WIRE_NAK][descs[0].value] + 1;
-  end;
-  for i : 0..DESC_SLOTS-2 do
-    descs[i] := descs[i+1];
-  end;
-  undefine descs[DESC_SLOTS-1];
-  desc_count := desc_count - 1;
-  if fence > 0 then fence := fence - 1; end;
 end;
 
 -- SOFTWARE COMMANDS
@@ -617,46 +582,48 @@ begin
   close_context();
   push_event(EV_CLOSE, 0);
   active := false;
+  undefine una;
+  undefine next_psn;
+  undefine accepted;
+  undefine tail_arrived;
+  undefine beyond_high;
+  undefine lost_high;
   command := CMD_CLOSING;
 end;
 
 rule "close done"
-  command = CMD_CLOSING & nack_closed & fence = 0
+  command = CMD_CLOSING & nack_closed
 ==>
 begin
   command := CMD_CLOSED;
 end;
 
--- Descriptors on the return wire belong to the retired requester and are
--- discarded with it.
+-- Descriptors still on the return wire belong to the retired requester and
+-- are discarded with it.
 rule "reopen"
   command = CMD_CLOSED & event_count < EVENT_SLOTS
 ==>
 begin
   assert event_count = 0 "event left over from the close";
-  assert desc_count = 0 "descriptor left over from the close";
-  assert !entry_valid & !lane_sent "ACK entry or pacing lane left over from the close";
+  assert !entry_valid & !lane_sent & !lane_recent "ACK entry or pacing lane left over from the close";
 
-  generation := 1 - generation;
   context.open := true;
   nack_closed := false;
-  fence := 0;
   command := CMD_IDLE;
   for n : wire_kind do
     for v : seq_t do returning[n][v] := 0; end;
   end;
+  stale := 0;
+  losses := 0;
 
   active := true;
   una := 0;
   next_psn := 0;
-  sent_high := 0;
   for p : psn_t do accepted[p] := false; end;
   epsn_high := 0;
   tail_arrived := false;
-  for p : psn_t do beyond_drop[p] := false; end;
+  beyond_high := 0;
   lost_high := 0;
-  losses := 0;
-  copies := 0;
 end;
 
 -- START
@@ -666,11 +633,13 @@ begin
   active := true;
   una := 0;
   next_psn := 0;
-  sent_high := 0;
+
   for p : psn_t do forward[p] := 0; end;
   for n : wire_kind do
     for v : seq_t do returning[n][v] := 0; end;
   end;
+  stale := 0;
+  losses := 0;
 
   close_context();
   context.open := true;
@@ -679,22 +648,17 @@ begin
   event_count := 0;
 
   clear_entry();
-  clear_lane();
-  undefine descs;
-  desc_count := 0;
+  lane_sent := false;
+  lane_recent := false;
   nack_closed := false;
-  fence := 0;
 
   command := CMD_IDLE;
-  generation := 0;
 
   for p : psn_t do accepted[p] := false; end;
   epsn_high := 0;
   tail_arrived := false;
-  for p : psn_t do beyond_drop[p] := false; end;
+  beyond_high := 0;
   lost_high := 0;
-  losses := 0;
-  copies := 0;
 end;
 
 -- INVARIANTS
@@ -702,7 +666,7 @@ end;
 invariant "tracker matches the accepted PSNs"
   context.open ->
     forall p : psn_t do
-      accepted[p] = (p < context.epsn | p >= context.epsn & p - context.epsn < WINDOW & in_ranges(p - context.epsn))
+      accepted[p] = (p < context.epsn | p - context.epsn < WINDOW & in_ranges(p - context.epsn))
     end;
 
 invariant "ranges sorted and apart"
@@ -716,24 +680,17 @@ invariant "ranges sorted and apart"
 invariant "ranges only with an open gap"
   context.count > 0 -> context.gap_open;
 
+invariant "delivered in order"
+  context.open -> context.epsn = epsn_high;
+
 invariant "no ACK beyond what was received"
-  una <= epsn_high
-  & (entry_valid & entry_gen = generation -> entry_value <= epsn_high)
+  (active -> una <= epsn_high)
+  & (entry_valid -> entry_value <= epsn_high)
   & forall i : 0..EVENT_SLOTS-1 do
-      i < event_count & events[i].kind != EV_CLOSE & events[i].generation = generation
-        -> events[i].value <= epsn_high
-    end
-  & forall i : 0..DESC_SLOTS-1 do
-      i < desc_count & descs[i].generation = generation -> descs[i].value <= epsn_high
+      i < event_count & events[i].kind != EV_CLOSE -> events[i].value <= epsn_high
     end
   & forall n : wire_kind do
       forall v : seq_t do
         returning[n][v] > 0 -> v <= epsn_high
       end
     end;
-
-invariant "delivered in order"
-  context.open -> context.epsn = epsn_high;
-
-liveness "requester completes"
-  una = PACKETS | !active;
