@@ -323,6 +323,53 @@ ACK event is not sent and ``ack_owed`` is set instead; the scanners turn an
 owed ACK into a timeout op later, which sends a coalescable ACK with the
 live ``epsn - 1``. No ACK is dropped and no NAK is lost.
 
+Protocol models
+---------------
+
+Two Murphi models, run by ``make model``, check the protocol before and
+beside the RTL. They are cut down to finish within five minutes each, and
+the head of each model lists what it leaves out.
+
+- The RC message model has a go-back-N requester, a network that reorders
+  and drops packets, and the tracker with its ranges, gap timer, NAK retry,
+  pacing, ACK coalescing, ``ack_owed`` and close and reopen. It checks
+  in-order, exactly-once delivery, that no ACK covers a PSN that was not
+  received, that no event of a closed connection reaches the reopened one,
+  and that the tracker alone makes progress except where the requester's
+  own timeout is the only remedy. It finished with 13.2 million states in
+  123 s.
+- The slice pipeline model runs Q, L, F, M and E cycle by cycle with two
+  cache entries, three connections in two banks, the eviction buffer, both
+  scanners and two event slots. It checks that every context has exactly
+  one live copy, that a fill sees the last write of its connection, issue
+  order, that a timeout op never finds the event queue full at E, that ACK
+  events never take a reserved slot, and that no miss waits for a buffer
+  that cannot drain. It finished with 4.2 million states in 145 s.
+
+What the models found and what was decided:
+
+- A PSN dropped beyond the window is not remembered. If an in-order arrival
+  later closes the gap, no NAK asks for the dropped PSN again, and only the
+  requester's retransmission timeout recovers it. Storing the dropped PSN
+  would take 24 bits that the interval word does not have, so we keep the
+  rule and rely on the requester's timeout, which RC requires in any case.
+  The merge vectors replay this case.
+- The plan did not say which of a reservation in Q and a claim in M gets
+  the last free event slot in one cycle. The rule is now stated under Event
+  slots; both orders pass the model as long as only one of them can take the
+  slot.
+- The eviction buffer bypass and the miss stall protect against the same
+  stale fill; the model passes with either one removed and fails with both
+  removed. The RTL keeps both, and its unit bench reaches the bypass, so
+  neither is dead logic.
+- M marks an entry dirty whenever it changed it, and a fill taken from the
+  eviction buffer stays dirty, because its store word is stale.
+
+The models leave out the merge arithmetic, PSN wrap, the fifth range,
+queues deeper than one entry in the pipeline model, and liveness proofs;
+deadlock is checked by assertions instead. A pipeline model with four
+connections did not finish within five minutes.
+
 Slice
 -----
 
@@ -392,9 +439,11 @@ Event slots
 
 The slice keeps a count of free slots in its event queue in the NACK
 partition (8 after reset), returned one at a time on ``ev_credit``. Timeout
-ops and commands reserve a slot when they leave Q and wait in Q while no
-unreserved slot is free. ACK events of headers claim an unreserved slot in
-M, or set ``ack_owed``.
+ops and close commands reserve a slot when they leave Q and wait in Q while
+no unreserved slot is free. ACK events of headers claim an unreserved slot
+in M, or set ``ack_owed``. A reservation in Q and a claim in M can meet on
+the last free slot in one cycle, so while M holds a header a reservation
+needs two free slots, and the claim in M always wins.
 
 Commands
 ~~~~~~~~

@@ -41,6 +41,7 @@ DIRECTED = [
     (0xFFFFFE, [0, 3, 2, 1, -14, 3, (4, True), 5]),  # PSN wrap
     (0x000000, [3, 7, 0, 1, 2, 4, 5, 6, 8]),  # advance inside a hole, then to the next
     (0x123456, [4000, 100, 2000, 50, 3000, 0, 4096, 49, (48, True), 1]),  # far offsets
+    (0x040000, [1, 2, 3, (4100, True), 0]),  # a drop beyond the window is forgotten when the gap closes
 ]
 
 CLOSED_PSNS = [0, 1, 0xFFFFFF, 5000, BEHIND]
