@@ -73,6 +73,10 @@ set_false_path -hold -from $held_response -to [get_clocks clk_fabric]
 # Both reset pins are asynchronous. With test_mode low they reach only the
 # first stages of their synchronizers, and with test_mode high they drive the
 # internal resets for scan. Either way they are bounded to one core period.
+# The input delays give their paths a launching clock, so that the bound
+# below reaches the synchronizers' first stages.
 set reset_pins [get_ports {rst_core_n rst_fabric_n}]
+set_input_delay 0 -clock clk_core $reset_pins
+set_input_delay 0 -clock clk_fabric -add_delay $reset_pins
 set_max_delay $core_period -ignore_clock_latency -from $reset_pins
 set_false_path -hold -from $reset_pins

@@ -1,0 +1,21 @@
+set design rrt_slice
+set macro_masters {fakeram_256x128 fakeram7_256x32}
+set partitions {}
+
+# FLOORPLAN
+set utilization 0.52
+set aspect_ratio [expr {96.0 / 134.0}]
+set core_margin 1.08
+set macro_halo 2.16
+# Repair adds about 8% to the synthesized cell area (scan enable tree,
+# port buffers and slew repair), so the outline is sized for it.
+set placement_growth 1.08
+set placement_density 0.60
+
+# ROUTING AND POWER
+set min_signal_layer M2
+set max_signal_layer M6
+set supply_pin_layer M6
+
+# SCAN
+set scan_enable_port scan_en

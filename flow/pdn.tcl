@@ -1,0 +1,53 @@
+source [file dirname [info script]]/common.tcl
+
+open_stage scan
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# STANDARD CELL GRID
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# TOP GRID
+# The deck wants 45 nm between V6 cuts and pdngen packs them at 34 nm, and
+# the M8 to M9 array needs its own pitch, so both connections set one.
+if {$level eq "top"} {
+    add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.0
+    add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 4.0
+    add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 4.0
+    add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+    add_pdn_connect -grid core -layers {M7 M8}
+    add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+    define_pdn_grid -name partitions -macro -cells $partitions -voltage_domains CORE \
+        -halo [list $partition_halo $partition_halo $partition_halo $partition_halo]
+    add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+}
+
+# MACRO GRIDS
+# The core straps on M5 run over the macros, whose supply rails are on M4.
+if {[llength $macro_masters]} {
+    define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
+        -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+    add_pdn_connect -grid macros -layers {M4 M5}
+}
+
+pdngen
+
+# CHECKS
+foreach net {VDD VSS} {
+    check_power_grid -net $net -error_file $report_dir/power_grid_$net.rpt
+}
+check_supply_pins
+
+save_stage pdn
