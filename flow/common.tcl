@@ -175,7 +175,7 @@ proc snap {value pitch} {
     return [expr {round(floor($value / $pitch + 1e-6) * $pitch * 1000) / 1000.0}]
 }
 
-# FLOORPLAN HELPERS
+# FLOORPLAN PROCEDURES
 proc cell_area_summary {} {
     global flop_cell scan_cell
     set std_area 0.0
