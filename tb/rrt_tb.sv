@@ -65,6 +65,7 @@ module rrt_tb;
   localparam int ACK_WINDOW  = 300;
   localparam longint INIT_CYCLES = 256;
   localparam longint MAX_LATENCY = 12;
+  localparam int CROWD_PER_SLICE = 48;
 
   typedef struct packed {
     bit [10:0] conn;
@@ -1892,6 +1893,114 @@ module rrt_tb;
 
       finish_traffic(1'b1);
       check_counters(1'b1, 1'b1);
+
+      timeout_clamps();
+      timeout_pace_zero();
+      timeout_crowd();
+      finish_traffic(1'b1);
+      check_counters(1'b0, 1'b0);
+    endtask
+
+    // The first fill averages to 766, one below REORDER_MAX, and the second to 673, one above it
+    static task automatic timeout_clamps();
+      int conns [4];
+      int start;
+      reg_write(REG_REORDER_INIT, 32'd800);
+      for (int s = 0; s < 4; s++) begin
+        conns[s] = s + 4 * 220;
+        open_conn(conns[s], 24'h000400, s % 2);
+      end
+      wait_cmd_idle();
+      reg_write(REG_REORDER_INIT, 32'd40);
+
+      reg_write(REG_REORDER_MAX, 32'd767);
+      start = cur_tick();
+      for (int s = 0; s < 4; s++) push_header(conns[s], ctx_epsn[conns[s]] + 24'd1, 1'b0);
+      wait_drain(2000);
+      goto_tick(start + 530);
+      for (int s = 0; s < 4; s++) push_header(conns[s], ctx_epsn[conns[s]], 1'b0);
+      wait_drain(2000);
+      for (int s = 0; s < 4; s++) reorder_check(conns[s], 766);
+
+      reg_write(REG_REORDER_MAX, 32'd672);
+      start = cur_tick();
+      for (int s = 0; s < 4; s++) push_header(conns[s], ctx_epsn[conns[s]] + 24'd1, 1'b0);
+      wait_drain(2000);
+      goto_tick(start + 25);
+      for (int s = 0; s < 4; s++) push_header(conns[s], ctx_epsn[conns[s]], 1'b0);
+      wait_drain(2000);
+      for (int s = 0; s < 4; s++) reorder_check(conns[s], 672);
+      reg_write(REG_REORDER_MAX, 32'd800);
+      note("a fill average above REORDER_MAX is clamped to it");
+
+      // a fill of 7,000 ticks is below the 8,191 cap and counts in full
+      reg_write(REG_REORDER_MAX, 32'd8191);
+      reg_write(REG_REORDER_INIT, 32'd8000);
+      for (int s = 0; s < 4; s++) begin
+        conns[s] = s + 4 * 222;
+        open_conn(conns[s], 24'h000480, s % 2);
+      end
+      wait_cmd_idle();
+      reg_write(REG_REORDER_INIT, 32'd40);
+      goto_tick(16640 - 7000);
+      for (int s = 0; s < 4; s++) push_header(conns[s], ctx_epsn[conns[s]] + 24'd1, 1'b0);
+      wait_drain(2000);
+      goto_tick(16640);
+      for (int s = 0; s < 4; s++) push_header(conns[s], ctx_epsn[conns[s]], 1'b0);
+      wait_drain(2000);
+      for (int s = 0; s < 4; s++) reorder_check(conns[s], 7875);
+      reg_write(REG_REORDER_MAX, 32'd800);
+      note("a long fill without a NAK enters the average unclipped");
+    endtask
+
+    // The retry NAK falls on tick 32767, where the 15-bit pacing time wraps
+    static task automatic timeout_pace_zero();
+      int conn;
+      int start;
+      conn = 1 + 4 * 221;
+      open_conn(conn, 24'h000500, 1);
+      wait_cmd_idle();
+      reg_write(REG_NAK_PACE, 32'd0);
+      start = 32767 - 156 - 40;
+      goto_tick(start);
+      send_wait(conn, ctx_epsn[conn] + 24'd1, 1'b0);
+      tick_window(start + 40, NAK_WINDOW);
+      tick_window(32766, NAK_WINDOW);
+      tick_window(32767, NAK_WINDOW);
+      send_wait(conn, ctx_epsn[conn], 1'b0);
+      reorder_check(conn, 80);
+      reg_write(REG_NAK_PACE, 32'd1);
+      note("NAK_PACE 0 paces nothing, also at the pacing time wrap");
+    endtask
+
+    // An idle slice lets each timeout op leave Q at once, so a crowd of expiries still fits the NAK window
+    static task automatic timeout_crowd();
+      int conns [$];
+      int start;
+      int mark;
+      longint begin_cycle;
+      longint last_cycle;
+      for (int k = 0; k < CROWD_PER_SLICE; k++) begin
+        for (int s = 0; s < 4; s++) begin
+          conns.push_back(s + 4 * (230 + k));
+          open_conn(s + 4 * (230 + k), 24'h000600, s % 2);
+        end
+      end
+      wait_cmd_idle();
+
+      start = cur_tick();
+      foreach (conns[i]) push_header(conns[i], ctx_epsn[conns[i]] + 24'd1, 1'b0);
+      wait_drain(4000);
+      mark = descriptor_log.size();
+      begin_cycle = cycle;
+      tick_window(start + 40, NAK_WINDOW);
+      last_cycle = begin_cycle;
+      for (int i = mark; i < descriptor_log.size(); i++) begin
+        if (descriptor_log[i].data[35]) last_cycle = longint'(descriptor_log[i].cycle);
+      end
+      foreach (conns[i]) push_header(conns[i], ctx_epsn[conns[i]], 1'b0);
+      wait_drain(4000);
+      note($sformatf("%0d gaps expiring in one tick: last NAK %0d cycles after the jump", conns.size(), last_cycle - begin_cycle));
     endtask
 
     // TEST ACKS
@@ -2136,6 +2245,8 @@ module rrt_tb;
       bit [7:0]   unmapped [10];
       bit [31:0]  data;
       bit         error;
+      int         waits;
+      bit         aborted;
       int         conns [8];
       int         k;
       int         z;
@@ -2185,6 +2296,14 @@ module rrt_tb;
       reg_expect(REG_CTRL, 32'h1, "CTRL with clear_counters");
       reg_write(REG_CTRL, 32'h1);
       note("read and write of every RW register");
+
+      // back to back, so the read waits for the write's handshake to finish
+      @(posedge clk_fabric);
+      ahb_now(1'b1, REG_ACK_AGE, 32'd777, 3'b010, data, error, waits, aborted);
+      ahb_now(1'b0, REG_ACK_AGE, 32'd0, 3'b010, data, error, waits, aborted);
+      if (aborted || error || data != 32'd777) fail($sformatf("back-to-back read after a write got %08h, error %0d", data, error));
+      reg_write(REG_ACK_AGE, 32'd16);
+      note($sformatf("back-to-back write and read, %0d wait states for the read", waits));
 
       // unmapped addresses read 0 and ignore writes
       unmapped = '{8'h2C, 8'h30, 8'h38, 8'h3C, 8'h64, 8'h70, 8'h7C, 8'h94, 8'hA0, 8'hFC};
@@ -2327,6 +2446,20 @@ module rrt_tb;
       if (count_descriptors(k, 1, mark) != 1 || count_descriptors(k, 0, mark) != 0)
         fail($sformatf("conn %0d: %0d NAK and %0d ACK descriptors around the close, expected 1 and 0",
                        k, count_descriptors(k, 1, mark), count_descriptors(k, 0, mark)));
+
+      // a second close also waits for a descriptor queued before it
+      tx_ready_mode = READY_LOW;
+      mark = descriptor_log.size();
+      send_wait(conns[0], ctx_epsn[conns[0]] - 24'd1, 1'b0);
+      cmd_start(OP_CLOSE, conns[0]);
+      model_close_start(conns[0]);
+      repeat (40) @(posedge clk_core);
+      reg_expect(REG_STATUS, 32'h3, "STATUS while a second close waits for a queued descriptor");
+      tx_ready_mode = READY_ALWAYS;
+      wait_cmd_idle();
+      model_close_done(conns[0]);
+      if (count_descriptors(conns[0], 0, mark) != 1)
+        fail($sformatf("conn %0d: %0d ACK descriptors around the second close, expected 1", conns[0], count_descriptors(conns[0], 0, mark)));
       tick_window(cur_tick() + 5001, NAK_WINDOW);
       query_check(k, 1'b1);
       query_check(z, 1'b1);
@@ -2467,11 +2600,19 @@ module rrt_tb;
 
       // many cycles, with AHB accesses during the reset
       core_reset_setup(30, 24'h200000, 91);
+      @(posedge clk_fabric);
       @(posedge clk_core);
       rst_core_n <= 1'b0;
       gen_on[0] = 1'b0;
       gen_on[1] = 1'b0;
       if (!rx_holding[0]) rx_queue[0].push_back(make_header(4 * 91, 24'h200003, 1'b0));
+
+      // The slave sees the fall through its two-flop synchronizer, so an
+      // access at the third fabric edge gets the two-cycle ERROR at once.
+      repeat (2) @(posedge clk_fabric);
+      ahb_now(1'b1, REG_REORDER_INIT, 32'd55, 3'b010, data, error, waits, aborted);
+      if (aborted || !error || waits != 1)
+        fail($sformatf("write at the third fabric edge after rst_core_n fell: error %0d after %0d wait states, expected an ERROR at once", error, waits));
       repeat (40) @(posedge clk_core);
       ahb_access(1'b1, REG_REORDER_INIT, 32'd55, 3'b010, data, error);
       if (!error) fail("AHB write during the core reset got OKAY");
@@ -2486,6 +2627,21 @@ module rrt_tb;
       core_reset_checks(1'b0, "long core reset");
       core_reset_after(30, 91, "long core reset");
 
+      // an access at the second fabric edge after the fall is refused as well
+      @(posedge clk_fabric);
+      @(posedge clk_core);
+      rst_core_n <= 1'b0;
+      @(posedge clk_fabric);
+      ahb_now(1'b0, REG_CTRL, 32'd0, 3'b010, data, error, waits, aborted);
+      if (aborted || !error) fail("read at the second fabric edge after rst_core_n fell got OKAY");
+      repeat (20) @(posedge clk_core);
+      @(posedge clk_fabric);
+      rst_core_n <= 1'b1;
+      core_rise_time = $realtime;
+      core_reset_checks(1'b0, "short core reset");
+
+      core_reset_test_mode();
+
       // traffic resumes
       open_resident(4, 50, 1'b0);
       gen_quiet();
@@ -2497,6 +2653,53 @@ module rrt_tb;
       drain_sender(4000);
       finish_traffic(1'b1);
       check_counters(1'b0, 1'b0);
+    endtask
+
+    // With test_mode high the reset pins reach the internal resets with no synchronizer or stretch
+    static task automatic core_reset_test_mode();
+      bit [31:0] data;
+      bit        error;
+      int        waits;
+      bit        aborted;
+      test_mode = 1'b1;
+      repeat (4) @(posedge clk_core);
+
+      @(posedge clk_fabric);
+      @(posedge clk_core);
+      rst_core_n <= 1'b0;
+      repeat (2) @(posedge clk_core);
+      if (rx0_ready || rx1_ready) fail("test mode: rx ready still high after the first edge of the core reset");
+      @(posedge clk_fabric);
+      ahb_now(1'b0, REG_CTRL, 32'd0, 3'b010, data, error, waits, aborted);
+      if (aborted || !error || waits != 1) fail($sformatf("test mode: read during the core reset got error %0d after %0d wait states", error, waits));
+      repeat (20) @(posedge clk_core);
+      @(posedge clk_fabric);
+      rst_core_n <= 1'b1;
+      core_rise_time = $realtime;
+      @(posedge clk_fabric);
+      ahb_now(1'b0, REG_CTRL, 32'd0, 3'b010, data, error, waits, aborted);
+      if (aborted || error || data != 32'h1) fail($sformatf("test mode: read at the second fabric edge after the core reset got %08h, error %0d", data, error));
+      wait_ready(4000);
+      @(posedge clk_core);
+      if (ready_rise_cycle < rst_rise_cycle + INIT_CYCLES)
+        fail($sformatf("test mode: rx ready rose %0d cycles after the reset", ready_rise_cycle - rst_rise_cycle));
+      reg_expect(REG_STATUS, 32'h1, "STATUS after a core reset in test mode");
+
+      @(posedge clk_fabric);
+      rst_fabric_n <= 1'b0;
+      repeat (2) begin
+        @(posedge clk_fabric);
+        if (!ahb_hreadyout || ahb_hresp) fail("test mode: HREADYOUT low or HRESP ERROR during the fabric reset");
+      end
+      @(posedge clk_fabric);
+      rst_fabric_n <= 1'b1;
+      ahb_now(1'b0, REG_NAK_PACE, 32'd0, 3'b010, data, error, waits, aborted);
+      if (aborted || error || data != 32'd39) fail($sformatf("test mode: read at the first fabric edge after the fabric reset got %08h, error %0d", data, error));
+
+      test_mode = 1'b0;
+      repeat (4) @(posedge clk_core);
+      reg_expect(REG_CTRL, 32'h1, "CTRL after leaving test mode");
+      note("test mode: both reset pins act on the next edge");
     endtask
 
     // TEST FABRIC RESET
@@ -2560,6 +2763,22 @@ module rrt_tb;
       repeat (6) begin
         @(posedge clk_fabric);
         if (!ahb_hreadyout || ahb_hresp) fail("HREADYOUT low or HRESP ERROR during the fabric reset");
+      end
+
+      // the slave in reset ignores a write, so NAK_PACE keeps its value
+      ahb_hsel <= 1'b1;
+      ahb_htrans <= 2'b10;
+      ahb_haddr <= REG_NAK_PACE;
+      ahb_hwrite <= 1'b1;
+      ahb_hsize <= 3'b010;
+      @(posedge clk_fabric);
+      ahb_hsel <= 1'b0;
+      ahb_htrans <= 2'b00;
+      ahb_hwrite <= 1'b0;
+      ahb_hwdata <= 32'h4321;
+      repeat (30) begin
+        @(posedge clk_fabric);
+        if (!ahb_hreadyout || ahb_hresp) fail("HREADYOUT low or HRESP ERROR for a write during the fabric reset");
       end
       fabric_reset_release(REG_NAK_PACE, 32'h1234, "idle bus");
 

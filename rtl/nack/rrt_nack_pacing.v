@@ -118,12 +118,18 @@ module rrt_nack_pacing (
 
     wire [63:0] current_word = forward ? c_new_word : read_word;
     wire [15:0] lane_next = b_close ? 16'd0 : {1'b1, window_tick};
-    reg  [63:0] new_word;
+    wire [63:0] new_word;
 
-    always @(*) begin
-        new_word = current_word;
-        new_word[16 * b_lane +: 16] = lane_next;
-    end
+    // Each lane is selected by its own compare. A part-select write at a
+    // variable offset becomes a shift by a negative amount in Yosys, and the
+    // mutant runs simulate that shift wrongly in Verilator.
+    genvar slot;
+
+    generate
+        for (slot = 0; slot < 4; slot = slot + 1) begin : gen_lane
+            assign new_word[16 * slot +: 16] = (b_lane == slot) ? lane_next : current_word[16 * slot +: 16];
+        end
+    endgenerate
 
     always @(posedge clk) begin
         if (!rst_n) begin
