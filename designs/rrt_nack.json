@@ -58,6 +58,8 @@
   "spec": "doc/plan.rst",
   "model": "model/rrt_model.py",
   "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x32",
     "fakeram_256x64",
     "fakeregfile_64x64"
   ],

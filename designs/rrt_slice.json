@@ -59,7 +59,9 @@
   "model": "model/rrt_model.py",
   "macros": [
     "fakeram_256x128",
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "fakeram_256x64",
+    "fakeregfile_64x64"
   ],
   "platform": "asap7",
   "flow": {

@@ -68,8 +68,9 @@ def main():
     top["bench"]["timescale"] = "1ns/1ps"
     outputs = {"design.json": top}
 
-    for name, macros in (("slice", ["fakeram_256x128", "fakeram7_256x32"]),
-                         ("nack", ["fakeram_256x64", "fakeregfile_64x64"])):
+    # A partition's bench runs the whole top, so every memory is listed.
+    memories = ["fakeram_256x128", "fakeram7_256x32", "fakeram_256x64", "fakeregfile_64x64"]
+    for name, macros in (("slice", memories), ("nack", memories)):
         own = rtl("common") + rtl(name)
         rest = [f for f in everything if f not in own]
         bench = {
