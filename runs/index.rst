@@ -1,0 +1,118 @@
+Gharial-RRT runs
+================
+
+Each run that decided something has a record beside this table. Timing is
+at SS with 5% OCV and 35 ps setup uncertainty; before the clock tree it uses
+ideal clocks and estimated parasitics, and every figure rests on the
+typical-only SRAM views, so all of them are estimates until sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells / utilization
+   * - synth-1
+     - 102d635
+     - all
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - slice 19,685, NACK 13,408, top 15,760
+   * - slice-p1
+     - 102d635
+     - slice
+     - placement
+     - -441.6
+     - -926,445
+     - -4.2
+     - not run
+     - not run
+     - 23,730 / 54.0%
+   * - slice-p2
+     - 102d635
+     - slice
+     - placement
+     - -179.5
+     - -318,207
+     - -4.1
+     - not run
+     - not run
+     - 21,039 synthesized
+   * - slice-p3
+     - a46e553
+     - slice
+     - placement
+     - +51.4
+     - 0
+     - -4.1
+     - not run
+     - not run
+     - 21,764 synthesized
+   * - nack-p1
+     - 378a392
+     - NACK
+     - placement
+     - +41.7
+     - 0
+     - -4.0
+     - not run
+     - not run
+     - 16,541 / 55.5%
+   * - top-p1
+     - b698c58, flow not yet committed
+     - top
+     - placement
+     - +60.2
+     - 0
+     - +43.4
+     - not run
+     - not run
+     - 24,297 / 63.9%
+   * - place-r1
+     - 17d56d4
+     - slice
+     - placement
+     - +43.2
+     - 0
+     - -4.1
+     - not run
+     - not run
+     - 25,983 placed / 52.07%
+   * - place-r1
+     - 17d56d4
+     - NACK
+     - placement
+     - +91.6
+     - 0
+     - -4.1
+     - not run
+     - not run
+     - 17,224 placed / 53.96%
+
+Hold before the clock tree is read with ideal clocks and is repaired at the
+clock tree stage. The top's utilization counts the partitions as macros and
+has no target. Run top-p1 was made with the top's constraint check switched
+off, because the partitions' placement views then had no arcs on the scan
+ports (see the record of run top-p1).
+
+Records:
+
+- First synthesis and the cache size (run synth-1): ``synth-1.rst``
+- Slice placement with the first RTL (runs slice-p1, slice-p2):
+  ``slice-p1.rst``
+- Slice placement after the merge-loop restructure (run slice-p3):
+  ``slice-p3.rst``
+- NACK partition and top placement (runs nack-p1, top-p1): ``nack-top-p1.rst``
+- Placement of the committed design (run place-r1): ``place-r1.rst``
+- Layout pictures: ``pictures/``
