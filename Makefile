@@ -9,6 +9,7 @@ SIGNOFF_JOBS ?= 8
 all: place
 
 include flow/flow.mk
+include flow/backend.mk
 include model/murphi/model.mk
 include scripts/checks.mk
 

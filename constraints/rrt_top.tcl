@@ -23,11 +23,15 @@ set_input_delay {*}$core_outside -min 0 [get_ports tx_ready]
 set_output_delay {*}$core_outside -max 720 [get_ports {tx_valid tx_desc*}]
 set_output_delay {*}$core_outside -min 0 [get_ports {tx_valid tx_desc*}]
 
-# Scan chains
-set_input_delay {*}$core_outside -max $scan_budget [get_ports scan_in*]
-set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_outside -max $scan_budget [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+# Scan chains of clk_core, bits 11 to 0
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
+    scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
+    scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]}]
+set_input_delay {*}$core_outside -max $scan_budget $core_scan_inputs
+set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+set_output_delay {*}$core_outside -max $scan_budget $core_scan_outputs
+set_output_delay {*}$core_outside -min 0 $core_scan_outputs
 
 # CLK_FABRIC PORTS
 set fabric_outside [at_mean_arrival clk_fabric]
@@ -39,6 +43,12 @@ set_input_delay {*}$fabric_outside -max 1000 $ahb_inputs
 set_input_delay {*}$fabric_outside -min 0 $ahb_inputs
 set_output_delay {*}$fabric_outside -max 1000 $ahb_outputs
 set_output_delay {*}$fabric_outside -min 0 $ahb_outputs
+
+# Scan chain of clk_fabric, bit 12
+set_input_delay {*}$fabric_outside -max $scan_budget [get_ports {scan_in[12]}]
+set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[12]}]
+set_output_delay {*}$fabric_outside -max $scan_budget [get_ports {scan_out[12]}]
+set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[12]}]
 
 # CLOCK DOMAIN CROSSINGS
 # The clocks are asynchronous. Each crossing below is bounded to one period of

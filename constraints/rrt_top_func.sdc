@@ -12,8 +12,8 @@ set scan_budget 500
 source [file join [file dirname [info script]] rrt_top.tcl]
 
 # SCAN CHAINS
-# With scan_en low no flop samples the chain inputs and the chain outputs carry
-# no test data. A chain of clk_fabric flops would otherwise be timed against
-# clk_core at an arbitrary edge pair.
-set_false_path -from [get_ports scan_in*]
+# With scan_en low the chain outputs carry no test data, and their wires
+# cross the die from the partitions to the south edge, so only the shift
+# mode times them. The chain inputs keep their budget, because they feed
+# the partitions' scan pins, which are timed endpoints.
 set_false_path -to [get_ports scan_out*]

@@ -52,7 +52,18 @@
     "seconds": 40,
     "instance": "dut.u_slice_0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=misses",
+      "+test=reorder",
+      "+test=timeout",
+      "+test=acks",
+      "+test=backpressure",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=stress +seed=1",
+      "+test=stress +seed=2"
     ]
   },
   "spec": "doc/plan.rst",

@@ -2,7 +2,7 @@ source [file dirname [info script]]/common.tcl
 
 # One corner per session, so that each view carries its own clock-to-output.
 set corner $::env(CORNER)
-open_stage place $corner
+open_stage stitch $corner
 
 # With timing_view set the constraints leave the clock port undriven,
 # because write_timing_model would count its driver into every arc.

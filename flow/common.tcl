@@ -28,7 +28,9 @@ proc stdcell_libs {corner vt_tags} {
     foreach vt $vt_tags {
         set name [dict get {L LVT R RVT SL SLVT} $vt]
         foreach group {AO INVBUF OA SIMPLE} {
-            lappend libs {*}[glob $lib_dir/asap7sc7p5t_${group}_${name}_${corner}_nldm_*.lib.gz]
+            # The kit ships SIMPLE_RVT_FF twice; the older release matches the
+            # other groups, and loading both redefines every cell.
+            lappend libs [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${name}_${corner}_nldm_*.lib.gz]] 0]
         }
         lappend libs {*}[glob $lib_dir/asap7sc7p5t_SEQ_${name}_${corner}_nldm_*.lib]
     }

@@ -91,19 +91,21 @@ endef
 $(foreach level,slice nack top,$(eval $(call level_rules,$(level))))
 
 # PARTITION VIEWS
+# The views are taken from the stitched database, so that the scan ports
+# carry arcs at the top.
 # Each corner is written in a session of its own, because with both loaded
 # the fast view takes the slow clock-to-output.
 define abstract_rules
 .PHONY: $(1)-abstract
 
-$(1)-abstract: $(1)-place
+$(1)-abstract: $(1)-stitch
 	@$(STAGE) $(BUILD_$(1)) abstract_ss $(BUILD_$(1))/abstract/rrt_$(1)_ss.lib \
 	    $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/config_$(1).tcl $(FLOW_COMMON) $(SDC_INPUTS_$(1)) \
-	    $(BUILD_$(1))/place.key -- \
+	    $(BUILD_$(1))/stitch.key -- \
 	    $(call flow_env,$(1)) CORNER=SS $(OPENROAD) $(FLOW_DIR)/abstract.tcl
 	@$(STAGE) $(BUILD_$(1)) abstract_ff $(BUILD_$(1))/abstract/rrt_$(1)_ff.lib \
 	    $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/config_$(1).tcl $(FLOW_COMMON) $(SDC_INPUTS_$(1)) \
-	    $(BUILD_$(1))/place.key -- \
+	    $(BUILD_$(1))/stitch.key -- \
 	    $(call flow_env,$(1)) CORNER=FF $(OPENROAD) $(FLOW_DIR)/abstract.tcl
 endef
 

@@ -24,7 +24,9 @@ repair_tie_fanout -separation 2 [lindex $tie_low_cell 0]/[lindex $tie_low_cell 1
 repair_tie_fanout -separation 2 [lindex $tie_high_cell 0]/[lindex $tie_high_cell 1]
 
 # LEGALIZATION
-detailed_placement
+# Repair can drop a buffer over a partition at the top, so the legalizer may
+# move a cell up to about half a slice's width to reach free rows.
+detailed_placement -max_displacement {1500 200}
 optimize_mirroring
 check_placement -verbose -report_file_name $report_dir/check_placement.rpt
 check_macros

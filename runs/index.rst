@@ -99,6 +99,26 @@ typical-only SRAM views, so all of them are estimates until sign-off.
      - not run
      - not run
      - 17,224 placed / 53.96%
+   * - nack-r1
+     - b698c58, flow not yet committed
+     - NACK
+     - GDS, whole sign-off
+     - +8.4
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 17,224 placed
+   * - slice-r1
+     - b698c58, flow not yet committed
+     - slice
+     - GDS, whole sign-off
+     - +29.9
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 25,983 placed
 
 Hold before the clock tree is read with ideal clocks and is repaired at the
 clock tree stage. The top's utilization counts the partitions as macros and
@@ -115,4 +135,6 @@ Records:
   ``slice-p3.rst``
 - NACK partition and top placement (runs nack-p1, top-p1): ``nack-top-p1.rst``
 - Placement of the committed design (run place-r1): ``place-r1.rst``
+- NACK partition and slice routed to GDS (runs nack-r1, slice-r1):
+  ``routed-r1.rst``
 - Layout pictures: ``pictures/``

@@ -80,7 +80,7 @@ def main():
             "data": BENCH_DATA,
             "seconds": 40,
             "instance": "dut.u_slice_0" if name == "slice" else "dut.u_nack",
-            "plusargs": ["+test=workload"],
+            "plusargs": RUNS,
         }
         outputs[f"designs/rrt_{name}.json"] = design(f"rrt_{name}", own, macros, bench, [core],
                                                      "doc/plan.rst")

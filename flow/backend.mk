@@ -1,0 +1,67 @@
+BACKEND_COMMON := $(FLOW_COMMON) $(FLOW_DIR)/backend.tcl
+
+# The top merges the partitions' routed layouts into its own.
+FINAL_GDS_top := $(BUILD_slice)/final.gds $(BUILD_nack)/final.gds
+
+# BACK END
+define backend_rules
+.PHONY: $(1)-stitch $(1)-cts $(1)-route $(1)-finish $(1)-final
+
+$(1)-stitch: $(1)-place
+	@$(STAGE) $(BUILD_$(1)) stitch $(BUILD_$(1))/stitch.odb \
+	    $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/config_$(1).tcl $(FLOW_COMMON) $(BUILD_$(1))/place.key -- \
+	    $(call flow_env,$(1)) $(OPENROAD) $(FLOW_DIR)/scan_stitch.tcl
+
+$(1)-cts: $(1)-stitch
+	@$(STAGE) $(BUILD_$(1)) cts $(BUILD_$(1))/cts.odb \
+	    $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/config_$(1).tcl $(BACKEND_COMMON) $(SDC_INPUTS_$(1)) \
+	    $(BUILD_$(1))/stitch.key -- \
+	    $(call flow_env,$(1)) $(OPENROAD) $(FLOW_DIR)/cts.tcl
+
+$(1)-route: $(1)-cts
+	@$(STAGE) $(BUILD_$(1)) global_route $(BUILD_$(1))/global_route.odb \
+	    $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/config_$(1).tcl $(BACKEND_COMMON) $(SDC_INPUTS_$(1)) \
+	    $(BUILD_$(1))/cts.key -- \
+	    $(call flow_env,$(1)) $(OPENROAD) $(FLOW_DIR)/global_route.tcl
+	@$(STAGE) $(BUILD_$(1)) detail_route $(BUILD_$(1))/detail_route.odb \
+	    $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/config_$(1).tcl $(FLOW_COMMON) \
+	    $(BUILD_$(1))/global_route.key -- \
+	    $(call flow_env,$(1)) $(OPENROAD) $(FLOW_DIR)/detail_route.tcl
+
+$(1)-finish: $(1)-route
+	@$(STAGE) $(BUILD_$(1)) final $(BUILD_$(1))/final.gds \
+	    $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/config_$(1).tcl $(BACKEND_COMMON) $(SDC_INPUTS_$(1)) \
+	    $(BUILD_$(1))/detail_route.key $(FINAL_GDS_$(1)) -- \
+	    $(call flow_env,$(1)) $(OPENROAD) $(FLOW_DIR)/finish.tcl
+endef
+
+$(foreach level,slice nack top,$(eval $(call backend_rules,$(level))))
+
+top-finish: slice-final nack-final
+
+# PARTITION VIEWS FROM THE ROUTED DATABASE
+# Each corner is written in a session of its own, because with several
+# loaded the fast view takes the slow clock-to-output. The views from
+# placement share the file names, so they are written first and then
+# replaced.
+define view_rules
+$(1)-final: $(1)-finish $(1)-abstract
+	@for corner in SS TT FF; do \
+	    tag=$$$$(echo $$$$corner | tr A-Z a-z); \
+	    $(STAGE) $(BUILD_$(1)) views_$$$$tag $(BUILD_$(1))/abstract/rrt_$(1)_$$$$tag.lib \
+	        $(FLOW_DIR)/views.tcl $(FLOW_DIR)/config_$(1).tcl $(FLOW_COMMON) $(SDC_INPUTS_$(1)) \
+	        $(BUILD_$(1))/final.key -- \
+	        $(call flow_env,$(1)) CORNER=$$$$corner $(OPENROAD) $(FLOW_DIR)/views.tcl || exit 1; \
+	done
+endef
+
+$(foreach level,slice nack,$(eval $(call view_rules,$(level))))
+
+top-final: top-finish
+
+# The top is floorplanned on the partitions' routed views, since views
+# from placement differ from them in clock latency.
+top-floorplan: slice-final nack-final
+
+.PHONY: final
+final: slice-final nack-final top-final

@@ -1,0 +1,91 @@
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/backend.tcl
+
+open_corners stitch
+read_flow_constraints
+set_parasitics
+apply_dont_use
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
+
+# The platform estimates clock wires at 51 ohm/um, while the tree is routed
+# on M4 to M6. M5's figure of 19 ohm/um is closer.
+set_wire_rc -clock -layer M5
+
+# SRAM CLOCK PINS
+# The tree builder would give the SRAMs a macro tree of their own, clocked
+# well apart from the registers. Their clock pins come off the net for the
+# build, and each is then hung on the leaf net of the register nearest to
+# it. The timer is run first, so that it knows the clock network.
+sta::worst_slack_cmd max
+set block [ord::get_db_block]
+set sram_clocks {}
+foreach inst [macro_instances] {
+    if {[[$inst getMaster] getName] ni $macro_masters} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+        if {$pin eq "NULL" || ![sta::is_clock $pin]} continue
+        set neighbours {}
+        foreach other [[$iterm getNet] getITerms] {
+            if {[[[$other getInst] getMaster] getName] eq $scan_cell && [[$other getMTerm] getName] eq "CLK"} {
+                lappend neighbours [$other getInst]
+            }
+        }
+        if {![llength $neighbours]} {
+            fail "[$inst getName]/[[$iterm getMTerm] getName] shares its clock net with no register"
+        }
+        lappend sram_clocks [list $iterm $neighbours]
+        $iterm disconnect
+    }
+}
+puts "SRAM clock pins off the tree: [llength $sram_clocks]"
+
+# TREE
+# No dummy loads, which would be cells with no function.
+set clock_buffer BUFx12_ASAP7_75t_L
+clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer \
+    -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+
+foreach entry $sram_clocks {
+    lassign $entry iterm neighbours
+    set pin_box [$iterm getBBox]
+    set best ""
+    foreach flop $neighbours {
+        set flop_box [$flop getBBox]
+        set distance [expr {abs([$flop_box xMin] - [$pin_box xMin]) + abs([$flop_box yMin] - [$pin_box yMin])}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $flop
+            set best_distance $distance
+        }
+    }
+    set leaf [[$best findITerm CLK] getNet]
+    $iterm connect $leaf
+    puts [format "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on %s beside %s, %.1f um" \
+        [$leaf getName] [$best getName] [microns $best_distance]]
+}
+
+# PORT BUDGETS ON THE TREE
+# Sourced again so that at_mean_arrival takes the built tree.
+set ::clock_tree_built 1
+read_flow_constraints
+estimate_parasitics -placement
+report_port_skew $report_dir/cts_port_skew_before_repair.txt
+
+# REPAIR
+# Hold is repaired at both corners to a 10 ps margin, so that the B0
+# revision starts from a repaired database. The fakeram inputs need 50 ps
+# of hold and the shift paths run from QN straight to SI, so the buffer
+# count may reach a quarter of the instances. The limit that binds is
+# the hold buffers' share of cell area, which is reported.
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 10 -max_buffer_percent 25
+detailed_placement
+optimize_mirroring
+check_placement -verbose -report_file_name $report_dir/check_placement_cts.rpt
+
+# REPORTS
+estimate_parasitics -placement
+write_backend_reports cts
+report_port_skew $report_dir/cts_port_skew.txt
+save_stage cts

@@ -1,0 +1,38 @@
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/backend.tcl
+
+open_corners cts
+set ::clock_tree_built 1
+read_flow_constraints
+set_parasitics
+apply_dont_use
+
+# LAYERS
+# M2 and M3 carry most of the pin access, so they keep more spare tracks
+# than the platform's flat 0.25.
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-$max_signal_layer 0.20
+
+# ROUTE
+global_route -congestion_report_file $report_dir/congestion.rpt -congestion_iterations 100 -verbose
+estimate_parasitics -global_routing
+write_backend_reports global_route_before_repair
+
+# REPAIR ON ROUTED WIRES
+# The repairs are legalized and the design is routed again from scratch.
+# Incremental routing crashed in detailed_placement (signal 11 in
+# GlobalRouter::addDirtyNet).
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 10 -max_buffer_percent 25
+detailed_placement
+check_placement -verbose -report_file_name $report_dir/check_placement_global_route.rpt
+global_route -congestion_report_file $report_dir/congestion.rpt -congestion_iterations 100 -verbose
+
+# REPORTS
+estimate_parasitics -global_routing
+write_backend_reports global_route
+report_port_skew $report_dir/global_route_port_skew.txt
+save_stage global_route

@@ -1,0 +1,20 @@
+source [file dirname [info script]]/common.tcl
+
+# One corner per session, so that each view carries its own clock-to-output.
+set corner $::env(CORNER)
+open_stage final $corner
+
+# With timing_view set, the constraints leave the clock port undriven,
+# because write_timing_model would count its driver into every arc.
+set ::timing_view 1
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+read_spef $build_dir/final.spef
+
+set view_dir $build_dir/abstract
+file mkdir $view_dir
+set corner_tag [string tolower $corner]
+write_timing_model -library_name ${design}_$corner_tag -cell_name $design $view_dir/${design}_$corner_tag.lib
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+}
