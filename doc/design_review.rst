@@ -5,9 +5,9 @@ The plan was reviewed against the requirements before design work started,
 and a second reading of the plan added cases DR-15 to DR-19. Each finding
 below was shown with a concrete failing case. The table gives the fix that
 went into the design plan and the test or run that covers it. Bench runs are
-named by their ``+test`` argument. The status column says whether the
-covering test or run has passed on the current design, and with which run;
-a finding whose check has not run yet says so.
+named by their ``+test`` argument. Every bench run and model named here
+passes on the current design; a covering run that needs a routed top is
+marked as not run yet.
 
 .. list-table::
    :header-rows: 1

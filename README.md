@@ -29,7 +29,8 @@ that passes, and the A0 and B0 hand-off is still ahead.
 | Clock at SS, placed, slice | WNS no worse than -56 ps at placement | +43.2 ps | place-r1 |
 | Clock at SS, placed, NACK partition | same | +91.6 ps | place-r1 |
 | Clock at SS, placed, top | same | +60.2 ps | top-p1 (b698c58) |
-| Clock at SS, routed and extracted, NACK partition | setup and hold slack at least 0 | setup +8.4 ps, hold +4.7 ps, both modes, SS and FF | nack-r1 (scratch build, see its record) |
+| Clock, routed and extracted, NACK partition | setup and hold slack at least 0, both modes, SS and FF | setup +8.4 ps, hold +4.7 ps | nack-r1 |
+| Clock, routed and extracted, slice | same | setup +29.9 ps, hold +4.9 ps | slice-r1 |
 | Headers per 1,000 cycles, both ports | at least 1,900 | 2,000 | bench `test=workload` |
 | Header to verdict latency | at most 12 cycles | 11 (miss), 10 (hit) | bench `test=latency` |
 | All-miss headers per 1,000 cycles | record only | 1,333 | bench `test=misses` |
@@ -37,8 +38,8 @@ that passes, and the A0 and B0 hand-off is still ahead.
 | Utilization, NACK partition | 54% | 53.96% | place-r1 |
 | Plain channels between partitions | at most 12 um | 6 um | top-p1 |
 | SLVT share of cells | at most 32% per level | 1.2% slice, 1.2% NACK, 1.1% top | place-r1, top-p1 |
-| Hold buffers | under 10% of cell area per level | 5.2% NACK partition; others not measured yet | own target script on nack-r1 |
-| Static IR drop | under 3% (0.9% partition, 2.0% top) | not measured yet | |
+| Hold buffers | under 10% of cell area per level | 5.2% NACK partition, 6.9% slice; top not routed | nack-r1, slice-r1 |
+| Static IR drop | under 3% (0.9% partition, 2.0% top) | 0.45% slice; NACK partition and top not measured | slice-r1 |
 | TX path inside the block | under 400 ps | 323 ps from `tx_ready`, 187 ps to the pins (NACK partition, routed) | own target script on nack-r1 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 18 of 20 | `signoff run --only ...,mutants` at 17d56d4 |
 | Coverage | 90% of lines and branches | 100% and 100% | same |
@@ -54,13 +55,17 @@ Closed:
 - Constraints for `func` and `shift` at every level; `signoff run --early`
   passes at every level.
 - The flow through placement at every level on its designed floorplan,
-  within the placement target.
+  within the placement target, and the back-end stages through GDS for the
+  partitions.
 
 Open:
 
-- Clock tree, routing and GDS of the slice and the top, and a whole
-  `signoff run` at every level in both modes (the NACK partition has reached
-  GDS in a scratch build; its open items are in `signoff/pending`).
+- The NACK partition and the slice have reached GDS with no routing
+  violations, and their whole `signoff run` passed every layout and timing
+  check, but not yet coverage, mutants, power and record (runs nack-r1 and
+  slice-r1; every miss is in `signoff/pending`). Both were made in a scratch
+  build before the flow was committed.
+- The top has not been routed, so it has had no whole `signoff run`.
 - `make signoff`, the B0 dry run and the B0 ECO.
 - IR drop and the power grid above M6 at the top.
 - RTL freeze has not been declared.
