@@ -84,7 +84,8 @@ marked as not run yet.
        mean arrival; the top's tree allows for each partition's view
        latency.
      - Sign-off timing (sdc, clocks, slack) at each level; flat timing
-       script. Not run yet: needs the clock tree.
+       script. Passed in the partitions' whole runs (nack-r1, slice-r1); not
+       run yet at the top, which is not routed.
    * - DR-08
      - Repairing A0 only to 160 ps and zero hold slack leaves the spine
        wires and every hold-fixed endpoint to change in B0, several times
@@ -101,8 +102,8 @@ marked as not run yet.
      - minor
      - Valid, dirty and tag bits stay on the free clock, or the gate's
        enable includes the reset.
-     - ``test=core_reset`` with cached connections; four-state simulation
-       after reset (not run yet).
+     - ``test=core_reset`` with cached connections; the four-state reset
+       simulation (``make xcheck``).
    * - DR-10
      - During post-reset clearing the store scanner reads an uncleared word
        with an expired gap, and its timeout op revives an old open context.
