@@ -119,12 +119,23 @@ typical-only SRAM views, so all of them are estimates until sign-off.
      - 0
      - 0
      - 25,983 placed
+   * - top-p2
+     - c2c4594
+     - top
+     - placement
+     - +46.4
+     - 0
+     - +43.3
+     - not run
+     - not run
+     - 27,631 placed
 
 Hold before the clock tree is read with ideal clocks and is repaired at the
 clock tree stage. The top's utilization counts the partitions as macros and
 has no target. Run top-p1 was made with the top's constraint check switched
 off, because the partitions' placement views then had no arcs on the scan
-ports (see the record of run top-p1).
+ports (see the record of run top-p1); run top-p2 repeats it with the check
+on.
 
 Records:
 
@@ -137,4 +148,5 @@ Records:
 - Placement of the committed design (run place-r1): ``place-r1.rst``
 - NACK partition and slice routed to GDS (runs nack-r1, slice-r1):
   ``routed-r1.rst``
+- Top placement on the stitched partition views (run top-p2): ``top-p2.rst``
 - Layout pictures: ``pictures/``

@@ -28,7 +28,7 @@ that passes, and the A0 and B0 hand-off is still ahead.
 |---|---|---|---|
 | Clock at SS, placed, slice | WNS no worse than -56 ps at placement | +43.2 ps | place-r1 |
 | Clock at SS, placed, NACK partition | same | +91.6 ps | place-r1 |
-| Clock at SS, placed, top | same | +60.2 ps | top-p1 (b698c58) |
+| Clock at SS, placed, top | same | +46.4 ps | top-p2 (c2c4594) |
 | Clock, routed and extracted, NACK partition | setup and hold slack at least 0, both modes, SS and FF | setup +8.4 ps, hold +4.7 ps | nack-r1 |
 | Clock, routed and extracted, slice | same | setup +29.9 ps, hold +4.9 ps | slice-r1 |
 | Headers per 1,000 cycles, both ports | at least 1,900 | 2,000 | bench `test=workload` |
@@ -36,8 +36,8 @@ that passes, and the A0 and B0 hand-off is still ahead.
 | All-miss headers per 1,000 cycles | record only | 1,333 | bench `test=misses` |
 | Utilization, slice | 52% | 52.07% | place-r1 |
 | Utilization, NACK partition | 54% | 53.96% | place-r1 |
-| Plain channels between partitions | at most 12 um | 6 um | top-p1 |
-| SLVT share of cells | at most 32% per level | 1.2% slice, 1.2% NACK, 1.1% top | place-r1, top-p1 |
+| Plain channels between partitions | at most 12 um | 6 um | top-p2 |
+| SLVT share of cells | at most 32% per level | 1.2% slice, 1.2% NACK, 1.0% top | place-r1, top-p2 |
 | Hold buffers | under 10% of cell area per level | 5.2% NACK partition, 6.9% slice; top not routed | nack-r1, slice-r1 |
 | Static IR drop | under 3% (0.9% partition, 2.0% top) | 0.45% slice; NACK partition and top not measured | slice-r1 |
 | TX path inside the block | under 400 ps | 323 ps from `tx_ready`, 187 ps to the pins (NACK partition, routed) | own target script on nack-r1 |
