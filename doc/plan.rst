@@ -539,17 +539,17 @@ run table under ``runs/``.
 
    * - Level
      - First estimate
-     - Synthesized (run synth-1)
+     - Synthesized
      - Planned now
-   * - Slice, 16 cache entries
+   * - Slice, 16 cache entries (run slice-p3)
      - 22,000
      - 21,764
      - 22,000
-   * - NACK partition
+   * - NACK partition (run synth-1)
      - 19,000
      - 13,408
      - 13,500
-   * - Top, own logic
+   * - Top, own logic (run synth-1)
      - 10,000
      - 15,760
      - 16,000
