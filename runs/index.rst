@@ -149,4 +149,5 @@ Records:
 - NACK partition and slice routed to GDS (runs nack-r1, slice-r1):
   ``routed-r1.rst``
 - Top placement on the stitched partition views (run top-p2): ``top-p2.rst``
+- Project checks seen to fail on bad inputs: ``checks-fail.rst``
 - Layout pictures: ``pictures/``

@@ -1,0 +1,56 @@
+Project checks seen to fail on bad inputs
+=========================================
+
+Each check that the project writes was run once on a deliberately broken
+copy, in scratch folders, to see it fail. None of the broken copies is in
+the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Broken input
+     - What it reported
+   * - Flow, constraint matching nothing
+     - ``get_ports hdr_valid_typo`` added to a copy of the slice constraints
+     - stopped on ``[WARNING STA-0366] port 'hdr_valid_typo' not found``
+   * - Flow, unconstrained endpoint
+     - ``vd_data`` dropped from the slice's output budgets in a copy
+     - stopped on "There are 7 unconstrained endpoints"
+   * - Flow, illegal macro
+     - ``u_timer_bank1`` moved 2 um west, 10 nm up, and 2 um up in copies of
+       the power-grid database
+     - stopped on an overlap with ``u_timer_bank0``, on 75 pin shapes off the
+       routing tracks, and on a macro outside the core
+   * - Flow, unconnected supply
+     - a buffer added after the grid without ``global_connect``; the M2 to M5
+       via connection removed
+     - stopped on "2 supply pins are unconnected"; stopped on ``PSM-0069``
+       for VDD
+   * - Floorplan target check
+     - interval bank 0 set to R0 in a copy of the placed slice
+     - 3 failures: orientation, not in the north-west corner, 320 rows inside
+       its keep-out
+   * - Scan shift simulation
+     - one scan flop's SE tied low; a chain report one flop short; a netlist
+       still holding tap cells
+     - chain 1 failed 65 edges from its length; the report disagreed with the
+       trace; the simulation failed to build
+   * - Four-state reset simulation
+     - the RTL as first written
+     - unknown ``vd*_valid`` after reset, and an unknown read word in the
+       fabric reset's tail; both fixed in the RTL
+   * - Flat timing
+     - missing SPEF, a netlist without annotation, negative hold, an
+       unconstrained endpoint, a SPEF of another netlist
+     - each failed the run
+   * - Target checks
+     - a report with an IR drop of 1.2% for a partition
+     - failed against the 0.9% share
+   * - Murphi models
+     - ten broken variants (off-by-one absorb, ACK covering a range, close
+       applied directly, no ACK on absorb, no NAK retry, no stall and no
+       bypass, Q issuing during a miss, no reservation, ACK ignoring
+       reservations, write-back blocked)
+     - each assertion named in the design plan, section Protocol models,
+       fired on its variant
