@@ -129,6 +129,16 @@ typical-only SRAM views, so all of them are estimates until sign-off.
      - not run
      - not run
      - 27,631 placed
+   * - nack-r2
+     - b281f80 (configuration), nack-r1 database
+     - NACK
+     - whole sign-off
+     - +8.4
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - IR 1.37%, mutants 80%
 
 Hold before the clock tree is read with ideal clocks and is repaired at the
 clock tree stage. The top's utilization counts the partitions as macros and
@@ -146,7 +156,7 @@ Records:
   ``slice-p3.rst``
 - NACK partition and top placement (runs nack-p1, top-p1): ``nack-top-p1.rst``
 - Placement of the committed design (run place-r1): ``place-r1.rst``
-- NACK partition and slice routed to GDS (runs nack-r1, slice-r1):
+- NACK partition and slice routed to GDS (runs nack-r1, slice-r1, nack-r2):
   ``routed-r1.rst``
 - Top placement on the stitched partition views (run top-p2): ``top-p2.rst``
 - Project checks seen to fail on bad inputs: ``checks-fail.rst``

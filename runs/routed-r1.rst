@@ -81,3 +81,20 @@ Other observations:
   take about 5 ps back, so the B0 margin of 10 ps is not met yet.
 - The top was not routed: its placement was still being repaired for the
   scan ports, see run top-p2.
+
+Rerun of the NACK partition's sign-off (run nack-r2)
+----------------------------------------------------
+
+With every memory model in its configuration and all twelve bench runs, the
+sign-off command ran whole again on the same routed NACK database (commit
+b281f80's configuration). 25 checks now pass, among them bench, coverage,
+gate simulation and power (25.7 mW); setup +8.4 ps and hold +4.7 ps as
+before. Still failing:
+
+- mutants: 24 of 30 caught over all modules (80%, bar 85%); the control
+  draw passes. One survivor inverts a bit of the merge's queue-type select
+  that decides whether the picked event is a NAK.
+- IR drop: 1.37% on VDD and 1.22% on VSS at the descriptor queue macro,
+  against the partition's 0.9% share. The grid by the east edge needs more
+  straps.
+- record: no row in ``runs/signoff.csv`` yet.

@@ -39,7 +39,7 @@ that passes, and the A0 and B0 hand-off is still ahead.
 | Plain channels between partitions | at most 12 um | 6 um | top-p2 |
 | SLVT share of cells | at most 32% per level | 1.2% slice, 1.2% NACK, 1.0% top | place-r1, top-p2 |
 | Hold buffers | under 10% of cell area per level | 5.2% NACK partition, 6.9% slice; top not routed | nack-r1, slice-r1 |
-| Static IR drop | under 3% (0.9% partition, 2.0% top) | 0.45% slice; NACK partition and top not measured | slice-r1 |
+| Static IR drop | under 3% (0.9% partition, 2.0% top) | 0.45% slice; 1.37% NACK partition (over its share); top not measured | slice-r1, nack-r2 |
 | TX path inside the block | under 400 ps | 323 ps from `tx_ready`, 187 ps to the pins (NACK partition, routed) | own target script on nack-r1 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 18 of 20 | `signoff run --only ...,mutants` at 17d56d4 |
 | Coverage | 90% of lines and branches | 100% and 100% | same |
@@ -62,8 +62,11 @@ Open:
 
 - The NACK partition and the slice have reached GDS with no routing
   violations, and their whole `signoff run` passed every layout and timing
-  check, but not yet coverage, mutants, power and record (runs nack-r1 and
-  slice-r1; every miss is in `signoff/pending`). Both were made in a scratch
+  check. The NACK partition's rerun (nack-r2) also passes its bench,
+  coverage, gate simulation and power, and misses mutants (80% of 85%), IR
+  drop (1.37% against 0.9%) and record; the slice's coverage and mutants
+  have not been rerun with all twelve bench runs. Every miss is in
+  `signoff/pending`. Both were made in a scratch
   build before the flow was committed.
 - The top has not been routed, so it has had no whole `signoff run`.
 - `make signoff`, the B0 dry run and the B0 ECO.
