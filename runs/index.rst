@@ -156,7 +156,8 @@ Records:
   ``slice-p3.rst``
 - NACK partition and top placement (runs nack-p1, top-p1): ``nack-top-p1.rst``
 - Placement of the committed design (run place-r1): ``place-r1.rst``
-- NACK partition and slice routed to GDS (runs nack-r1, slice-r1, nack-r2):
+- NACK partition and slice routed to GDS (runs nack-r1, slice-r1, nack-r2,
+  slice-f2):
   ``routed-r1.rst``
 - Top placement on the stitched partition views (run top-p2): ``top-p2.rst``
 - Project checks seen to fail on bad inputs: ``checks-fail.rst``

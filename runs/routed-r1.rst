@@ -98,3 +98,13 @@ before. Still failing:
   against the partition's 0.9% share. The grid by the east edge needs more
   straps.
 - record: no row in ``runs/signoff.csv`` yet.
+
+Rerun of the slice's function checks (run slice-f2)
+---------------------------------------------------
+
+With all twelve bench runs, ``signoff run --only
+lock,design,bench,coverage,mutants`` on the slice (commit b281f80's
+configuration) reaches 100% of lines and branches and catches 90% of the
+mutants over all modules and 90% in control logic, so the slice's coverage
+and mutant misses of run slice-r1 are closed. One survivor holds the cache
+scanner's hand-off term ``~timeout_valid & ~found0`` at 1.

@@ -64,9 +64,9 @@ Open:
   violations, and their whole `signoff run` passed every layout and timing
   check. The NACK partition's rerun (nack-r2) also passes its bench,
   coverage, gate simulation and power, and misses mutants (80% of 85%), IR
-  drop (1.37% against 0.9%) and record; the slice's coverage and mutants
-  have not been rerun with all twelve bench runs. Every miss is in
-  `signoff/pending`. Both were made in a scratch
+  drop (1.37% against 0.9%) and record. The slice's coverage (100%) and
+  mutants (90% and 90%) pass at its own level since its bench takes all
+  twelve runs (slice-f2). Every miss is in `signoff/pending`. Both were made in a scratch
   build before the flow was committed.
 - The top has not been routed, so it has had no whole `signoff run`.
 - `make signoff`, the B0 dry run and the B0 ECO.
