@@ -36,7 +36,7 @@ FLOORPLAN_top := $(FLOW_DIR)/floorplan_top.tcl \
     $(foreach level,slice nack,$(foreach corner,ss tt ff,$(BUILD_$(level))/views_$(corner).key))
 PDN_slice := $(FLOW_DIR)/pdn.tcl
 PDN_nack := $(FLOW_DIR)/pdn.tcl
-PDN_top := $(FLOW_DIR)/pdn.tcl
+PDN_top := $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/pdn_top.tcl
 
 # The top's tree also balances the partitions' clock pins.
 CTS_slice := $(FLOW_DIR)/cts.tcl

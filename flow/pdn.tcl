@@ -19,22 +19,8 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # TOP GRID
-# The deck wants 45 nm between V6 cuts and pdngen packs them at 34 nm, and
-# the M8 to M9 array needs its own pitch, so both connections set one.
-# At pitches of 10.8 um on M7 and 21.6 um on M8 and M9, sign-off read 4.0%
-# of drop on VDD and 3.6% on VSS at the slices (run top-r1, limit 2%), so
-# the pitches are halved: each partition's M6 pins are fed every 5.4 um.
 if {$level eq "top"} {
-    add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 5.4 -offset 2.0
-    add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 10.8 -offset 4.0
-    add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 10.8 -offset 4.0
-    add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
-    add_pdn_connect -grid core -layers {M7 M8}
-    add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
-
-    define_pdn_grid -name partitions -macro -cells $partitions -voltage_domains CORE \
-        -halo [list $partition_halo $partition_halo $partition_halo $partition_halo]
-    add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+    source [file dirname [info script]]/pdn_top.tcl
 }
 
 # MACRO GRIDS

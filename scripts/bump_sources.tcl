@@ -9,8 +9,8 @@ set block [ord::get_db_block]
 # BUMP ARRAY
 # Each rail has a 16 um pad on a 43.2 um square grid, centred on a crossing
 # of its own M8 and M9 straps, and the other rail's array is offset by half
-# a pitch in x and y. Every pad feeds the M9 strap beneath it at points
-# 2 um apart.
+# a pitch in x and y. Every pad feeds each M9 strap of its rail beneath it
+# (three on the 5.4 um pitch) at points 2 um apart.
 set bump_pitch 43.2
 set pad_size 16.0
 set point_step 2.0
@@ -55,8 +55,11 @@ foreach net_name {VDD VSS} {
             if {$x - $pad_size / 2 < 0 || $x + $pad_size / 2 > $die_width
                 || $y - $pad_size / 2 < 0 || $y + $pad_size / 2 > $die_height} continue
             incr bumps
-            for {set offset [expr {-$pad_size / 2}]} {$offset <= $pad_size / 2} {set offset [expr {$offset + $point_step}]} {
-                lappend points [format {["M9", %.3f, %.3f]} $x [expr {$y + $offset}]]
+            foreach column $columns {
+                if {abs($column - $x) >= $pad_size / 2} continue
+                for {set offset [expr {-$pad_size / 2}]} {$offset <= $pad_size / 2} {set offset [expr {$offset + $point_step}]} {
+                    lappend points [format {["M9", %.3f, %.3f]} $column [expr {$y + $offset}]]
+                }
             }
         }
     }
