@@ -1,15 +1,14 @@
 # TOP TIMING SETTINGS
 # Settings of the top's repair sessions, after its constraints are read.
 #
-# A partition's timing view holds one delay for each arc, taken with the
-# partition's late derate of 1.05, and the top's early derate of 0.95 then
-# leaves it at about the nominal delay. Flat timing of run top-r1 applies
-# 0.95 to the same cells, and found hold 23.8 ps short at SS on a path
-# from a slice's output register to a top register (266 ps from the
-# slice's clock pin to its output, against 309 ps in the view), where the
-# views showed it met. The repair sessions therefore give the partition
-# instances an early cell derate of 0.90 (0.95 / 1.05), so that hold is
-# repaired against about the flat figure. Sign-off is unchanged.
+# A partition's timing view holds the late path's delay of each arc with
+# no derate, and sign-off derates it early by 0.95 like any cell. On
+# u_slice_1's vd_data[0] the view read hold 4.0 ps better than flat timing
+# with both halves of the boundary nets annotated (run top-r2), because the
+# partition's early path is shorter than its late one. The repair sessions
+# therefore give the partition instances an early cell derate of 0.90, so
+# that hold is repaired against at least the flat figure. Sign-off is
+# unchanged.
 #
 # Hold repair may use the HB delay cells, which the kit's pattern for weak
 # cells (*xp*) bars: they give more delay for their area than buffers, and
@@ -32,4 +31,51 @@ proc apply_top_timing_settings {} {
         fail "no HB delay cell in the libraries"
     }
     unset_dont_use $delay_cells
+}
+
+# PARTITION CLOCK ALIGNMENT
+proc partition_port_latency {partition {corner ss}} {
+    set path [file rootname [partition_view $partition lib $corner]]_latency.txt
+    if {![file exists $path]} {
+        fail "no port register latency $path"
+    }
+    set handle [open $path]
+    set text [read $handle]
+    close $handle
+    if {![regexp {port_register_latency_ps mean ([0-9.]+) } $text -> value]} {
+        fail "no mean port register latency in $path"
+    }
+    return $value
+}
+
+proc register_mean_arrival {} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock clk_core -clock_pins] {
+        set inst [$pin instance]
+        if {[[[sta::sta_to_db_inst $inst] getMaster] isBlock]} continue
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    return [expr {$total / $count}]
+}
+
+# Each partition's port registers against the mean arrival at the top's
+# own registers at SS, as the pin's arrival plus the view's port register
+# latency.
+proc report_partition_alignment {path} {
+    global partitions
+    set mean [register_mean_arrival]
+    set handle [open $path w]
+    puts $handle [format "%-10s %9s %9s %9s %9s" partition pin_ps internal_ps mean_ps offset_ps]
+    foreach inst [macro_instances] {
+        set partition [[$inst getMaster] getName]
+        if {$partition ni $partitions} continue
+        set arrival [get_property [get_pins [$inst getName]/clk_core] arrival_max_rise]
+        set internal [partition_port_latency $partition]
+        puts $handle [format "%-10s %9.1f %9.1f %9.1f %9.1f" [$inst getName] $arrival $internal $mean \
+            [expr {$arrival + $internal - $mean}]]
+    }
+    close $handle
+    puts [exec cat $path]
 }

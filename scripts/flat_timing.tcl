@@ -78,9 +78,249 @@ if {![link_design $top]} {
     finish
 }
 
+proc spef_nets {file wanted} {
+    set handle [open $file]
+    set names {}
+    set nets {}
+    set section ""
+    set keep 0
+    while {[gets $handle line] >= 0} {
+        set line [string trim $line]
+        if {$line eq ""} continue
+        switch -glob -- $line {
+            "\*NAME_MAP" { set section map; continue }
+            "\*D_NET *" {
+                set section net
+                set net [string map {\\ {}} [spef_name [lindex $line 1] $names]]
+                set keep [dict exists $wanted $net]
+                if {$keep} {
+                    dict set nets $net {conn {} caps {} res {}}
+                }
+                continue
+            }
+            "\*CONN" - "\*CAP" - "\*RES" { set part [string tolower [string range $line 1 end]]; continue }
+            "\*END" { set keep 0; continue }
+            "\*PORTS" - "\*POWER_NETS" - "\*GROUND_NETS" { set section other; continue }
+        }
+        if {$section eq "map"} {
+            if {[string index $line 0] eq "*"} {
+                dict set names [lindex $line 0] [lindex $line 1]
+            }
+            continue
+        }
+        if {!$keep} continue
+        set fields [split [regsub -all {\s+} $line " "] " "]
+        switch $part {
+            conn {
+                dict with nets $net {
+                    lappend conn [list [lindex $fields 0] [spef_name [lindex $fields 1] $names] [lindex $fields 2]]
+                }
+            }
+            cap {
+                dict with nets $net {
+                    lappend caps [list [lmap node [lrange $fields 1 end-1] { spef_name $node $names }] [lindex $fields end]]
+                }
+            }
+            res {
+                dict with nets $net {
+                    lappend res [list [spef_name [lindex $fields 1] $names] [spef_name [lindex $fields 2] $names] [lindex $fields 3]]
+                }
+            }
+        }
+    }
+    close $handle
+    return $nets
+}
+
+# A SPEF name with its name-map index resolved and escapes removed.
+proc spef_name {token names} {
+    set pin ""
+    if {[regexp {^(\*\d+)(:.*)?$} $token -> index pin]} {
+        set token [expr {[dict exists $names $index] ? [dict get $names $index] : $index}]
+    } elseif {[regexp {^(.*[^\\])(:[^:]+)$} $token -> token pin]} {
+    }
+    return [string map {\\ {}} $token]$pin
+}
+
+proc spef_escape {name} {
+    return [regsub -all {([][$.])} $name {\\\1}]
+}
+
+proc write_boundary_spef {file top_spef partition_spefs copies} {
+    # Top nets on partition pins, and the port nets each partition needs.
+    set top_wanted {}
+    set junctions {}
+    foreach instance $copies {
+        set name [get_full_name $instance]
+        foreach pin [get_pins -quiet $name/*] {
+            set net [get_nets -quiet -of_objects $pin]
+            if {![llength $net]} continue
+            set port [lindex [split [get_full_name $pin] /] end]
+            dict set top_wanted [get_full_name $net] 1
+            dict lappend junctions [get_full_name $net] [list $name $port [get_property $instance ref_name]]
+        }
+    }
+    set top_nets [spef_nets $top_spef $top_wanted]
+    set partition_nets {}
+    foreach {design spef} $partition_spefs {
+        set wanted {}
+        foreach {net list} $junctions {
+            foreach junction $list {
+                if {[lindex $junction 2] eq $design} {
+                    dict set wanted [lindex $junction 1] 1
+                }
+            }
+        }
+        dict set partition_nets $design [spef_nets $spef $wanted]
+    }
+
+    set handle [open $file w]
+    puts $handle "*SPEF \"ieee 1481-1999\"\n*DESIGN \"[current_design]\"\n*DATE \"\"\n*VENDOR \"\"\n*PROGRAM \"flat_timing.tcl\"\n*VERSION \"\""
+    puts $handle "*DESIGN_FLOW \"NAME_SCOPE LOCAL\" \"PIN_CAP NONE\"\n*DIVIDER /\n*DELIMITER :\n*BUS_DELIMITER \[\]"
+    puts $handle "*T_UNIT 1 NS\n*C_UNIT 1 PF\n*R_UNIT 1 OHM\n*L_UNIT 1 HENRY\n"
+    set written 0
+    dict for {net list} $junctions {
+        if {![dict exists $top_nets $net]} continue
+        set escaped [spef_escape $net]
+        set pins {}
+        set caps {}
+        set resistors {}
+        set nodes {}
+        set junction_nodes {}
+        set next 1000000
+        foreach junction $list {
+            lassign $junction instance port design
+            dict set junction_nodes "$instance:$port" $escaped:[incr next]
+        }
+        # top half
+        set top [dict get $top_nets $net]
+        foreach entry [dict get $top conn] {
+            lassign $entry kind node direction
+            if {[dict exists $junction_nodes $node]} continue
+            dict set pins $node $direction
+        }
+        foreach entry [dict get $top res] {
+            lassign $entry from to value
+            foreach side {from to} {
+                set node [set $side]
+                if {[dict exists $junction_nodes $node]} {
+                    set $side [dict get $junction_nodes $node]
+                } elseif {[string equal -length [string length $net:] $net: $node] && ![dict exists $pins $node]} {
+                    set $side $escaped:[string range $node [string length $net:] end]
+                } else {
+                    set $side [spef_escape_pin $node]
+                }
+                dict set nodes [set $side] 1
+            }
+            lappend resistors [list $from $to $value]
+        }
+        foreach entry [dict get $top caps] {
+            lassign $entry members value
+            foreach node $members {
+                set mapped [boundary_node $node $net $escaped $junction_nodes $pins]
+                if {[dict exists $nodes $mapped]} {
+                    if {![dict exists $caps $mapped]} { dict set caps $mapped 0.0 }
+                    dict set caps $mapped [expr {[dict get $caps $mapped] + $value}]
+                    break
+                }
+            }
+        }
+        # partition halves
+        set complete 1
+        foreach junction $list {
+            lassign $junction instance port design
+            set inner [dict get $partition_nets $design]
+            if {![dict exists $inner $port]} {
+                set complete 0
+                continue
+            }
+            set half [dict get $inner $port]
+            set offset [expr {$next + 1000000 * ([lsearch -exact $list $junction] + 1)}]
+            set local {}
+            foreach entry [dict get $half conn] {
+                lassign $entry kind node direction
+                if {$kind eq "*I"} {
+                    dict set pins $instance/$node $direction
+                }
+            }
+            foreach entry [dict get $half res] {
+                lassign $entry from to value
+                foreach side {from to} {
+                    set node [set $side]
+                    if {$node eq $port} {
+                        set $side [dict get $junction_nodes "$instance:$port"]
+                    } elseif {[string equal -length [string length $port:] $port: $node]} {
+                        set $side $escaped:[expr {$offset + [string range $node [string length $port:] end]}]
+                    } else {
+                        set $side [spef_escape_pin $instance/$node]
+                    }
+                    dict set nodes [set $side] 1
+                    dict set local $node [set $side]
+                }
+                lappend resistors [list $from $to $value]
+            }
+            foreach entry [dict get $half caps] {
+                lassign $entry members value
+                foreach node $members {
+                    if {[dict exists $local $node]} {
+                        set mapped [dict get $local $node]
+                        if {![dict exists $caps $mapped]} { dict set caps $mapped 0.0 }
+                        dict set caps $mapped [expr {[dict get $caps $mapped] + $value}]
+                        break
+                    }
+                }
+            }
+        }
+        if {!$complete} continue
+        set total 0.0
+        dict for {node value} $caps {
+            set total [expr {$total + $value}]
+        }
+        puts $handle "*D_NET $escaped $total\n*CONN"
+        dict for {node direction} $pins {
+            set kind [expr {[string first : $node] < 0 ? "*P" : "*I"}]
+            puts $handle "$kind [spef_escape_pin $node] $direction"
+        }
+        puts $handle "*CAP"
+        set index 0
+        dict for {node value} $caps {
+            puts $handle "[incr index] $node $value"
+        }
+        puts $handle "*RES"
+        set index 0
+        foreach resistor $resistors {
+            puts $handle "[incr index] [join $resistor { }]"
+        }
+        puts $handle "*END\n"
+        incr written
+    }
+    close $handle
+    return $written
+}
+
+# A pin as SPEF writes it: instance path, then the pin after the delimiter.
+proc spef_escape_pin {node} {
+    set colon [string last : $node]
+    if {$colon < 0} {
+        return [spef_escape $node]
+    }
+    return "[spef_escape [string range $node 0 [expr {$colon - 1}]]]:[string range $node [expr {$colon + 1}] end]"
+}
+
+proc boundary_node {node net escaped junction_nodes pins} {
+    if {[dict exists $junction_nodes $node]} {
+        return [dict get $junction_nodes $node]
+    }
+    if {[string equal -length [string length $net:] $net: $node] && ![dict exists $pins $node]} {
+        return $escaped:[string range $node [string length $net:] end]
+    }
+    return [spef_escape_pin $node]
+}
+
 # PARASITICS
 # Each copy of a partition is annotated from the partition's own SPEF.
 set partition_instances {}
+set partition_spefs {}
 foreach design $levels {
     set spef [level_file SPEF $design $signoff_root/$design/parasitics/$corner.spef]
     set copies [expr {$design eq $top ? {} : [get_cells -quiet -filter "ref_name == $design" *]}]
@@ -96,7 +336,23 @@ foreach design $levels {
         foreach instance $copies {
             read_spef -path [get_full_name $instance] $spef
         }
+        lappend partition_spefs $design $spef
     }
+}
+
+# BOUNDARY NETS
+# OpenSTA keeps a boundary net's two SPEF halves apart: the top's network
+# ends at the partition pin and the partition's starts at its port, so the
+# driver finds neither and the net is timed with pin loads only. Each such
+# net is joined here into one network under the top net's name, with the
+# partition pin as an internal node. Coupling caps are grounded, as
+# read_spef does anyway.
+if {[llength $partition_instances]} {
+    set boundary_spef $report_dir/boundary_$tag.spef
+    set joined [write_boundary_spef $boundary_spef \
+        [level_file SPEF $top $signoff_root/$top/parasitics/$corner.spef] $partition_spefs $partition_instances]
+    puts "boundary nets joined: $joined"
+    read_spef $boundary_spef
 }
 
 # CONSTRAINTS
@@ -176,16 +432,16 @@ proc has_loads {name} {
     }
     return 0
 }
-# OpenSTA lists a net that crosses into a partition as partially
-# annotated: the top's SPEF covers it up to the partition pin, and the
-# loads inside the partition are reported without parasitics from this
-# driver. How the partition's own SPEF of the port net enters these delays
-# was not examined; the count is printed and does not fail the check.
-set partial 0
-if {[regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+# A driver still listed as partially annotated sits on a boundary net
+# that was not joined, which OpenSTA times with pin loads only.
+if {![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+    problem "no count of partially annotated drivers in $annotation"
+} else {
     set text [string range $text 0 [expr {[string first "Found $partial partially" $text] - 1}]]
+    if {$partial > 0} {
+        problem "$partial partially annotated drivers, see $annotation"
+    }
 }
-puts "partially annotated drivers (loads inside a partition): $partial"
 if {![regexp {Found (\d+) unannotated drivers\.?\s*\n(.*)$} $text -> unannotated listed]} {
     problem "no count of unannotated drivers in $annotation"
 } else {
