@@ -21,7 +21,7 @@ set_output_delay {*}$outside -min 0 $spine_outputs
 
 # Descriptors, wired straight to the top's tx pins
 set_input_delay {*}$outside -max 750 [get_ports tx_ready]
-set_input_delay {*}$outside -min 0 [get_ports tx_ready]
+set_input_delay {*}$outside -min 10 [get_ports tx_ready]
 set_output_delay {*}$outside -max 750 [get_ports {tx_valid tx_desc*}]
 set_output_delay {*}$outside -min 0 [get_ports {tx_valid tx_desc*}]
 

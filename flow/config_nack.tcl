@@ -14,7 +14,7 @@ set placement_growth 1.08
 set placement_density 0.60
 
 # ROUTING AND POWER
-set route_threads 4
+set route_threads 6
 set min_signal_layer M2
 set max_signal_layer M6
 set supply_pin_layer M6

@@ -43,7 +43,8 @@ add_macro_halos $macro_halo
 set tx_region "right:[expr {$queue_bottom - 24}]-[expr {$queue_bottom - 2}]"
 set band_region "left:[expr {$band_bottom + 2}]-[expr {$band_top - 2}]"
 set_io_pin_constraint -pin_names [get_ports tx_*] -region $tx_region
-set_io_pin_constraint -pin_names [get_ports -filter "name !~ tx_*" *] -region $band_region
+set_io_pin_constraint -pin_names [get_ports {scan_in* scan_out*}] -region bottom:*
+set_io_pin_constraint -pin_names [get_ports -filter "name !~ tx_* && name !~ scan_in* && name !~ scan_out*" *] -region $band_region
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
 # TAPS
