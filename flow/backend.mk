@@ -3,9 +3,14 @@ BACKEND_COMMON := $(FLOW_COMMON) $(FLOW_DIR)/backend.tcl
 # The top merges the partitions' routed layouts into its own.
 FINAL_GDS_top := $(BUILD_slice)/final.gds $(BUILD_nack)/final.gds
 
+# The top's repair and report sessions read its own timing settings.
+TOP_TIMING_top := $(FLOW_DIR)/top_timing.tcl
+
 # BACK END
+# The ECO stage repairs what the extracted, routed database still misses
+# and routes the changed nets again.
 define backend_rules
-.PHONY: $(1)-stitch $(1)-cts $(1)-route $(1)-finish $(1)-final
+.PHONY: $(1)-stitch $(1)-cts $(1)-route $(1)-eco $(1)-finish $(1)-final
 
 $(1)-stitch: $(1)-place
 	@$(STAGE) $(BUILD_$(1)) stitch $(BUILD_$(1))/stitch.odb \
@@ -28,10 +33,16 @@ $(1)-route: $(1)-cts
 	    $(BUILD_$(1))/global_route.key -- \
 	    $(call flow_env,$(1)) $(OPENROAD) $(FLOW_DIR)/detail_route.tcl
 
-$(1)-finish: $(1)-route
+$(1)-eco: $(1)-route
+	@$(STAGE) $(BUILD_$(1)) eco $(BUILD_$(1))/eco.odb \
+	    $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extract.tcl $(TOP_TIMING_$(1)) $(FLOW_DIR)/config_$(1).tcl \
+	    $(BACKEND_COMMON) $(SDC_INPUTS_$(1)) $(BUILD_$(1))/detail_route.key -- \
+	    $(call flow_env,$(1)) $(OPENROAD) $(FLOW_DIR)/eco.tcl
+
+$(1)-finish: $(1)-eco
 	@$(STAGE) $(BUILD_$(1)) final $(BUILD_$(1))/final.gds \
-	    $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/config_$(1).tcl $(BACKEND_COMMON) $(SDC_INPUTS_$(1)) \
-	    $(BUILD_$(1))/detail_route.key $(FINAL_GDS_$(1)) -- \
+	    $(FLOW_DIR)/finish.tcl $(TOP_TIMING_$(1)) $(FLOW_DIR)/config_$(1).tcl $(BACKEND_COMMON) $(SDC_INPUTS_$(1)) \
+	    $(BUILD_$(1))/eco.key $(FINAL_GDS_$(1)) -- \
 	    $(call flow_env,$(1)) $(OPENROAD) $(FLOW_DIR)/finish.tcl
 endef
 

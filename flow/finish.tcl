@@ -1,7 +1,7 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/backend.tcl
 
-open_corners detail_route
+open_corners eco
 set block [ord::get_db_block]
 
 # SUPPLY CONNECTIONS
@@ -71,3 +71,7 @@ foreach corner [sta::scenes] {
 }
 write_backend_reports final
 report_port_skew $report_dir/final_port_skew.txt
+if {$level eq "top"} {
+    source [file dirname [info script]]/top_timing.tcl
+    report_partition_alignment $report_dir/final_partition_alignment.txt
+}

@@ -1,0 +1,225 @@
+set flow_dir [file dirname [info script]]
+source $flow_dir/common.tcl
+source $flow_dir/backend.tcl
+
+set input_stage [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "detail_route"}]
+set output_stage [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "eco"}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10}]
+
+# Extraction drops the router's patches from the database in memory, so
+# each extraction runs in an OpenROAD session of its own.
+proc extract_stage {stage spef} {
+    global flow_dir
+    set ::env(EXTRACT_STAGE) $stage
+    set ::env(SPEF_FILE) $spef
+    if {[catch {exec openroad -no_init -exit $flow_dir/extract.tcl >@ stdout 2>@ stderr} message]} {
+        fail "extraction of $stage failed: $message"
+    }
+    if {![file exists $spef]} {
+        fail "extraction of $stage wrote no $spef"
+    }
+}
+
+proc read_routed_parasitics {spef} {
+    foreach corner [sta::scenes] {
+        read_spef -corner $corner $spef
+    }
+}
+
+# EXTRACTED TIMING OF THE ROUTED DATABASE
+extract_stage $input_stage $build_dir/${output_stage}_input.spef
+open_corners $input_stage
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_flow_constraints
+if {$level eq "top"} {
+    source $flow_dir/top_timing.tcl
+    apply_top_timing_settings
+}
+set_parasitics
+apply_dont_use
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
+read_routed_parasitics $build_dir/${output_stage}_input.spef
+write_backend_reports ${output_stage}_before
+
+# REPAIR
+# Every net that is changed below is estimated from placement, the rest
+# keep their extracted parasitics. The clock network, macros and
+# partitions are left as routed.
+proc is_fill {inst} {
+    set master [[$inst getMaster] getName]
+    return [expr {[string match FILLER* $master] || [string match DECAP* $master]}]
+}
+
+set before [dict create]
+foreach inst [$block getInsts] {
+    if {[is_fill $inst]} continue
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+
+# LEGALIZE
+# Fill stays where it was except in a window around each new or resized
+# cell, so that the router meets the same neighbours everywhere else. With
+# all fill taken out and put back, the router kept over a hundred M1 and M2
+# spacing violations at the pins of unchanged cells in a trial on the
+# slice. Only new and resized cells may move, so the untouched cells and
+# the fill are locked around the legalizer.
+set added {}
+set resized {}
+foreach inst [$block getInsts] {
+    if {[is_fill $inst]} continue
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        lappend added $inst
+    } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        lappend resized $inst
+    }
+}
+set row_dbu [to_dbu $row_height]
+set margin [to_dbu 3.0]
+set windows [dict create]
+foreach inst [concat $added $resized] {
+    set box [$inst getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set left [expr {[$box xMin] - $width - $margin}]
+    set right [expr {[$box xMax] + $width + $margin}]
+    set first [expr {[$box yMin] / $row_dbu - 1}]
+    for {set row $first} {$row <= $first + 2} {incr row} {
+        dict lappend windows $row [list $left $right]
+    }
+}
+set cleared {}
+foreach inst [$block getInsts] {
+    if {![is_fill $inst]} continue
+    set box [$inst getBBox]
+    set row [expr {[$box yMin] / $row_dbu}]
+    if {![dict exists $windows $row]} continue
+    foreach window [dict get $windows $row] {
+        if {[$box xMax] > [lindex $window 0] && [$box xMin] < [lindex $window 1]} {
+            lappend cleared $inst
+            break
+        }
+    }
+}
+foreach inst $cleared {
+    odb::dbInst_destroy $inst
+}
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        || [is_fill $inst]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+set moved {}
+foreach inst [concat $added $resized] {
+    if {[dict exists $before [$inst getName]] && [lindex [dict get $before [$inst getName]] 1] ne [$inst getLocation]} {
+        lappend moved $inst
+    }
+}
+set removed 0
+dict for {name record} $before {
+    if {[$block findInst $name] eq "NULL"} {
+        incr removed
+    }
+}
+
+# REROUTE
+# The wires of every net on a new, resized or moved cell are taken out
+# and routed again from the incremental global route's guides.
+set rerouted [dict create]
+foreach inst [concat $added $resized] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        dict set rerouted [$net getName] $net
+    }
+}
+dict for {name net} $rerouted {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental -congestion_report_file $report_dir/${output_stage}_congestion.rpt
+puts [format "ECO changes: %d added, %d resized (%d moved), %d removed, %d nets rerouted, %d fill cells cleared" \
+    [llength $added] [llength $resized] [llength $moved] $removed [dict size $rerouted] [llength $cleared]]
+
+# The cleared windows are filled with filler cells only. Decap cells carry
+# M1 shapes of their own, which meet the wires that were routed past the
+# window before the ECO; filler cells carry only the rails.
+set fill_cells {}
+foreach vt {L R SL} {
+    lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement -prefix FILL_${output_stage}_${input_stage}_ $fill_cells
+global_connect
+check_placement -verbose -report_file_name $report_dir/check_placement_${output_stage}.rpt
+
+# The router can stop on a pin without an access point on a net that the
+# ECO did not touch, next to a new cell (DRT-1231). Such a net's wires are
+# taken out as well and the route is run again, at most three times.
+proc eco_detailed_route {drc_report} {
+    set block [ord::get_db_block]
+    for {set attempt 1} {$attempt <= 3} {incr attempt} {
+        if {![catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]} {
+            return
+        }
+        if {![string match *DRT-1231* $message]} {
+            fail "detailed routing after the ECO stopped: $message"
+        }
+        set freed 0
+        foreach {match inst_name pin_name} [regexp -all -inline {for (\S+)/([^\s/(]+)} $message] {
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} continue
+            set iterm [$inst findITerm $pin_name]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+            set wire [[$iterm getNet] getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr freed
+            }
+        }
+        if {!$freed} {
+            fail "detailed routing after the ECO stopped on a pin whose net could not be found: $message"
+        }
+        puts "ECO route attempt $attempt stopped on DRT-1231; $freed more nets are routed again"
+    }
+    fail "detailed routing after the ECO stopped three times on DRT-1231"
+}
+
+if {[dict size $rerouted]} {
+    set_thread_count $route_threads
+    set drc_report $report_dir/${output_stage}_drc.rpt
+    eco_detailed_route $drc_report
+    set handle [open $drc_report]
+    set violations [regexp -all -line {^\s*violation type} [read $handle]]
+    close $handle
+    if {$violations} {
+        fail "$violations routing violations remain after the ECO, see $drc_report"
+    }
+}
+save_stage $output_stage
+
+# EXTRACTED TIMING AFTER THE ECO
+extract_stage $output_stage $build_dir/$output_stage.spef
+read_routed_parasitics $build_dir/$output_stage.spef
+write_backend_reports $output_stage
+set summary [open $report_dir/${output_stage}_summary.txt a]
+puts $summary "eco_added [llength $added]"
+puts $summary "eco_resized [llength $resized]"
+puts $summary "eco_moved [llength $moved]"
+puts $summary "eco_removed $removed"
+puts $summary "eco_rerouted_nets [dict size $rerouted]"
+close $summary
