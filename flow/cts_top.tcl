@@ -17,6 +17,58 @@ set clock_buffer BUFx12_ASAP7_75t_L
 clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer \
     -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
+# CLOCK TRUNK
+# The tree builder's wire repair fills the 210 um from clk_core to the root
+# with BUFx2 to BUFx6f cells, 230 ps at SS in a trial. Every path from a
+# port to a partition carries the derates on the whole insertion delay, so
+# the trunk is rebuilt from the tree's buffer every 40 um.
+set block [ord::get_db_block]
+set trunk_net [[$block findBTerm clk_core] getNet]
+set trunk_buffers {}
+while {1} {
+    set loads {}
+    foreach iterm [$trunk_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] != 1} break
+    set inst [[lindex $loads 0] getInst]
+    if {![string match wire* [$inst getName]]} break
+    lappend trunk_buffers $inst
+    set trunk_net [[$inst findITerm Y] getNet]
+}
+set port_net [[$block findBTerm clk_core] getNet]
+if {[llength $trunk_buffers]} {
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $port_net
+    }
+    foreach inst $trunk_buffers {
+        set net [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        if {[llength [$net getITerms]] == 0} {
+            odb::dbNet_destroy $net
+        }
+    }
+}
+estimate_parasitics -placement
+set port_box [[$block findBTerm clk_core] getBBox]
+set trunk_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set trunk_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+lassign [[lindex $loads 0] getAvgXY] - root_x root_y
+set trunk_pins [lmap iterm $loads {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+set span [microns [expr {abs($root_x - $trunk_x) + abs($root_y - $trunk_y)}]]
+set steps [expr {int(ceil($span / 40.0))}]
+for {set step 1} {$step < $steps} {incr step} {
+    set fraction [expr {double($step) / $steps}]
+    insert_buffer -buffer_cell $clock_buffer -load_pins $trunk_pins \
+        -location [list [microns [expr {$trunk_x + ($root_x - $trunk_x) * $fraction}]] \
+            [microns [expr {$trunk_y + ($root_y - $trunk_y) * $fraction}]]] \
+        -buffer_name clktrunk_$step -net_name clktrunk_$step
+}
+puts [format "Clock trunk: %d wire buffers replaced by %d over %.1f um" [llength $trunk_buffers] [expr {max($steps - 1, 0)}] $span]
+
 # STRONGER LEAF DRIVERS
 # Leaf nets behind the completion buffers' clock gates, which the tree
 # builder loads up to the buffer's capacitance limit, reached 67 ps at the
@@ -48,62 +100,138 @@ set upsized [dict size $slow_drivers]
 puts "Clock buffers swapped for BUFx24 over $leaf_limit ps at SS: $upsized"
 
 # PARTITION CLOCK PINS
-# The tree builder left the partitions' registers up to 140 ps ahead of the
-# top's own on the first trial, which broke hold on every path from a
-# partition to the top. Each clock pin gets delay buffers until its arrival
-# plus the mean latency of the partition's port registers, from the slow
-# view's session, meets the mean arrival at the top's registers.
-proc view_latency {partition} {
-    set path [file rootname [partition_view $partition lib ss]]_latency.txt
-    if {![file exists $path]} {
-        fail "no port register latency $path"
+# Each partition's clock pin is fed from the root of the tree builder's
+# macro tree by its own chain of clock buffers at most 40 um apart, and
+# then takes delay buffers beside the pin until its arrival plus the mean
+# latency of the partition's port registers, from the slow view's session,
+# meets the mean arrival at the top's registers. The tree builder had hung
+# the NACK partition's pin behind a leaf buffer 165 um from its parent and
+# 105 um from the pin, and on extracted wires that pin arrived 71 ps
+# earlier than this stage estimated (run top-r2), which left the
+# partition's port registers 84 ps ahead of the mean.
+proc macro_tree_root {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return ""
+        }
+        if {[llength [[$input getNet] getBTerms]]} {
+            return $net
+        }
+        set net [$input getNet]
     }
-    set handle [open $path]
-    set text [read $handle]
-    close $handle
-    if {![regexp {port_register_latency_ps mean ([0-9.]+) } $text -> value]} {
-        fail "no mean port register latency in $path"
-    }
-    return $value
+    return ""
 }
 
-proc register_mean_arrival {} {
-    set total 0.0
-    set count 0
-    foreach pin [all_registers -clock clk_core -clock_pins] {
-        set inst [$pin instance]
-        if {[[[sta::sta_to_db_inst $inst] getMaster] isBlock]} continue
-        set total [expr {$total + [get_property $pin arrival_max_rise]}]
-        incr count
+proc remove_unloaded_clock_buffers {} {
+    set block [ord::get_db_block]
+    set removed 0
+    while {1} {
+        set found {}
+        foreach inst [$block getInsts] {
+            if {![string match clkbuf_* [$inst getName]]} continue
+            set net [[$inst findITerm Y] getNet]
+            if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
+            lappend found $inst
+        }
+        if {![llength $found]} break
+        foreach inst $found {
+            set net [[$inst findITerm Y] getNet]
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} {
+                odb::dbNet_destroy $net
+            }
+            incr removed
+        }
     }
-    return [expr {$total / $count}]
+    return $removed
 }
 
+# The chain starts from the latest node of the ungated tree that still
+# leaves it time to reach the pin, at about 32 ps for each 40 um step at
+# SS, and whose own input wire is no longer than a step. Paths between a partition and the top then share more of the tree,
+# and pessimism removal takes the derates off that part: from the first
+# wire buffer at the clock port, tx_ready into the NACK partition had a
+# window of -13 ps between setup at SS and hold at FF in a trial.
 estimate_parasitics -placement
 set block [ord::get_db_block]
 set target [register_mean_arrival]
 puts [format "clk_core registers' mean arrival at SS: %.1f ps" $target]
+set chain_step 40.0
+set step_delay 32.0
+set taps {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match BUFx* [[$inst getMaster] getName]]} continue
+    if {![string match clkbuf_* $name] && ![string match delaybuf_* $name]} continue
+    if {![string match *_clk_core $name] && ![string match *_clk_core_regs $name]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} continue
+    lassign [[$inst findITerm Y] getAvgXY] - x y
+    set input [[$inst findITerm A] getNet]
+    if {$input eq "NULL" || [$input getFirstOutput] eq "NULL"} continue
+    lassign [[$input getFirstOutput] getAvgXY] - from_x from_y
+    if {abs($x - $from_x) + abs($y - $from_y) > [to_dbu $chain_step]} continue
+    lappend taps [list $net [get_property [get_pins $name/Y] arrival_max_rise] $x $y]
+}
 foreach inst [macro_instances] {
     set partition [[$inst getMaster] getName]
     if {$partition ni $partitions} continue
     set name [$inst getName]
-    set internal [view_latency $partition]
+    set internal [partition_port_latency $partition]
+    set iterm [$inst findITerm clk_core]
+    lassign [$iterm getAvgXY] - pin_x pin_y
+    set root_net [macro_tree_root $iterm]
+    if {$root_net eq ""} {
+        fail "no macro tree root above $name/clk_core"
+    }
+    set latest -1.0
+    foreach tap $taps {
+        lassign $tap net arrival x y
+        set span [microns [expr {abs($pin_x - $x) + abs($pin_y - $y)}]]
+        set reach [expr {$arrival + max(1, ceil($span / $chain_step)) * $step_delay}]
+        if {$reach <= $target - $internal - 10.0 && $arrival > $latest} {
+            set latest $arrival
+            set root_net $net
+        }
+    }
+    lassign [[$root_net getFirstOutput] getAvgXY] - root_x root_y
+    lassign [$iterm getAvgXY] - pin_x pin_y
+    $iterm disconnect
+    $iterm connect $root_net
+    estimate_parasitics -placement
+    set pin [get_pins $name/clk_core]
+    set span [microns [expr {abs($pin_x - $root_x) + abs($pin_y - $root_y)}]]
+    set steps [expr {max(1, int(ceil($span / $chain_step)))}]
+    for {set step 1} {$step <= $steps} {incr step} {
+        set fraction [expr {double($step) / $steps}]
+        set location [list [microns [expr {$root_x + ($pin_x - $root_x) * $fraction}]] \
+            [microns [expr {$root_y + ($pin_y - $root_y) * $fraction}]]]
+        insert_buffer -buffer_cell $clock_buffer -load_pins $pin -location $location \
+            -buffer_name clkdelay_${name}_chain_$step -net_name clkdelay_${name}_chain_$step
+    }
+    estimate_parasitics -placement
     set added 0
     while {1} {
-        set pin [get_pins $name/clk_core]
         set arrival [get_property $pin arrival_max_rise]
         set short [expr {$target - $internal - $arrival}]
-        if {$short < 12.0 || $added >= 12} break
-        set iterm [[$block findInst $name] findITerm clk_core]
-        lassign [$iterm getAvgXY] - x y
+        if {$short < 12.0 || $added >= 16} break
         insert_buffer -buffer_cell $clock_buffer -load_pins $pin \
-            -location [list [microns $x] [microns $y]] -buffer_name clkdelay_${name}_$added -net_name clkdelay_${name}_$added
+            -location [list [microns $pin_x] [microns $pin_y]] \
+            -buffer_name clkdelay_${name}_$added -net_name clkdelay_${name}_$added
         incr added
         estimate_parasitics -placement
     }
-    puts [format "%s/clk_core: %d delay buffers, arrival %.1f ps, internal %.1f ps, %.1f ps short of %.1f" \
-        $name $added $arrival $internal $short $target]
+    puts [format "%s/clk_core: tap %s, chain of %d buffers over %.1f um, %d delay buffers, arrival %.1f ps, internal %.1f ps, %.1f ps short of %.1f" \
+        $name [$root_net getName] $steps $span $added $arrival $internal $short $target]
 }
+puts "Macro tree buffers left without loads and removed: [remove_unloaded_clock_buffers]"
+estimate_parasitics -placement
 detailed_placement
 
 # PORT BUDGETS ON THE TREE
@@ -367,4 +495,5 @@ check_placement -verbose -report_file_name $report_dir/check_placement_cts.rpt
 estimate_parasitics -placement
 write_backend_reports cts
 report_port_skew $report_dir/cts_port_skew.txt
+report_partition_alignment $report_dir/cts_partition_alignment.txt
 save_stage cts

@@ -56,8 +56,19 @@ set_io_pin_constraint -pin_names [get_ports {rx0_* rx1_* rx_time*}] -region left
 set_io_pin_constraint -pin_names [get_ports vd*] -region top:$core_left-$west_column
 set_io_pin_constraint -pin_names [get_ports tx_*] -region right:[expr {$tx_bottom - 4}]-[expr {$tx_top + 4}]
 set_io_pin_constraint -pin_names [get_ports clk_core] -region bottom:$south_gap_left-$south_gap_right
-set_io_pin_constraint -pin_names [get_ports {ahb_* scan_* test_mode rst_* clk_fabric}] \
-    -region bottom:$core_left-$west_column
+# The NACK partition's chains enter and leave on its south edge, so their
+# ports stand on the south edge beneath it. From the west end they ran
+# about 450 um and reached 374 ps of transition (run top-r2).
+lassign [box_of $nack] nack_left - nack_right
+set nack_scan_ports [get_ports {scan_in[8] scan_in[9] scan_out[8] scan_out[9]}]
+set_io_pin_constraint -pin_names $nack_scan_ports -region bottom:$nack_left-$nack_right
+set test_ports {}
+foreach port [get_ports {ahb_* scan_* test_mode rst_* clk_fabric}] {
+    if {[lsearch -exact $nack_scan_ports $port] < 0} {
+        lappend test_ports $port
+    }
+}
+set_io_pin_constraint -pin_names $test_ports -region bottom:$core_left-$west_column
 
 # The TX port buffers stand in the strip east of the NACK partition, between
 # its descriptor pins and the ports.

@@ -45,4 +45,5 @@ global_route -congestion_report_file $report_dir/congestion.rpt -congestion_iter
 estimate_parasitics -global_routing
 write_backend_reports global_route
 report_port_skew $report_dir/global_route_port_skew.txt
+report_partition_alignment $report_dir/global_route_partition_alignment.txt
 save_stage global_route
