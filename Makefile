@@ -12,6 +12,8 @@ include flow/flow.mk
 include flow/backend.mk
 include model/murphi/model.mk
 include scripts/checks.mk
+include scripts/handoff.mk
+include eco/b0.mk
 
 # FUNCTION
 model-test:
@@ -61,11 +63,13 @@ top-bumps: top-pdn
 	$(call flow_env,top) STAGE=pdn OUTPUT=signoff/rrt_top_bumps.toml $(OPENROAD) scripts/bump_sources.tcl
 
 # SIGN-OFF
-# Every level is rebuilt to GDS, then the command runs whole on each level
-# and the project's own checks follow. Every step runs before the count.
-SIGNOFF_LEVELS := rrt_slice rrt_nack rrt_top
+# Every level is rebuilt to GDS, A0 and then B0, then the command runs whole
+# on each level and the project's own checks follow. Every step runs
+# before the count. The B0 top's levels check reads the B0 partition runs
+# from the folders given here.
+SIGNOFF_LEVELS := rrt_slice rrt_nack rrt_top rrt_slice_b0 rrt_nack_b0 rrt_top_b0
 
-signoff: final
+signoff: final b0
 	@mkdir -p $(BUILD_ROOT)/signoff; \
 	failed=0; \
 	for design in $(SIGNOFF_LEVELS); do \
@@ -79,5 +83,7 @@ signoff: final
 	$(MAKE) --no-print-directory own-checks || failed=$$((failed + 1)); \
 	echo "=== b0 dry run"; \
 	$(MAKE) --no-print-directory b0-dry-run || failed=$$((failed + 1)); \
-	echo "signoff: $$failed of $(words $(SIGNOFF_LEVELS) own-checks b0-dry-run) steps failed"; \
+	echo "=== b0 count"; \
+	$(MAKE) --no-print-directory b0-count || failed=$$((failed + 1)); \
+	echo "signoff: $$failed of $(words $(SIGNOFF_LEVELS) own-checks b0-dry-run b0-count) steps failed"; \
 	test $$failed -eq 0

@@ -1,7 +1,7 @@
 # OWN CHECKS
 # Checks that the sign-off command does not make. Each target runs every
 # level, mode or corner before it fails, and a check that cannot run fails.
-.PHONY: scan-shift xcheck flat-timing targets b0-dry-run own-checks
+.PHONY: scan-shift xcheck flat-timing targets b0-dry-run b0-count own-checks
 
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
@@ -14,6 +14,7 @@ TARGETS_DIR := build/check_targets
 B0_BUILD_ROOT ?= build
 B0_DIR ?= build/b0_dry_run
 B0_BUDGET_PCT ?= 3
+B0_COUNT_DIR ?= build/b0_count
 
 scan-shift:
 	@failed=0; \
@@ -105,6 +106,27 @@ b0-dry-run:
 	        || failed=$$((failed + 1)); \
 	done; \
 	echo "b0-dry-run: $$failed of $(words $(CHECK_LEVELS)) levels failed"; \
+	test $$failed -eq 0
+
+# B0 ECO COUNT
+# Each level's B0 final database against its start, the copy of the A0
+# final database.
+b0-count:
+	@failed=0; \
+	for level in $(CHECK_LEVELS); do \
+	    output=$(B0_COUNT_DIR)/$$level; \
+	    mkdir -p $$output; \
+	    log=$$output/b0_count.log; \
+	    env DESIGN=rrt_$$level START=$(B0_ROOT)/rrt_$$level/a0.odb FINAL=$(B0_ROOT)/rrt_$$level/final.odb \
+	        BUDGET_PCT=$(B0_BUDGET_PCT) OUTPUT_DIR=$$output \
+	        openroad -no_init -exit scripts/b0_count.tcl > $$log 2>&1; \
+	    status=$$?; \
+	    grep -E '^(b0-count|Error)' $$log || echo "b0-count rrt_$$level: no result, see $$log"; \
+	    if [ $$status -ne 0 ] || ! tail -n 1 $$log | grep -q ': PASS$$'; then \
+	        failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	echo "b0-count: $$failed of $(words $(CHECK_LEVELS)) levels failed"; \
 	test $$failed -eq 0
 
 own-checks:
