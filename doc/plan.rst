@@ -660,7 +660,16 @@ were legalized into the corner south of the partition and their nets
 overflowed global routing in the 1 um left beside it (run top-r1 therefore
 left the TX outputs unbuffered, which sign-off's port-buffer rule fails).
 Plain channels between partitions are 6 um, within the 12 um limit.
-Leftover space in the west block takes decap and spare cells.
+
+The west block's width is set by the outline, not by its cells. The
+partitions fix the height at 244 um (two slice rows and the spine, or the
+NACK partition), and the partitions, channels and TX strip take 339 um of
+the width. A 120 um west block brings the top to 459 by 244 um (1.9 to 1)
+and 112,099 um2, inside the 2:1 shape and the area goal. Its own logic
+needs far less: in run top-r2 the west block held 14,564 cells with
+2,160 um2 of area, 7.4% of its 29,030 um2, and decap filled 26,353 um2 of
+the rest. We place no spare cells, because the B0 change is an ECO on all
+layers.
 
 Clocking
 --------
@@ -670,10 +679,17 @@ the spine centre through that channel. Each partition builds its own tree,
 and the top's tree balances its own registers and the partitions' clock
 pins with the latencies of their timing views. The tree builder matches a
 partition's pin to the registers only coarsely, so after the tree each
-partition's clock pin gets delay buffers until its arrival plus the mean
-latency of the partition's port registers (written beside its slow view,
-from the session that writes the view) meets the mean arrival at the top's
-registers at SS. At the top, a clock buffer whose registers see more than
+partition's clock pin is fed from the root of the macro tree by a chain of
+clock buffers at most 40 um apart, and then gets delay buffers until its
+arrival plus the mean latency of the partition's port registers (written
+beside its slow view, from the session that writes the view) meets the
+mean arrival at the top's registers at SS. The short steps keep the
+estimate close to the extracted figure. In run top-r2 the NACK partition's
+pin hung behind a leaf buffer 165 um from its parent and 105 um from the
+pin, arrived 71 ps earlier on extracted wires than the tree stage had
+estimated, and put the partition's port registers 84 ps ahead of the mean,
+outside sign-off's port-skew window. Each stage reports every partition's
+offset from the mean. At the top, a clock buffer whose registers see more than
 70 ps at SS becomes a BUFx24, since leaf nets behind the completion
 buffers' clock gates broke sign-off's 60 ps clock slew at TT (67 ps, run
 top-r1). A port register more than 30 ps from the mean arrival moves to a
@@ -681,13 +697,18 @@ nearby leaf net that arrives near the mean, or, where none is near, takes
 its own tap on the tree with delay buffers, because the tree builder's
 wire buffers on long leaf nets leave registers behind them late.
 
-A view holds one delay for each arc, taken with the partition's late
-derate, so the top's early derate leaves it near the nominal delay while
-flat timing derates the same cells early: flat timing of run top-r1 found
-hold 23.8 ps short at SS from a slice's output register to a top register
-where the views showed it met. The top's repair stages therefore give the
-partition instances an early cell derate of 0.90 (0.95 / 1.05), and may
-use the HB delay cells for hold; sign-off's constraints are unchanged.
+The design is closed against sign-off, which times the top with the
+partitions' views. Flat timing reads every level's netlist and extracted
+parasitics, with the two halves of each boundary net joined into one, and
+must agree. A view holds the late path's delay of each arc with no derate,
+and sign-off derates it early by 0.95 like any cell, so it reads hold a few
+picoseconds better than flat timing where a partition's early path is
+shorter (4.0 ps on ``u_slice_1``'s ``vd_data[0]`` in run top-r2). The top's
+repair stages therefore give the partition instances an early cell derate
+of 0.90, and may use the HB delay cells for hold. In run top-r2 the flat
+script still timed the boundary nets with pin loads only, and found hold
+misses of 18 to 27 ps on the slices' verdict outputs that joined parasitics
+do not show.
 The SRAM clock pins are
 taken off the tree builder's macro tree and hung on the register tree, so
 that an SRAM is not clocked far ahead of its flops. Port budgets count from
@@ -703,10 +724,25 @@ The partitions carry their grid up to M6 with M6 supply pins. The top adds
 M7, M8 and M9, with M8 and M9 for power only, and is fed from a bump pattern
 given to sign-off as its power sources. The top's straps are 0.544 um wide
 on a 5.4 um pitch on M7, so that every partition's M6 pins are fed every
-5.4 um, and 1.6 um wide on a 10.8 um pitch on M8 and M9; at twice those
-pitches sign-off read 4.0% of drop on VDD at the slices (run top-r1). The static drop limit of 3% is
-split into 0.9% inside a partition and 2.0% at the top, because the drops
-add. Macro power is taken as 6 mW for each 256x128, 4 mW for each 256x64
+5.4 um. M8 and M9 are 1.6 um wide with 1.0 um of spacing, the LEF's
+spacing beside straps over 1 um wide, on the same 5.4 um pitch. The static
+drop limit of 3% is split into 0.9% inside a partition and 2.0% at the top,
+because the drops add.
+
+Sign-off draws each partition's current at the middle of its M6 pins. The
+grid took three attempts, each judged on the drop map of the one before:
+
+- M7 on 10.8 um and M8 and M9 on 21.6 um read 4.0% on VDD and 3.6% on VSS
+  at the slices (run top-r1).
+- At half those pitches the drop fell to 2.46% and 2.21% (run top-r2). Of
+  the 17.2 mV at ``u_slice_3``, about 9.6 mV was lost between the bumps and
+  M7, most of it along 12 um of M8 from the bump's strap to the pin line,
+  0.8 mV in the V6 cuts and 8.5 mV in the partition's M6 pins.
+- M8 and M9 on 5.4 um, with each pad feeding every strap of its rail
+  beneath it, read 1.45% on VDD and 1.33% on VSS on the database of run
+  top-r2 with its grid rebuilt that way (run top-r2g). M7 keeps its straps,
+  so signal tracks are unchanged.
+ Macro power is taken as 6 mW for each 256x128, 4 mW for each 256x64
 and 3 mW for each smaller macro.
 
 The descriptor queue in the NACK partition is only 8.36 um wide, so the
@@ -728,8 +764,9 @@ both at the ends of cell rows beside a macro halo, and 0.41% at the queue.
 The bumps are 16 um pads. Each supply has its own array on a 43.2 um
 square grid, centred on crossings of its own M8 and M9 straps, and the two
 arrays are offset by half a pitch in both directions, so neighbouring bumps
-are 30.5 um apart. Each pad feeds the M9 strap beneath it, and sign-off
-takes points 2 um apart along that strap as the supply's sources
+are 30.5 um apart. Each pad feeds the three M9 straps of its rail beneath
+it, and sign-off takes points 2 um apart along those straps as the supply's
+sources
 (``make top-bumps`` writes them from the top's grid).
 
 Scan and test
@@ -812,12 +849,19 @@ The repeater chain keeps slews under 80 ps, so it also meets the B0 limit of
 - Output: (300 x 0.50 + 28) x 1.05 + 30 = 217 ps, rounded up to 250 ps.
 - Minimum delays are 0 in both directions.
 
-The descriptor port of the NACK partition goes straight to the top's pins.
-Its budget is the specification's 720 ps plus 30 ps for the top's port
-buffer and the short wire from the partition's east edge, so 750 ps in and
-out. That leaves 1111.1 - 35 - 750 = 326 ps inside the partition for
-``tx_ready`` to reach the output buffer's load enable and for clock-to-output
-on ``tx_desc``.
+The descriptor port of the NACK partition goes straight to the top's pins,
+so its budgets follow the top's boundary path. In run top-r2 ``tx_ready``
+took 3.3 ps through the port and 16.1 ps through its port buffer at SS, on
+top of the specification's 720 ps, and 10.5 ps for both at FF with the
+minimum external delay of 0. The partition therefore takes 750 ps as the
+maximum delay in and out (740 ps rounded up for the wire from its east
+edge) and 10 ps as the minimum input delay of ``tx_ready``, so that its
+hold buffers on that input cover only what the top's own path does not.
+Both budgets count from the mean arrival at the partition's port
+registers, which the top's tree brings to the mean arrival at the top's
+registers (see Clocking). That leaves 1111.1 - 35 - 750 = 326 ps inside the
+partition for ``tx_ready`` to reach the output buffer's load enable and for
+clock-to-output on ``tx_desc``.
 
 The scan chains run straight from the top's pins to the partitions. In
 shift mode the top gives the tester 3000 ps (30% of 10 ns). The longest top
