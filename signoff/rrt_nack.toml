@@ -17,10 +17,12 @@ sdc = ["constraints/rrt_nack_shift.sdc"]
 # Port budgets: the top's clock-to-output plus the spine wire on inputs,
 # and the spine wire plus the top's setup on outputs (design plan,
 # section Partition port budgets).
-# The descriptor port adds the short top-level path to the tx pins.
+# The descriptor port adds the short top-level path to the tx pins, and
+# tx_ready's minimum delay is that path's at FF (design plan, section
+# Partition port budgets).
 [[timing.port]]
 name = "tx_*"
-input_ns = [0.0, 0.75]
+input_ns = [0.010, 0.75]
 output_ns = [0.0, 0.75]
 
 [[timing.port]]
