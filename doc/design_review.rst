@@ -194,3 +194,76 @@ marked so.
        waits with ``ahb_hreadyout`` low until then.
      - ``test=fabric_reset`` (reset during a waiting write, access in the
        first cycle after).
+
+Review of the first full pass
+-----------------------------
+
+The first full pass of the committed flow (runs nack-r3, slice-r2, top-r1
+and top-r2) was reviewed against the requirements. Each finding names the
+run that covers it; where that run has not yet passed, the row says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-20
+     - The slice has no repair stage on its routed database, and its hold
+       miss (-5.5 ps at FF, run slice-r2) was fixed only in a trial outside
+       the committed flow.
+     - serious
+     - Every level's flow has an ECO stage on the routed database
+       (``make LEVEL-eco``): extraction, repair on extracted parasitics
+       with a hold margin of 10 ps, legalization of the new cells only,
+       routing of the touched nets, and extraction again. The final
+       stage reads its database.
+     - Runs slice-r3 and nack-r5 (ECO stage, then a whole sign-off run).
+   * - DR-21
+     - The NACK partition's TX port registers are clocked about 84 ps ahead
+       of the port budgets' reference (run top-r2), and the plan does not
+       show how the partitions' clocks are aligned with the top's.
+     - serious
+     - The top drives each partition's clock pin by a buffer chain sized so
+       that the partition's port registers arrive at the top's mean
+       register arrival, and reports that alignment after the tree, after
+       global route and at the final stage. The plan (sections Clocking
+       and Partition port budgets) derives ``tx_ready``'s budgets from the
+       top's boundary path.
+     - Run top-r3: the port-skew check of the sign-off run and the
+       alignment reports of the flow.
+   * - DR-22
+     - Hierarchical and flat timing disagree by about 32 ps of hold on the
+       slices' verdict outputs (run top-r2), and the plan does not say
+       which of the two the design is closed against.
+     - serious
+     - The design is closed against sign-off, which times the top on the
+       partitions' views; flat timing must agree (design plan, section
+       Clocking). The flat script joins the two halves of every boundary
+       net and fails on any partially annotated driver, which removed the
+       disagreement on the verdict outputs (run flat-j1).
+     - Run flat-j1 (trial on top-r2's databases); flat timing of run
+       top-r3.
+   * - DR-23
+     - The top's grid missed its IR share twice (4.0% in run top-r1, 2.46%
+       in run top-r2), each time with a denser grid rather than a fix found
+       on the drop map.
+     - serious
+     - The drop map of run top-r2 put about 9.6 mV of the 17.2 mV between
+       the bumps and M7, most of it along M8 from a bump's strap to the
+       pin line. M8 and M9 now run on the 5.4 um pitch of M7 and each pad
+       feeds every strap of its rail beneath it.
+     - Run top-r2g (1.45% VDD, 1.33% VSS on top-r2's database with the new
+       grid); the ``ir`` check of run top-r3.
+   * - DR-24
+     - The west block is 120 um wide and mostly empty, and the plan does
+       not derive its width.
+     - minor
+     - The plan (section Floorplan) derives the width from the top's 2:1
+       outline around the four slices and the NACK partition, and states
+       what the free area holds: decap, and no spare cells.
+     - Design plan, section Floorplan; the ``size`` check of the top's
+       sign-off run.

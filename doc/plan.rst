@@ -668,7 +668,7 @@ the width. A 120 um west block brings the top to 459 by 244 um (1.9 to 1)
 and 112,099 um2, inside the 2:1 shape and the area goal. Its own logic
 needs far less: in run top-r2 the west block held 14,564 cells with
 2,160 um2 of area, 7.4% of its 29,030 um2, and decap filled 26,353 um2 of
-the rest. We place no spare cells, because the B0 change is an ECO on all
+the rest. The block holds no spare cells, because the B0 change is an ECO on all
 layers.
 
 Clocking
@@ -742,7 +742,8 @@ grid took three attempts, each judged on the drop map of the one before:
   beneath it, read 1.45% on VDD and 1.33% on VSS on the database of run
   top-r2 with its grid rebuilt that way (run top-r2g). M7 keeps its straps,
   so signal tracks are unchanged.
- Macro power is taken as 6 mW for each 256x128, 4 mW for each 256x64
+
+Macro power is taken as 6 mW for each 256x128, 4 mW for each 256x64
 and 3 mW for each smaller macro.
 
 The descriptor queue in the NACK partition is only 8.36 um wide, so the
