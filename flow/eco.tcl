@@ -43,9 +43,10 @@ read_routed_parasitics $build_dir/${output_stage}_input.spef
 write_backend_reports ${output_stage}_before
 
 # REPAIR
-# Every net that is changed below is estimated from placement, the rest
-# keep their extracted parasitics. The clock network, macros and
-# partitions are left as routed.
+# Unchanged nets keep their extracted parasitics. Nets that repair creates
+# or changes have none until the extraction after routing (EST-0027), which
+# gives the stage's real figures. The clock network, macros and partitions
+# are left as routed.
 proc is_fill {inst} {
     set master [[$inst getMaster] getName]
     return [expr {[string match FILLER* $master] || [string match DECAP* $master]}]
@@ -62,12 +63,10 @@ repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 
 # LEGALIZE
-# Fill stays where it was except in a window around each new or resized
-# cell, so that the router meets the same neighbours everywhere else. With
-# all fill taken out and put back, the router kept over a hundred M1 and M2
-# spacing violations at the pins of unchanged cells in a trial on the
-# slice. Only new and resized cells may move, so the untouched cells and
-# the fill are locked around the legalizer.
+# All fill is taken out, so that the new and resized cells find room near
+# where repair put them, and the untouched cells are locked around the
+# legalizer. A trial that cleared fill only in a window around each new
+# cell failed legalization on buffers that repair had put over a macro.
 set added {}
 set resized {}
 foreach inst [$block getInsts] {
@@ -79,41 +78,17 @@ foreach inst [$block getInsts] {
         lappend resized $inst
     }
 }
-set row_dbu [to_dbu $row_height]
-set margin [to_dbu 3.0]
-set windows [dict create]
-foreach inst [concat $added $resized] {
-    set box [$inst getBBox]
-    set width [expr {[$box xMax] - [$box xMin]}]
-    set left [expr {[$box xMin] - $width - $margin}]
-    set right [expr {[$box xMax] + $width + $margin}]
-    set first [expr {[$box yMin] / $row_dbu - 1}]
-    for {set row $first} {$row <= $first + 2} {incr row} {
-        dict lappend windows $row [list $left $right]
-    }
-}
-set cleared {}
+set old_fill {}
 foreach inst [$block getInsts] {
     if {![is_fill $inst]} continue
-    set box [$inst getBBox]
-    set row [expr {[$box yMin] / $row_dbu}]
-    if {![dict exists $windows $row]} continue
-    foreach window [dict get $windows $row] {
-        if {[$box xMax] > [lindex $window 0] && [$box xMin] < [lindex $window 1]} {
-            lappend cleared $inst
-            break
-        }
-    }
-}
-foreach inst $cleared {
+    lappend old_fill [list [$inst getName] [$inst getMaster] {*}[$inst getLocation] [$inst getOrient]]
     odb::dbInst_destroy $inst
 }
 set locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED"} continue
     set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-        || [is_fill $inst]} {
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -122,6 +97,98 @@ detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
+
+# FILL
+# Each fill cell goes back where it stood unless a new or resized cell now
+# covers it, so that the router meets the same neighbours as before. Decap
+# cells carry M1 shapes of their own: a trial that filled the rows afresh
+# kept over a hundred M1 and M2 spacing violations at pins of unchanged
+# cells. The legalizer's filler placement does not see cells created after
+# it ran, so the sites left free are filled here with half-site filler
+# cells of the flavour that stood there, which carry only the rails.
+set site_dbu [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_orient [dict create]
+foreach row [$block getRows] {
+    dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
+}
+set row_ys [lsort -integer [dict keys $row_orient]]
+set taken [dict create]
+foreach inst [concat $added $resized] {
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+}
+proc span_free {taken row left right} {
+    if {![dict exists $taken $row]} {
+        return 1
+    }
+    foreach span [dict get $taken $row] {
+        if {$right > [lindex $span 0] && $left < [lindex $span 1]} {
+            return 0
+        }
+    }
+    return 1
+}
+proc flavour {master_name} {
+    regexp {_(L|R|SL)$} $master_name -> vt
+    return $vt
+}
+
+set vacated {}
+set not_restored 0
+foreach record $old_fill {
+    lassign $record name master x y orient
+    set right [expr {$x + [$master getWidth]}]
+    if {![span_free $taken $y $x $right]} {
+        incr not_restored
+        lappend vacated [list $x $y $right [flavour [$master getName]]]
+        continue
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+set db [ord::get_db]
+dict for {name record} $before {
+    lassign $record master_name location
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master_name && [$inst getLocation] eq $location} continue
+    lassign $location x y
+    set right [expr {$x + [[$db findMaster $master_name] getWidth]}]
+    lappend vacated [list $x $y $right [flavour $master_name]]
+}
+
+set occupied [dict create]
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[dict exists $row_orient [$box yMin]] && [$box yMax] - [$box yMin] <= [to_dbu $row_height]} {
+        dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+        continue
+    }
+    foreach y $row_ys {
+        if {$y >= [$box yMin] && $y < [$box yMax]} {
+            dict lappend occupied $y [list [$box xMin] [$box xMax]]
+        }
+    }
+}
+set gap_fill 0
+foreach span $vacated {
+    lassign $span left y right vt
+    set orient [dict get $row_orient $y]
+    set master [$db findMaster FILLERxp5_ASAP7_75t_$vt]
+    for {set x $left} {$x < $right} {incr x $site_dbu} {
+        if {![span_free $occupied $y $x [expr {$x + $site_dbu}]]} continue
+        set inst [odb::dbInst_create $block $master FILL_${output_stage}_${input_stage}_$gap_fill]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        dict lappend occupied $y [list $x [expr {$x + $site_dbu}]]
+        incr gap_fill
+    }
+}
+global_connect
+check_placement -verbose -report_file_name $report_dir/check_placement_${output_stage}.rpt
+
 set moved {}
 foreach inst [concat $added $resized] {
     if {[dict exists $before [$inst getName]] && [lindex [dict get $before [$inst getName]] 1] ne [$inst getLocation]} {
@@ -153,19 +220,8 @@ dict for {name net} $rerouted {
     }
 }
 global_route -end_incremental -congestion_report_file $report_dir/${output_stage}_congestion.rpt
-puts [format "ECO changes: %d added, %d resized (%d moved), %d removed, %d nets rerouted, %d fill cells cleared" \
-    [llength $added] [llength $resized] [llength $moved] $removed [dict size $rerouted] [llength $cleared]]
-
-# The cleared windows are filled with filler cells only. Decap cells carry
-# M1 shapes of their own, which meet the wires that were routed past the
-# window before the ECO; filler cells carry only the rails.
-set fill_cells {}
-foreach vt {L R SL} {
-    lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-}
-filler_placement -prefix FILL_${output_stage}_${input_stage}_ $fill_cells
-global_connect
-check_placement -verbose -report_file_name $report_dir/check_placement_${output_stage}.rpt
+puts [format "ECO changes: %d added, %d resized (%d moved), %d removed, %d nets rerouted, %d of %d fill cells not restored, %d filler cells in the gaps" \
+    [llength $added] [llength $resized] [llength $moved] $removed [dict size $rerouted] $not_restored [llength $old_fill] $gap_fill]
 
 # The router can stop on a pin without an access point on a net that the
 # ECO did not touch, next to a new cell (DRT-1231). Such a net's wires are
