@@ -36,13 +36,13 @@ We build three hardened levels.
    * - NACK partition
      - ``rrt_nack``
      - ``u_nack``
-     - 19,000
+     - 14,000
      - 2 ``fakeram_256x64``, 1 ``fakeregfile_64x64``
      - 54%
    * - Top
      - ``rrt_top``
      - (top)
-     - 10,000 of its own
+     - 16,000 of its own
      - the five partitions
      -
 
@@ -555,7 +555,7 @@ run table under ``runs/``.
    * - NACK partition (run synth-1)
      - 19,000
      - 13,408
-     - 13,500
+     - 14,000
    * - Top, own logic (run synth-1)
      - 10,000
      - 15,760
