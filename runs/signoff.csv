@@ -3,18 +3,18 @@ rrt_nack,bench_cycles,7216
 rrt_nack,bench_headers_per_kcycle,2000
 rrt_nack,bench_miss_headers_per_kcycle,1333
 rrt_nack,bench_verdict_latency_cycles,11
-rrt_nack,cell_area_um2,2478.56
+rrt_nack,cell_area_um2,2482.64
 rrt_nack,core_area_um2,7326.8
 rrt_nack,die_area_um2,7894.14
 rrt_nack,excepted_endpoints,0
 rrt_nack,exceptions,2
-rrt_nack,hold_slack_ns,0.007919
+rrt_nack,hold_slack_ns,0.010131
 rrt_nack,period_ns,1.1111
-rrt_nack,power_mw,25.7817
-rrt_nack,setup_slack_ns,0.019645
+rrt_nack,power_mw,25.7816
+rrt_nack,setup_slack_ns,0.046498
 rrt_nack,synth_cells,13864
 rrt_nack,timed_endpoints,12532
-rrt_nack,wire_length_um,108490
+rrt_nack,wire_length_um,108136
 rrt_slice,bench_cycles,7216
 rrt_slice,bench_headers_per_kcycle,2000
 rrt_slice,bench_miss_headers_per_kcycle,1333
