@@ -46,6 +46,12 @@ set clock_buffer BUFx12_ASAP7_75t_L
 clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer \
     -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
+# Each SRAM gets a clock buffer of its own beside its clock pins, driven
+# from the net that feeds the nearest register's leaf buffer, so that it is
+# clocked at that register's depth. Hung straight on the register's leaf,
+# the descriptor queue's two clock pins took that leaf to 69 ps of slew at
+# TT (run nack-r5), over sign-off's 60 ps.
+set sram_nets [dict create]
 foreach entry $sram_clocks {
     lassign $entry iterm neighbours
     set pin_box [$iterm getBBox]
@@ -59,9 +65,31 @@ foreach entry $sram_clocks {
         }
     }
     set leaf [[$best findITerm CLK] getNet]
-    $iterm connect $leaf
-    puts [format "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on %s beside %s, %.1f um" \
-        [$leaf getName] [$best getName] [microns $best_distance]]
+    set macro [[$iterm getInst] getName]
+    if {![dict exists $sram_nets $macro]} {
+        set leaf_buffer ""
+        foreach other [$leaf getITerms] {
+            if {[$other isOutputSignal]} {
+                set leaf_buffer [$other getInst]
+            }
+        }
+        if {$leaf_buffer eq "" || [[$leaf_buffer getMaster] getName] ne $clock_buffer} {
+            fail "the leaf net [$leaf getName] beside $macro is not driven by a $clock_buffer"
+        }
+        set index [dict size $sram_nets]
+        set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_sram_$index]
+        set net [odb::dbNet_create $block clknet_sram_$index]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+        [$buffer findITerm Y] connect $net
+        set width [[$leaf_buffer getMaster] getWidth]
+        $buffer setLocation [expr {[$pin_box xMin] - [to_dbu $macro_halo] - $width}] [$pin_box yMin]
+        $buffer setPlacementStatus PLACED
+        dict set sram_nets $macro $net
+    }
+    $iterm connect [dict get $sram_nets $macro]
+    puts [format "%s/%s on %s, beside the leaf of %s, %.1f um" $macro [[$iterm getMTerm] getName] \
+        [[dict get $sram_nets $macro] getName] [$best getName] [microns $best_distance]]
 }
 
 # PORT BUDGETS ON THE TREE
