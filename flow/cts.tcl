@@ -92,6 +92,35 @@ foreach entry $sram_clocks {
         [[dict get $sram_nets $macro] getName] [$best getName] [microns $best_distance]]
 }
 
+# CLOCK PORT BUFFER
+# The tree builder leaves its root buffers up to 115 um from the clock
+# port, and that wire, driven by the port's budgeted driver, reached
+# 129 ps of transition at SS (run nack-r5). B0's 110 ps data-path limit
+# holds the port's net, and B0 keeps the tree, so a buffer beside the port
+# takes the wire in A0 already.
+set core [$block getCoreArea]
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        set bterm [$block findBTerm [get_full_name $source]]
+        if {$bterm eq "NULL"} continue
+        set port_net [$bterm getNet]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] clkbuf_port_[$port_net getName]]
+        set net [odb::dbNet_create $block clknet_port_[$port_net getName]]
+        $net setSigType CLOCK
+        foreach iterm [$port_net getITerms] {
+            $iterm connect $net
+        }
+        [$buffer findITerm A] connect $port_net
+        [$buffer findITerm Y] connect $net
+        set pin_box [$bterm getBBox]
+        set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+        set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        puts "[$buffer getName] beside port [$bterm getName]"
+    }
+}
+
 # PORT BUDGETS ON THE TREE
 # Sourced again so that at_mean_arrival takes the built tree.
 set ::clock_tree_built 1
