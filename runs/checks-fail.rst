@@ -64,3 +64,19 @@ the repository.
        reservations, write-back blocked)
      - each assertion named in the design plan, section Protocol models,
        fired on its variant
+   * - B0 change counter
+     - the slice's routed database before the A0 ECO stage (32 cells fewer)
+       as the start against its B0 final database, with a budget of 0.05%;
+       the top with no B0 database
+     - "29711 instances, 32 added, ... 0.11% of 0.05% budget: FAIL";
+       "FAIL, missing build/b0/rrt_top/a0.odb", and make stopped with an
+       error
+   * - ECO stage
+     - the first version of the stage's legalization on the NACK partition,
+       with fill cleared only near each new cell
+     - stopped on ``[ERROR DPL-0036] Detailed placement failed`` (six
+       buffers over a macro)
+
+The flat timing script's new failure on a partially annotated driver
+(commit 9c82e41) has not yet been seen to fail on a bad input, because no
+routed top of the current flow exists to run it on.

@@ -15,22 +15,39 @@ rrt_nack,setup_slack_ns,0.046498
 rrt_nack,synth_cells,13864
 rrt_nack,timed_endpoints,12532
 rrt_nack,wire_length_um,108136
+rrt_nack_b0,bench_cycles,7216
+rrt_nack_b0,bench_headers_per_kcycle,2000
+rrt_nack_b0,bench_miss_headers_per_kcycle,1333
+rrt_nack_b0,bench_verdict_latency_cycles,11
+rrt_nack_b0,cell_area_um2,2482.64
+rrt_nack_b0,core_area_um2,7326.8
+rrt_nack_b0,die_area_um2,7894.14
+rrt_nack_b0,eco_changed_pct,0
+rrt_nack_b0,excepted_endpoints,0
+rrt_nack_b0,exceptions,2
+rrt_nack_b0,hold_slack_ns,0.005131
+rrt_nack_b0,period_ns,1.1111
+rrt_nack_b0,power_mw,25.7816
+rrt_nack_b0,setup_slack_ns,0.046498
+rrt_nack_b0,synth_cells,13864
+rrt_nack_b0,timed_endpoints,12532
+rrt_nack_b0,wire_length_um,108136
 rrt_slice,bench_cycles,7216
 rrt_slice,bench_headers_per_kcycle,2000
 rrt_slice,bench_miss_headers_per_kcycle,1333
 rrt_slice,bench_verdict_latency_cycles,11
-rrt_slice,cell_area_um2,4301.54
+rrt_slice,cell_area_um2,4304.16
 rrt_slice,core_area_um2,14156
 rrt_slice,die_area_um2,14681.8
 rrt_slice,excepted_endpoints,0
 rrt_slice,exceptions,2
-rrt_slice,hold_slack_ns,-0.00546
+rrt_slice,hold_slack_ns,0.010038
 rrt_slice,period_ns,1.1111
-rrt_slice,power_mw,33.9595
-rrt_slice,setup_slack_ns,0.011219
+rrt_slice,power_mw,33.9563
+rrt_slice,setup_slack_ns,0.010286
 rrt_slice,synth_cells,21932
 rrt_slice,timed_endpoints,20872
-rrt_slice,wire_length_um,183057
+rrt_slice,wire_length_um,183135
 rrt_top,bench_cycles,7216
 rrt_top,bench_headers_per_kcycle,2000
 rrt_top,bench_miss_headers_per_kcycle,1333
