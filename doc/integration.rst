@@ -5,13 +5,14 @@ Gharial-RRT is delivered to chip integration as one hard block, ``rrt_top``,
 459.27 by 244.08 um in ASAP7, with the four ``rrt_slice`` partitions and the
 ``rrt_nack`` partition merged into its layout. It runs ``clk_core`` at
 900 MHz and an AHB-Lite slave on ``clk_fabric`` at 400 MHz, and is fed
-through its own bump array. We hand over two revisions of every level, A0
-and B0, built from the same RTL and floorplan.
+through its own bump array. Two revisions of every level are handed over,
+A0 and B0, built from the same RTL and floorplan.
 
 Neither revision is signed off yet. The figures below name the run that made
-them. The latest top run is top-r2, built on the partitions of runs slice-r2
-and nack-r3. Run nack-r4 signs off the NACK partition, but the top has not
-yet been rebuilt on it. No B0 level has been built yet.
+them. The top's last sign-off run is top-r2, built on the partitions of runs
+slice-r2 and nack-r3; run top-r3 reached global route on the partitions of
+runs slice-r3 and nack-r5. The partitions' B0 revisions have been built and
+judged; the B0 top has not.
 
 Ports and budgets
 -----------------
@@ -184,7 +185,13 @@ partition's port registers, written beside each view:
      - 397
 
 The partitions' clock pins therefore arrive earlier than the top's registers
-by about these latencies, by design.
+by about these latencies, by design. The top's tree stage aligns each
+partition's port registers with the mean at SS. In run top-r3, at global
+route, they were 6.6 to 17.4 ps early at SS and 20.0 to 23.4 ps late at FF,
+because the partitions' latency falls less from SS to FF (by the ratio
+0.64) than the top's tree does (0.53). That leaves ``tx_ready`` 26 ps
+short of hold at FF into the NACK partition, so the alignment is still
+open.
 
 Resets
 ------
@@ -416,11 +423,14 @@ drops into the same chip floorplan.
      - ``rrt_<level>_func_b0.sdc``, ``rrt_<level>_shift_b0.sdc``, which
        source the A0 files
 
-The B0 dry runs on the A0 databases change 0.07% of the slice's instances
-(slice-r2), 0.03% of the NACK partition's (nack-r3) and 0.09% of the top's
-(top-r2). They leave transitions of up to 135 ps on the clock root, which
-the B0 limit on data nets does not cover. No B0 level has been built, so
-there are no B0 sign-off figures yet.
+The B0 ECO of the partitions (runs slice-r3 and nack-r5) changed no
+instance: with 10 ps of hold uncertainty both A0 databases still meet hold
+(+5.1 ps on the NACK partition), and no data net exceeds 110 ps. Sign-off
+holds the net from the ``clk_core`` port to the tree's root buffers to the
+110 ps limit as well, and those nets reached 128.6 ps (NACK partition) and
+129.9 ps (slice) in these runs. Since B0 keeps the tree, each partition's
+tree stage now puts a buffer beside the clock port in A0 already (runs
+slice-r4 and nack-r6). The B0 top has not been built.
 
 Estimates
 ---------
