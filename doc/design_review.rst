@@ -221,7 +221,9 @@ run that covers it; where that run has not yet passed, the row says so.
        with a hold margin of 10 ps, legalization of the new cells only,
        routing of the touched nets, and extraction again. The final
        stage reads its database.
-     - Runs slice-r3 and nack-r5 (ECO stage, then a whole sign-off run).
+     - Runs slice-r3 and nack-r5: the stage took the slice's hold at FF
+       from -6.0 to +10.0 ps, and the slice's sign-off slack check passes
+       in both modes.
    * - DR-21
      - The NACK partition's TX port registers are clocked about 84 ps ahead
        of the port budgets' reference (run top-r2), and the plan does not
@@ -233,8 +235,10 @@ run that covers it; where that run has not yet passed, the row says so.
        global route and at the final stage. The plan (sections Clocking
        and Partition port budgets) derives ``tx_ready``'s budgets from the
        top's boundary path.
-     - Run top-r3: the port-skew check of the sign-off run and the
-       alignment reports of the flow.
+     - Run top-r3, to global route only: the NACK partition's port
+       registers are 17.4 ps early at SS (84 ps in run top-r2) but 20 ps
+       late at FF, and ``tx_ready`` misses hold by 26 ps at FF. Not yet
+       covered: no top of the current flow has had a sign-off run.
    * - DR-22
      - Hierarchical and flat timing disagree by about 32 ps of hold on the
        slices' verdict outputs (run top-r2), and the plan does not say
@@ -245,8 +249,8 @@ run that covers it; where that run has not yet passed, the row says so.
        Clocking). The flat script joins the two halves of every boundary
        net and fails on any partially annotated driver, which removed the
        disagreement on the verdict outputs (run flat-j1).
-     - Run flat-j1 (trial on top-r2's databases); flat timing of run
-       top-r3.
+     - Run flat-j1 (trial on top-r2's databases). Flat timing of a routed
+       top of the current flow has not been run.
    * - DR-23
      - The top's grid missed its IR share twice (4.0% in run top-r1, 2.46%
        in run top-r2), each time with a denser grid rather than a fix found
@@ -257,7 +261,8 @@ run that covers it; where that run has not yet passed, the row says so.
        pin line. M8 and M9 now run on the 5.4 um pitch of M7 and each pad
        feeds every strap of its rail beneath it.
      - Run top-r2g (1.45% VDD, 1.33% VSS on top-r2's database with the new
-       grid); the ``ir`` check of run top-r3.
+       grid). The ``ir`` check of a routed top of the current flow has not
+       been run.
    * - DR-24
      - The west block is 120 um wide and mostly empty, and the plan does
        not derive its width.
