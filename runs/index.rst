@@ -169,6 +169,66 @@ typical-only SRAM views, so all of them are estimates until sign-off.
      - 0
      - 0; drc passes on 230 windows
      - 33,296 after global route, hold buffers 8.8%
+   * - top-r2g
+     - 109e777 on top-r2's database
+     - top
+     - grid rebuilt, sign-off ir check alone
+     -
+     -
+     -
+     -
+     -
+     - IR 1.45% VDD, 1.33% VSS
+   * - top-x1
+     - d73e7fe by hand, on slice-r2 and nack-r4
+     - top
+     - global route
+     - +7.5
+     -
+     - -19.0 (FF, ``tx_ready``)
+     - 0
+     - not run
+     - hold buffers 8.6%
+   * - flat-j1
+     - 9c82e41 on top-r2's files
+     - all
+     - flat timing
+     -
+     -
+     - -5.46 (FF, inside the slices)
+     -
+     -
+     - 1,426 boundary drivers joined
+   * - slice-r3
+     - 8cb8d1d, ECO stage cce060b
+     - slice
+     - GDS, ECO, whole sign-off run (A0 and B0)
+     - +10.3 (sign-off)
+     - 0
+     - +10.0 (sign-off)
+     - 0
+     - 0
+     - 29,711 placed before the ECO, 32 added
+   * - nack-r5
+     - 8cb8d1d, ECO stage cce060b
+     - NACK
+     - GDS, ECO, whole sign-off run (A0 and B0)
+     - +46.5 (sign-off)
+     - 0
+     - +10.1 (sign-off)
+     - 0
+     - 0
+     - 17,747 placed, 19 added by the ECO
+   * - top-r3
+     - 5c2ce63
+     - top
+     - global route (stopped before detailed routing)
+     - +2.9
+     - 0
+     - -26.0 (FF, ``tx_ready``)
+     - 0
+     - not run
+     - 32,097 after the tree, hold buffers 8.6%
    * - nack-r4
      - e0f30b0 with the queue's straps
      - NACK
@@ -211,6 +271,11 @@ Records, by title:
 - Top to GDS and its first whole sign-off run (run top-r1)
 - NACK partition with its own straps over the descriptor queue (run nack-r4)
 - Second top run on the reworked top flow (run top-r2)
+- Trials on the databases of runs slice-r2, nack-r4 and top-r2 (runs
+  top-r2g, top-x1, flat-j1)
+- Partitions with the ECO stage, A0 and B0 (runs slice-r3 and nack-r5)
+- Top on the partitions of runs slice-r3 and nack-r5, to global route (run
+  top-r3)
 - Project checks seen to fail on bad inputs
 
 The layout pictures are in the pictures folder.

@@ -19,38 +19,35 @@ under `runs/`.
 
 ## Status
 
-The figures below come from the runs named in the last column, whose
-commits are in the run table under `runs/`. The first full pass of the
-committed flow (runs nack-r3, slice-r2 and top-r1) was built from commits
-33305c9 to 964be19; every level reached GDS and had a whole `signoff run`
-in both modes. The NACK partition has since been signed off (run nack-r4,
-from e0f30b0 with its new grid); the slice and the top are **not signed
-off**, so neither is the design. The
-top was rebuilt to GDS on the reworked top flow of commit b9e88cb (run
-top-r2, on the partitions of nack-r3 and slice-r2), and its whole
-sign-off run is in its record. The RTL is
-frozen at commit a705d8c.
+**The design is not signed off, in either revision.** The figures below
+come from the runs named in the last columns; each run's commit is in the
+run table under `runs/`. The RTL is frozen at commit a705d8c. The latest
+builds are runs slice-r3 and nack-r5 (partitions to GDS with the ECO
+stage, A0 and B0, each with whole sign-off runs) and run top-r3 (the top on
+them, to global route). The partitions were then rebuilt from the tree
+stage with two clock fixes (runs slice-r4 and nack-r6); their figures are
+added below as they are judged.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Clock, routed and extracted, NACK partition | setup and hold slack at least 0, both modes, SS and FF | setup +18.7 ps, hold +8.9 ps | nack-r4 |
-| Clock, routed and extracted, slice | same | setup +11.2 ps, hold -5.5 ps (one endpoint) | slice-r2 |
-| Clock, routed and extracted, top | same | sign-off on the views: setup -55.4 ps (`tx_ready`, 3 endpoints), hold met; flat timing: setup -47.9 ps (`tx_ready`), hold -18.1 ps at SS and -26.8 ps at FF (`u_slice_1` outputs) | top-r2 |
-| Headers per 1,000 cycles, both ports | at least 1,900 | 2,000 | bench `test=workload` |
-| Header to verdict latency | at most 12 cycles | 11 (miss), 10 (hit) | bench `test=latency` |
-| All-miss headers per 1,000 cycles | record only | 1,333 | bench `test=misses` |
-| Utilization at placement, slice | 52% | 52.07% | slice-r2 |
-| Utilization at placement, NACK partition | 54% | 53.99% | nack-r3 |
-| Plain channels between partitions | at most 12 um | 6 um | top-r1 |
-| SLVT share of cells | at most 32% per level | 1.2% slice, 0.9% NACK, 0.5% top | slice-r2, nack-r3, top-r2 |
-| Hold buffers | under 10% of cell area per level | 7.8% slice, 5.8% NACK, 8.8% top | slice-r2, nack-r4, top-r2 |
-| Static IR drop | under 3% (0.9% partition, 2.0% top) | 0.53% slice; 0.47% NACK partition; top 2.46% VDD, 2.21% VSS (over) | slice-r2, nack-r4, top-r2 |
-| TX path inside the block | under 400 ps | 307 ps from `tx_ready`, 169 ps to the pins (NACK partition) | target script on nack-r3 |
-| Power | record only | 34.0 mW slice, 25.8 mW NACK partition, 168 mW whole block at the top | slice-r2, nack-r3, top-r1 |
-| B0 changes | at most 3% of instances per level | 0.07% slice, 0.03% NACK partition, 0.09% top | B0 dry run on slice-r2, nack-r3, top-r2 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | top 28/30 and 18/20; slice 90% and 90%; NACK 90% and 95% | slice-r2, nack-r3, function run at 17d56d4 |
-| Coverage | 90% of lines and branches | 100% and 100% at every level | same |
-| Cell counts (synthesized) | estimates | slice 21,932, NACK 13,864, top 16,368 | slice-r2, nack-r3, top-r1 |
+| Target | Limit | A0 | B0 | Run |
+|---|---|---|---|---|
+| Clock, routed and extracted, slice | setup and hold slack at least 0, both modes, SS and FF (B0: 10 ps hold uncertainty) | setup +10.3 ps, hold +10.0 ps; sign-off fails only on a stale pending row | hold +5.0 ps; fails on the clock port's net (129.9 ps against 110 ps) | slice-r3 |
+| Clock, NACK partition | same | setup +46.5 ps, hold +10.1 ps; clock slew 68.74 ps at TT on 2 pins (limit 60) | setup +46.5 ps, hold +5.1 ps; fails on the clock port's net (128.6 ps) and the same TT slew | nack-r5 |
+| Clock, top | same | last sign-off: setup -55.4 ps (`tx_ready`); at global route of top-r3: setup +2.9 ps, hold -26.0 ps at FF (`tx_ready`) | not built | top-r2, top-r3 |
+| Headers per 1,000 cycles, both ports | at least 1,900 | 2,000 | same RTL | bench `test=workload` |
+| Header to verdict latency | at most 12 cycles | 11 (miss), 10 (hit) | same RTL | bench `test=latency` |
+| All-miss headers per 1,000 cycles | record only | 1,333 | same RTL | bench `test=misses` |
+| Utilization at placement, slice | 52% | 52.07% | same database | slice-r2 (placement unchanged since) |
+| Utilization at placement, NACK partition | 54% | 53.99% | same database | nack-r3 |
+| Plain channels between partitions | at most 12 um | 6 um | same | top-r1 |
+| SLVT share of cells | at most 32% per level | 1.2% slice, 0.8% NACK, 0.5% top | no change | slice-r2, nack-r5, top-r2 |
+| Hold buffers | under 10% of cell area per level | 7.9% slice, 5.8% NACK, 8.6% top | no change at the partitions | slice-r3, nack-r5, top-r3 |
+| Static IR drop | under 3% (0.9% partition, 2.0% top) | 0.53% slice, 0.43% NACK; top 2.46% VDD and 2.21% VSS (over), 1.45% and 1.33% with the third grid on top-r2's database | no change at the partitions | slice-r2, nack-r5, top-r2, top-r2g |
+| TX path inside the block | under 400 ps | 307 ps from `tx_ready`, 169 ps to the pins (NACK partition) | not measured | target script on nack-r3 |
+| Power | record only | 34.0 mW slice, 25.8 mW NACK partition, 168 mW whole block at the top | no change at the partitions | slice-r3, nack-r5, top-r1 |
+| B0 changes | at most 3% of instances per level | | 0% slice, 0% NACK partition; top not built | slice-r3, nack-r5 (B0 ECO) |
+| Mutants | 26 of 30, and 14 of 20 in control logic | top 28/30 and 18/20; slice 90% and 90%; NACK 90% and 95% | same RTL | function run at 17d56d4, nack-r5 |
+| Coverage | 90% of lines and branches | 100% and 100% at every level | same RTL | same |
+| Cell counts (synthesized) | estimates | slice 21,932, NACK 13,864, top 16,368 | same | slice-r3, nack-r5, top-r1 |
 
 Closed:
 
@@ -61,31 +58,39 @@ Closed:
 - Both Murphi models under `make model` (4 min 40 s on 4 threads).
 - Constraints for `func` and `shift` at every level, and the B0 constraints;
   `signoff run --early` passes at every level.
-- The NACK partition signs off: `SIGNOFF PASS rrt_nack` in run nack-r4,
-  with M5 straps of its own over the descriptor queue (IR 0.47%, setup
-  +18.7 ps, hold +8.9 ps). The top has not been rebuilt on it yet.
-- Every level built by `make` from the committed flow of 964be19 to GDS,
-  with a whole `signoff run` on each in both modes (runs nack-r3, slice-r2,
-  top-r1), each miss in `signoff/pending`.
-- `make signoff`, the scan shift simulation, the four-state reset
-  simulation, flat timing, the target checks and the B0 dry run have run on
-  every level. The scan shift simulation passes on all 13 chains of the
-  whole block, and the B0 dry run stays within 3% at every level.
+- The ECO stage on the routed database at every level (`make LEVEL-eco`):
+  it took the slice's hold miss of run slice-r2 (-6.0 ps at FF in this
+  build) to +10.0 ps, and the slice's sign-off slack check passes (run
+  slice-r3).
+- The B0 ECO as make stages (`make b0`), the B0 sign-off configurations
+  with `[frozen]`, and the B0 change counter (`make b0-count`), seen to
+  fail on a bad input. Both partitions' B0 ECOs pass the `frozen` check.
+- `make handoff` and the integration notes (`doc/integration.rst`).
+- `make signoff` runs A0 and then B0 at every level, the own checks, the B0
+  dry run and the B0 counter.
 
 Open (each miss is in `signoff/pending`):
 
-- Slice: hold misses by 5.5 ps at one FF endpoint; the flow has no repair
-  stage on the routed database yet.
-- Top, run top-r2: IR drop 2.46% against 2.0% (4.0% in run top-r1);
-  setup -55.4 ps at `tx_ready` into the NACK partition; 374 ps of
-  transition on the func-mode scan nets into the NACK partition. The LEF
-  difference, the short, the clock-pin slew, the port-register skew, hold
-  and the TX port buffers of run top-r1 are fixed in run top-r2. Flat
-  timing of top-r2 fails on the same `tx_ready` setup and on hold from
-  `u_slice_1`'s `vd` outputs (-26.8 ps at FF). The top has still to be
-  rebuilt on run nack-r4; `make` does so from the head of main.
-- The B0 ECO itself, and the clock-root transitions (up to 135 ps against
-  B0's 110 ps) that the dry run leaves, since B0 keeps the tree.
+- The partitions' clock slew at TT (NACK partition, 68.74 ps) and the
+  clock port's net under B0's 110 ps limit (both partitions): fixed in the
+  tree stage at commits f776366 and da925f0, whose routed builds are runs
+  slice-r4 and nack-r6.
+- Top: the partitions' port registers are aligned at SS but 20 to 23 ps
+  late at FF, which leaves `tx_ready` 26 ps short of hold at FF (run
+  top-r3). The top's grid (run top-r2g), scan ports, transitions, flat
+  timing and `levels` have no routed top of the current flow yet. The
+  top's tree stage has no clock-port buffer yet (224 ps on the
+  `clk_fabric` port's net at global route).
+- The B0 top, the hand-off views and release 1.0.
+- A clean `make signoff` does not yet fit in a working session: the
+  partitions take about two hours to their views (detailed route 47 and 62
+  minutes, the ECO stage 38 and 43 minutes, because the router's first
+  pass revisits every net), the top 26 minutes to global route and, in run
+  top-r2, 2 hours 18 minutes of detailed routing, and the top's sign-off
+  run about an hour.
+- Weaknesses: the flat timing script reads a newer ASAP7 RVT fast Liberty
+  than the flow, and its failure on a partially annotated driver has not
+  yet been seen to fail on a bad input.
 
 ## Building and testing
 
@@ -96,13 +101,17 @@ and `signoff run --early` on every level, and ends with a pass/fail count.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI checks above, in about 15 minutes |
+| `make ci` | the CI checks above, in about 10 minutes |
 | `make place` | every level through placement (the top's floorplan waits for the partitions' routed views) |
-| `make final` | every level through routing, fill, GDS and partition views |
+| `make final` | every level through routing, the ECO stage, GDS and partition views |
+| `make LEVEL-eco` | the ECO stage of one level (`slice`, `nack`, `top`) on its routed database |
+| `make b0` | the B0 ECO of every level on copies of the A0 final databases, into `build/b0/` |
+| `make b0-count` | instances the B0 ECO added, resized or moved at each level, against 3% |
+| `make handoff` | each level's A0 and B0 views from the files their sign-off runs judged, into `build/handoff/` |
 | `make model` | the two Murphi models (outside CI, about 5 minutes) |
 | `make own-checks` | scan shift, four-state reset simulation, flat timing and target checks |
 | `make b0-dry-run` | what B0 repair would change on each routed level, against the 3% budget |
-| `make signoff` | every level rebuilt to GDS, then the sign-off command, the own checks and the B0 dry run |
+| `make signoff` | every level rebuilt to GDS, A0 and B0, then the sign-off command on all six configurations, the own checks, the B0 dry run and the B0 counter |
 | `make top-bumps` | the top's bump feed points for sign-off, from its power grid |
 
 The project needs these tools on the machine:
