@@ -72,9 +72,16 @@ gives 13.4 ps::
 
 Hold repair stopped there (RSZ-0064), because setup on the same path has
 +24.4 ps at SS and a buffer costs about twice its FF delay at SS. The next
-top run must align the partitions at both corners, for example by chains
-whose steps scale like the top's tree, and report the FF alignment in the
-flow.
+top run must align the partitions at both corners and report the FF
+alignment in the flow. For the NACK partition to meet the mean at both
+corners, its pin must arrive at 572.1 ps at SS and 279.8 ps at FF, a ratio
+of 0.49, where the present chains give 554.7 and 299.8 ps (0.54). The
+Liberty delay of BUFx12 at the middle of its table falls from SS to FF by
+0.58 (LVT), 0.53 (RVT) and 0.62 (SLVT), so RVT delay buffers on the chain
+move the ratio the right way but not far enough alone. The other lever is
+the partitions' input budgets: a minimum input delay below 0 (tighter than
+the specification's 0) would have each partition repair hold for the FF
+lateness inside itself.
 
 Global route also reports transitions over the A0 limit of 160 ps: the
 ``clk_fabric`` port's net (224 ps at ``clkbuf_0_clk_fabric/A``), one leaf
