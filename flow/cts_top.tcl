@@ -69,6 +69,34 @@ for {set step 1} {$step < $steps} {incr step} {
 }
 puts [format "Clock trunk: %d wire buffers replaced by %d over %.1f um" [llength $trunk_buffers] [expr {max($steps - 1, 0)}] $span]
 
+# CLOCK PORT BUFFERS
+# Each clock port drives one buffer beside it. The tree builder left
+# clk_fabric's root buffer far from its port, and that net reached 224 ps
+# at global route (run top-r3), over A0's 160 ps and B0's 110 ps, which
+# sign-off holds the port's net to and B0 may not rebuffer.
+set core [$block getCoreArea]
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        set bterm [$block findBTerm [get_full_name $source]]
+        if {$bterm eq "NULL"} continue
+        set port_net [$bterm getNet]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] clkbuf_port_[$port_net getName]]
+        set net [odb::dbNet_create $block clknet_port_[$port_net getName]]
+        $net setSigType CLOCK
+        foreach iterm [$port_net getITerms] {
+            $iterm connect $net
+        }
+        [$buffer findITerm A] connect $port_net
+        [$buffer findITerm Y] connect $net
+        set pin_box [$bterm getBBox]
+        set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+        set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        puts "[$buffer getName] beside port [$bterm getName]"
+    }
+}
+
 # STRONGER LEAF DRIVERS
 # Leaf nets behind the completion buffers' clock gates, which the tree
 # builder loads up to the buffer's capacitance limit, reached 67 ps at the
