@@ -90,7 +90,15 @@ slice-r2's hold miss::
     FAIL  slack        36 of 37 items passed, 604 s
             fail pending/*: nothing fails under the pending row rrt_slice:slack: remove the row
 
-That row is removed. The slice's whole verdict is in the table of runs.
+That row was removed and the whole run repeated on the same files (28
+minutes)::
+
+    SIGNOFF PASS rrt_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup +10.3 ps, hold +10.0 ps, static drop 0.53%, 34.0 mW, clock latency
+278.5 ps at SS. This is the slice's first SIGNOFF PASS; it stands for the
+flow of this build, before the tree-stage changes of commits f776366 and
+da925f0.
 
 Sign-off, B0
 ------------
@@ -111,8 +119,14 @@ builder left the root buffers 64 um (NACK partition) and up to 115 um
 clock port, so A0 already meets 110 ps there; on a copy of this build the
 root buffers' inputs fell from 136.8 ps to 45.2 ps at SS (commit da925f0).
 
-The NACK partition's B0 run also fails the TT clock slew above. Its
-``frozen`` check passes (6 of 6), with 0% of instances changed.
+The slice's B0 run fails nothing else::
+
+    SIGNOFF FAIL rrt_slice_b0 (not signed off): 28 passed; failed: electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+with setup +10.3 ps, hold +5.0 ps at 10 ps of uncertainty, and the
+``frozen`` and ``equiv`` checks passed. The NACK partition's B0 run also
+fails the TT clock slew above (setup +46.5 ps, hold +5.1 ps). Both
+``frozen`` checks pass with 0% of instances changed.
 
 Both partitions were rebuilt from the tree stage with the two fixes (runs
 slice-r4 and nack-r6).

@@ -30,7 +30,7 @@ added below as they are judged.
 
 | Target | Limit | A0 | B0 | Run |
 |---|---|---|---|---|
-| Clock, routed and extracted, slice | setup and hold slack at least 0, both modes, SS and FF (B0: 10 ps hold uncertainty) | setup +10.3 ps, hold +10.0 ps; sign-off fails only on a stale pending row | hold +5.0 ps; fails on the clock port's net (129.9 ps against 110 ps) | slice-r3 |
+| Clock, routed and extracted, slice | setup and hold slack at least 0, both modes, SS and FF (B0: 10 ps hold uncertainty) | **SIGNOFF PASS**: setup +10.3 ps, hold +10.0 ps | setup +10.3 ps, hold +5.0 ps; fails only on the clock port's net (129.9 ps against 110 ps) | slice-r3 |
 | Clock, NACK partition | same | setup +46.5 ps, hold +10.1 ps; clock slew 68.74 ps at TT on 2 pins (limit 60) | setup +46.5 ps, hold +5.1 ps; fails on the clock port's net (128.6 ps) and the same TT slew | nack-r5 |
 | Clock, top | same | last sign-off: setup -55.4 ps (`tx_ready`); at global route of top-r3: setup +2.9 ps, hold -26.0 ps at FF (`tx_ready`) | not built | top-r2, top-r3 |
 | Headers per 1,000 cycles, both ports | at least 1,900 | 2,000 | same RTL | bench `test=workload` |
@@ -60,8 +60,9 @@ Closed:
   `signoff run --early` passes at every level.
 - The ECO stage on the routed database at every level (`make LEVEL-eco`):
   it took the slice's hold miss of run slice-r2 (-6.0 ps at FF in this
-  build) to +10.0 ps, and the slice's sign-off slack check passes (run
-  slice-r3).
+  build) to +10.0 ps.
+- The slice signs off in A0: `SIGNOFF PASS rrt_slice` in run slice-r3, on
+  the flow before the tree-stage changes of f776366 and da925f0.
 - The B0 ECO as make stages (`make b0`), the B0 sign-off configurations
   with `[frozen]`, and the B0 change counter (`make b0-count`), seen to
   fail on a bad input. Both partitions' B0 ECOs pass the `frozen` check.
