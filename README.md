@@ -41,7 +41,7 @@ added below as they are judged.
 | Plain channels between partitions | at most 12 um | 6 um | same | top-r1 |
 | SLVT share of cells | at most 32% per level | 1.2% slice, 0.8% NACK, 0.5% top | no change | slice-r2, nack-r5, top-r2 |
 | Hold buffers | under 10% of cell area per level | 7.9% slice, 5.8% NACK, 8.6% top | no change at the partitions | slice-r3, nack-r5, top-r3 |
-| Static IR drop | under 3% (0.9% partition, 2.0% top) | 0.53% slice, 0.43% NACK; top 2.46% VDD and 2.21% VSS (over), 1.45% and 1.33% with the third grid on top-r2's database | no change at the partitions | slice-r2, nack-r5, top-r2, top-r2g |
+| Static IR drop | under 3% (0.9% partition, 2.0% top) | 0.53% slice, 0.43% NACK; top 2.46% VDD and 2.21% VSS (over), 1.45% and 1.33% with the third grid on top-r2's database | no change at the partitions | slice-r3, nack-r5, top-r2, top-r2g |
 | TX path inside the block | under 400 ps | 307 ps from `tx_ready`, 169 ps to the pins (NACK partition) | not measured | target script on nack-r3 |
 | Power | record only | 34.0 mW slice, 25.8 mW NACK partition, 168 mW whole block at the top | no change at the partitions | slice-r3, nack-r5, top-r1 |
 | B0 changes | at most 3% of instances per level | | 0% slice, 0% NACK partition; top not built | slice-r3, nack-r5 (B0 ECO) |
