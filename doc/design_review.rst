@@ -223,7 +223,7 @@ run that covers it; where that run has not yet passed, the row says so.
        stage reads its database.
      - Runs slice-r3 and nack-r5: the stage took the slice's hold at FF
        from -6.0 to +10.0 ps, and the slice's sign-off slack check passes
-       in both modes.
+       in both modes. Run nack-r6 signs off with the stage in A0 and B0.
    * - DR-21
      - The NACK partition's TX port registers are clocked about 84 ps ahead
        of the port budgets' reference (run top-r2), and the plan does not

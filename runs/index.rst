@@ -219,6 +219,26 @@ typical-only SRAM views, so all of them are estimates until sign-off.
      - 0
      - 0
      - 17,747 placed, 19 added by the ECO
+   * - nack-r6
+     - c0af599
+     - NACK
+     - GDS, ECO, whole sign-off runs A0 and B0 (both pass)
+     - +42.5 (sign-off)
+     - 0
+     - +10.5 (A0), +5.5 (B0, sign-off)
+     - 0
+     - 0
+     - 17,682 placed, 18 added by the ECO
+   * - slice-r4
+     - c0af599
+     - slice
+     - GDS, ECO (sign-off not finished)
+     - +6.0 (flow, extracted)
+     - 0
+     - +9.7 (flow, FF)
+     - 0
+     - 0
+     - 17 added by the ECO
    * - top-r3
      - 5c2ce63
      - top
@@ -273,7 +293,8 @@ Records, by title:
 - Second top run on the reworked top flow (run top-r2)
 - Trials on the databases of runs slice-r2, nack-r4 and top-r2 (runs
   top-r2g, top-x1, flat-j1)
-- Partitions with the ECO stage, A0 and B0 (runs slice-r3 and nack-r5)
+- Partitions with the ECO stage, A0 and B0 (runs slice-r3 and nack-r5,
+  and their rebuild, runs slice-r4 and nack-r6)
 - Top on the partitions of runs slice-r3 and nack-r5, to global route (run
   top-r3)
 - Project checks seen to fail on bad inputs

@@ -130,3 +130,56 @@ fails the TT clock slew above (setup +46.5 ps, hold +5.1 ps). Both
 
 Both partitions were rebuilt from the tree stage with the two fixes (runs
 slice-r4 and nack-r6).
+
+Rebuild from the tree stage (runs slice-r4 and nack-r6)
+-------------------------------------------------------
+
+Both partitions were rebuilt from their tree stage at commit c0af599, with
+a clock buffer for each SRAM and one beside the clock port, by ``make
+slice-final nack-final``. The runs shared the machine with sign-off runs,
+so their stage times are longer than those above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slice (slice-r4)
+     - NACK partition (nack-r6)
+   * - Global route: setup at SS, hold at FF (ps)
+     - -2.7, +9.3
+     - +38.3, +9.0
+   * - Before and after the ECO: setup at SS, hold at FF (ps)
+     - +5.6 and +4.7 before, +6.0 and +9.7 after
+     - +45.4 and +5.4 before, +45.1 and +10.5 after
+   * - Cells added by the ECO
+     - 17
+     - 18
+   * - Hold buffers at global route, share of cell area
+     - 7.2%
+     - 5.6%
+   * - Violations by iteration, detailed route
+     - 5,241, 906, 495, 10, 1, 1, 0
+     - 2,308, 264, 129, 1, 0
+   * - Violations by iteration, ECO route
+     - 121, 114, 114, 3, 0
+     - 398, 184, 184, 5, 0
+
+The NACK partition's first whole sign-off run on this build failed only on
+the two pending rows of run nack-r5, which no longer cover a miss::
+
+    FAIL  clocks       10 of 11 items passed, 704 s
+            fail pending/*: nothing fails under the pending row rrt_nack:clocks: remove the row
+
+and its B0 run the same way on ``rrt_nack_b0:electrical`` and
+``rrt_nack_b0:clocks``, so the TT clock slew and the clock port's net are
+fixed at the routed partition. The rows were removed and both runs
+repeated on the same files::
+
+    SIGNOFF PASS rrt_nack: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rrt_nack_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup +42.5 ps, hold +10.5 ps (A0) and +5.5 ps at 10 ps of uncertainty
+(B0), static drop 0.43%, 25.8 mW, clock latency 242.1 ps at SS; the B0 ECO
+changed no instance and the ``frozen`` check passes. The slice's sign-off
+runs on this build were still running when the session ended and are not
+judged here.

@@ -3,35 +3,35 @@ rrt_nack,bench_cycles,7216
 rrt_nack,bench_headers_per_kcycle,2000
 rrt_nack,bench_miss_headers_per_kcycle,1333
 rrt_nack,bench_verdict_latency_cycles,11
-rrt_nack,cell_area_um2,2482.64
+rrt_nack,cell_area_um2,2478.51
 rrt_nack,core_area_um2,7326.8
 rrt_nack,die_area_um2,7894.14
 rrt_nack,excepted_endpoints,0
 rrt_nack,exceptions,2
-rrt_nack,hold_slack_ns,0.010131
+rrt_nack,hold_slack_ns,0.010527
 rrt_nack,period_ns,1.1111
-rrt_nack,power_mw,25.7816
-rrt_nack,setup_slack_ns,0.046498
+rrt_nack,power_mw,25.8175
+rrt_nack,setup_slack_ns,0.04253
 rrt_nack,synth_cells,13864
 rrt_nack,timed_endpoints,12532
-rrt_nack,wire_length_um,108136
+rrt_nack,wire_length_um,108049
 rrt_nack_b0,bench_cycles,7216
 rrt_nack_b0,bench_headers_per_kcycle,2000
 rrt_nack_b0,bench_miss_headers_per_kcycle,1333
 rrt_nack_b0,bench_verdict_latency_cycles,11
-rrt_nack_b0,cell_area_um2,2482.64
+rrt_nack_b0,cell_area_um2,2478.51
 rrt_nack_b0,core_area_um2,7326.8
 rrt_nack_b0,die_area_um2,7894.14
 rrt_nack_b0,eco_changed_pct,0
 rrt_nack_b0,excepted_endpoints,0
 rrt_nack_b0,exceptions,2
-rrt_nack_b0,hold_slack_ns,0.005131
+rrt_nack_b0,hold_slack_ns,0.005527
 rrt_nack_b0,period_ns,1.1111
-rrt_nack_b0,power_mw,25.7816
-rrt_nack_b0,setup_slack_ns,0.046498
+rrt_nack_b0,power_mw,25.8175
+rrt_nack_b0,setup_slack_ns,0.04253
 rrt_nack_b0,synth_cells,13864
 rrt_nack_b0,timed_endpoints,12532
-rrt_nack_b0,wire_length_um,108136
+rrt_nack_b0,wire_length_um,108049
 rrt_slice,bench_cycles,7216
 rrt_slice,bench_headers_per_kcycle,2000
 rrt_slice,bench_miss_headers_per_kcycle,1333

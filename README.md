@@ -19,19 +19,19 @@ under `runs/`.
 
 ## Status
 
-**The design is not signed off, in either revision.** The figures below
-come from the runs named in the last columns; each run's commit is in the
-run table under `runs/`. The RTL is frozen at commit a705d8c. The latest
-builds are runs slice-r3 and nack-r5 (partitions to GDS with the ECO
-stage, A0 and B0, each with whole sign-off runs) and run top-r3 (the top on
-them, to global route). The partitions were then rebuilt from the tree
-stage with two clock fixes (runs slice-r4 and nack-r6); their figures are
-added below as they are judged.
+**The design is not signed off, in either revision.** The NACK partition
+signs off in A0 and B0 (run nack-r6, commit c0af599) and the slice in A0
+(run slice-r3, the flow before the tree-stage changes of f776366 and
+da925f0); the top does not. The figures below come from the runs named in
+the last column; each run's commit is in the run table under `runs/`. The
+RTL is frozen at commit a705d8c. Run slice-r4 rebuilt the slice on the
+head's flow to GDS, but its sign-off runs had not finished. Run top-r3
+took the top on runs slice-r3 and nack-r5 to global route.
 
 | Target | Limit | A0 | B0 | Run |
 |---|---|---|---|---|
 | Clock, routed and extracted, slice | setup and hold slack at least 0, both modes, SS and FF (B0: 10 ps hold uncertainty) | **SIGNOFF PASS**: setup +10.3 ps, hold +10.0 ps | setup +10.3 ps, hold +5.0 ps; fails only on the clock port's net (129.9 ps against 110 ps) | slice-r3 |
-| Clock, NACK partition | same | setup +46.5 ps, hold +10.1 ps; clock slew 68.74 ps at TT on 2 pins (limit 60) | setup +46.5 ps, hold +5.1 ps; fails on the clock port's net (128.6 ps) and the same TT slew | nack-r5 |
+| Clock, NACK partition | same | **SIGNOFF PASS**: setup +42.5 ps, hold +10.5 ps | **SIGNOFF PASS**: setup +42.5 ps, hold +5.5 ps | nack-r6 |
 | Clock, top | same | last sign-off: setup -55.4 ps (`tx_ready`); at global route of top-r3: setup +2.9 ps, hold -26.0 ps at FF (`tx_ready`) | not built | top-r2, top-r3 |
 | Headers per 1,000 cycles, both ports | at least 1,900 | 2,000 | same RTL | bench `test=workload` |
 | Header to verdict latency | at most 12 cycles | 11 (miss), 10 (hit) | same RTL | bench `test=latency` |
@@ -40,11 +40,11 @@ added below as they are judged.
 | Utilization at placement, NACK partition | 54% | 53.99% | same database | nack-r3 |
 | Plain channels between partitions | at most 12 um | 6 um | same | top-r1 |
 | SLVT share of cells | at most 32% per level | 1.2% slice, 0.8% NACK, 0.5% top | no change | slice-r2, nack-r5, top-r2 |
-| Hold buffers | under 10% of cell area per level | 7.9% slice, 5.8% NACK, 8.6% top | no change at the partitions | slice-r3, nack-r5, top-r3 |
+| Hold buffers | under 10% of cell area per level | 7.9% slice, 5.6% NACK, 8.6% top | no change at the partitions | slice-r3, nack-r6, top-r3 |
 | Static IR drop | under 3% (0.9% partition, 2.0% top) | 0.53% slice, 0.43% NACK; top 2.46% VDD and 2.21% VSS (over), 1.45% and 1.33% with the third grid on top-r2's database | no change at the partitions | slice-r3, nack-r5, top-r2, top-r2g |
 | TX path inside the block | under 400 ps | 307 ps from `tx_ready`, 169 ps to the pins (NACK partition) | not measured | target script on nack-r3 |
 | Power | record only | 34.0 mW slice, 25.8 mW NACK partition, 168 mW whole block at the top | no change at the partitions | slice-r3, nack-r5, top-r1 |
-| B0 changes | at most 3% of instances per level | | 0% slice, 0% NACK partition; top not built | slice-r3, nack-r5 (B0 ECO) |
+| B0 changes | at most 3% of instances per level | | 0% slice, 0% NACK partition; top not built | slice-r3, nack-r6 (B0 ECO) |
 | Mutants | 26 of 30, and 14 of 20 in control logic | top 28/30 and 18/20; slice 90% and 90%; NACK 90% and 95% | same RTL | function run at 17d56d4, nack-r5 |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | same RTL | same |
 | Cell counts (synthesized) | estimates | slice 21,932, NACK 13,864, top 16,368 | same | slice-r3, nack-r5, top-r1 |
@@ -63,6 +63,8 @@ Closed:
   build) to +10.0 ps.
 - The slice signs off in A0: `SIGNOFF PASS rrt_slice` in run slice-r3, on
   the flow before the tree-stage changes of f776366 and da925f0.
+- The NACK partition signs off in A0 and B0: `SIGNOFF PASS rrt_nack` and
+  `SIGNOFF PASS rrt_nack_b0` in run nack-r6, on the head's flow.
 - The B0 ECO as make stages (`make b0`), the B0 sign-off configurations
   with `[frozen]`, and the B0 change counter (`make b0-count`), seen to
   fail on a bad input. Both partitions' B0 ECOs pass the `frozen` check.
@@ -72,16 +74,15 @@ Closed:
 
 Open (each miss is in `signoff/pending`):
 
-- The partitions' clock slew at TT (NACK partition, 68.74 ps) and the
-  clock port's net under B0's 110 ps limit (both partitions): fixed in the
-  tree stage at commits f776366 and da925f0, whose routed builds are runs
-  slice-r4 and nack-r6.
+- The slice on the head's flow (run slice-r4, setup +6.0 ps and hold
+  +9.7 ps in the flow's extracted report) has no finished sign-off run in
+  A0 or B0; its setup margin for B0 is 6 ps.
 - Top: the partitions' port registers are aligned at SS but 20 to 23 ps
   late at FF, which leaves `tx_ready` 26 ps short of hold at FF (run
   top-r3). The top's grid (run top-r2g), scan ports, transitions, flat
   timing and `levels` have no routed top of the current flow yet. The
-  top's tree stage has no clock-port buffer yet (224 ps on the
-  `clk_fabric` port's net at global route).
+  top's clock-port buffers (224 ps on the `clk_fabric` port's net at
+  global route of top-r3) are in the tree stage but not yet routed.
 - The B0 top, the hand-off views and release 1.0.
 - A clean `make signoff` does not yet fit in a working session: the
   partitions take about two hours to their views (detailed route 47 and 62
