@@ -232,10 +232,10 @@ typical-only SRAM views, so all of them are estimates until sign-off.
    * - slice-r4
      - c0af599
      - slice
-     - GDS, ECO (sign-off not finished)
-     - +6.0 (flow, extracted)
+     - GDS, ECO, whole sign-off run A0 (passes); B0 not run
+     - +6.0 (sign-off)
      - 0
-     - +9.7 (flow, FF)
+     - +9.7 (sign-off)
      - 0
      - 0
      - 17 added by the ECO

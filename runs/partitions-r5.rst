@@ -180,6 +180,10 @@ repeated on the same files::
 
 Setup +42.5 ps, hold +10.5 ps (A0) and +5.5 ps at 10 ps of uncertainty
 (B0), static drop 0.43%, 25.8 mW, clock latency 242.1 ps at SS; the B0 ECO
-changed no instance and the ``frozen`` check passes. The slice's sign-off
-runs on this build were still running when the session ended and are not
-judged here.
+changed no instance and the ``frozen`` check passes. The slice's A0 run on
+this build (28 minutes) also passes::
+
+    SIGNOFF PASS rrt_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with setup +6.0 ps and hold +9.7 ps. Its B0 run had not been made when
+the session ended.

@@ -36,18 +36,18 @@ rrt_slice,bench_cycles,7216
 rrt_slice,bench_headers_per_kcycle,2000
 rrt_slice,bench_miss_headers_per_kcycle,1333
 rrt_slice,bench_verdict_latency_cycles,11
-rrt_slice,cell_area_um2,4304.16
+rrt_slice,cell_area_um2,4274.05
 rrt_slice,core_area_um2,14156
 rrt_slice,die_area_um2,14681.8
 rrt_slice,excepted_endpoints,0
 rrt_slice,exceptions,2
-rrt_slice,hold_slack_ns,0.010038
+rrt_slice,hold_slack_ns,0.009691
 rrt_slice,period_ns,1.1111
-rrt_slice,power_mw,33.9563
-rrt_slice,setup_slack_ns,0.010286
+rrt_slice,power_mw,33.9917
+rrt_slice,setup_slack_ns,0.00595
 rrt_slice,synth_cells,21932
 rrt_slice,timed_endpoints,20872
-rrt_slice,wire_length_um,183135
+rrt_slice,wire_length_um,182652
 rrt_slice_b0,bench_cycles,7216
 rrt_slice_b0,bench_headers_per_kcycle,2000
 rrt_slice_b0,bench_miss_headers_per_kcycle,1333

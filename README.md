@@ -21,11 +21,10 @@ under `runs/`.
 
 **The design is not signed off, in either revision.** The NACK partition
 signs off in A0 and B0 (run nack-r6, commit c0af599) and the slice in A0
-(run slice-r3, the flow before the tree-stage changes of f776366 and
-da925f0); the top does not. The figures below come from the runs named in
+(runs slice-r3 and slice-r4, the latter on the head's flow); the top does
+not. The figures below come from the runs named in
 the last column; each run's commit is in the run table under `runs/`. The
-RTL is frozen at commit a705d8c. Run slice-r4 rebuilt the slice on the
-head's flow to GDS, but its sign-off runs had not finished. Run top-r3
+RTL is frozen at commit a705d8c. Run top-r3
 took the top on runs slice-r3 and nack-r5 to global route.
 
 | Target | Limit | A0 | B0 | Run |
@@ -74,9 +73,8 @@ Closed:
 
 Open (each miss is in `signoff/pending`):
 
-- The slice on the head's flow (run slice-r4, setup +6.0 ps and hold
-  +9.7 ps in the flow's extracted report) has no finished sign-off run in
-  A0 or B0; its setup margin for B0 is 6 ps.
+- The slice's B0 sign-off on the head's flow (run slice-r4 signs off in
+  A0 with setup +6.0 ps, so B0's setup margin is small).
 - Top: the partitions' port registers are aligned at SS but 20 to 23 ps
   late at FF, which leaves `tx_ready` 26 ps short of hold at FF (run
   top-r3). The top's grid (run top-r2g), scan ports, transitions, flat
