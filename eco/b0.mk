@@ -41,10 +41,10 @@ $(1)-b0-start: $(1)-final
 
 $(1)-b0-eco: $(1)-b0-start
 	@$(STAGE) $(B0_DIR_$(1)) eco $(B0_DIR_$(1))/eco.odb \
-	    $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extract.tcl $(TOP_TIMING_$(1)) $(FLOW_DIR)/config_$(1).tcl \
+	    $(ECO_INPUTS_$(1)) $(FLOW_DIR)/extract.tcl $(TOP_TIMING_$(1)) $(FLOW_DIR)/config_$(1).tcl \
 	    $(BACKEND_COMMON) $(B0_SDC_INPUTS_$(1)) $(B0_PARTITION_KEYS_$(1)) $(B0_DIR_$(1))/a0.key -- \
 	    $(call b0_env,$(1)) ECO_INPUT=a0 ECO_OUTPUT=eco ECO_HOLD_MARGIN=$(B0_HOLD_MARGIN) \
-	    $(OPENROAD) $(FLOW_DIR)/eco.tcl
+	    $(OPENROAD) $(ECO_$(1))
 
 $(1)-b0-finish: $(1)-b0-eco
 	@$(STAGE) $(B0_DIR_$(1)) final $(B0_DIR_$(1))/final.gds \

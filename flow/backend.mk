@@ -1,5 +1,14 @@
 BACKEND_COMMON := $(FLOW_COMMON) $(FLOW_DIR)/backend.tcl
 
+# The top's ECO stage reads the router's stop on a pin without an access
+# point in the form that this OpenROAD prints.
+ECO_slice := $(FLOW_DIR)/eco.tcl
+ECO_nack := $(FLOW_DIR)/eco.tcl
+ECO_top := $(FLOW_DIR)/eco_top.tcl
+ECO_INPUTS_slice := $(FLOW_DIR)/eco.tcl
+ECO_INPUTS_nack := $(FLOW_DIR)/eco.tcl
+ECO_INPUTS_top := $(FLOW_DIR)/eco_top.tcl $(FLOW_DIR)/eco.tcl
+
 # The top merges the partitions' routed layouts into its own.
 FINAL_GDS_top := $(BUILD_slice)/final.gds $(BUILD_nack)/final.gds
 
@@ -35,9 +44,9 @@ $(1)-route: $(1)-cts
 
 $(1)-eco: $(1)-route
 	@$(STAGE) $(BUILD_$(1)) eco $(BUILD_$(1))/eco.odb \
-	    $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extract.tcl $(TOP_TIMING_$(1)) $(FLOW_DIR)/config_$(1).tcl \
+	    $(ECO_INPUTS_$(1)) $(FLOW_DIR)/extract.tcl $(TOP_TIMING_$(1)) $(FLOW_DIR)/config_$(1).tcl \
 	    $(BACKEND_COMMON) $(SDC_INPUTS_$(1)) $(BUILD_$(1))/detail_route.key -- \
-	    $(call flow_env,$(1)) $(OPENROAD) $(FLOW_DIR)/eco.tcl
+	    $(call flow_env,$(1)) $(OPENROAD) $(ECO_$(1))
 
 $(1)-finish: $(1)-eco
 	@$(STAGE) $(BUILD_$(1)) final $(BUILD_$(1))/final.gds \
