@@ -1,38 +1,74 @@
 # The top's ECO stage: the partitions' stage, with the router's stop on a
-# pin without an access point (DRT-1231) read in the form that this
-# OpenROAD prints: "Pin INST/PIN does not have access point". The stage's
-# own retry reads only the form "... for INST/PIN", so run top-r5's ECO
-# stage stopped in its third routing iteration, on the D pin of
-# u_rx0.head[36], a register whose net the ECO had not touched.
+# pin without an access point (DRT-1231) handled. The stage's own retry
+# looks for the pin in the error's message, but OpenROAD returns only
+# "DRT-1231" there and prints the pin in its log line ("Pin INST/PIN does
+# not have access point"), so run top-r5's ECO stage stopped in its third
+# routing iteration, on the D pin of u_rx0.head[36], a register whose net
+# the ECO had not touched.
 #
-# Here the route command retries by itself: the wires of each named pin's
-# net are taken out, and the route runs again, at most three times. A stop
-# of any other kind, or on a pin that cannot be found or whose net has no
-# wires left, goes on to the stage as it came. The partitions' stages, which met no such stop, keep
-# the stage unchanged, so that their routed databases still stand.
+# Here the route command keeps a copy of the router's output, reads the
+# pin from it, takes out the wires of that pin's net and routes again, at
+# most three times. A stop of any other kind, or on a pin that cannot be
+# found or whose net has no wires left, goes on to the stage as it came.
+# The partitions' stages, which met no such stop, keep the stage
+# unchanged, so that their routed databases still stand.
+#
+# The route is deterministic at a fixed thread count, so a stop seen once
+# comes again at the same pin after the same hour of routing. The pins of
+# such stops are listed here, and their nets' wires are taken out before
+# the first attempt; a pin that the database lacks is reported and
+# skipped.
+set eco_known_stops {
+    {u_rx0.head\[36\]$_DFFE_PP_} D
+}
+
+proc eco_free_pin_nets {pins} {
+    set block [ord::get_db_block]
+    set freed {}
+    foreach {inst_name pin_name} $pins {
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            puts "ECO route: no instance $inst_name"
+            continue
+        }
+        set iterm [$inst findITerm $pin_name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            puts "ECO route: no net on $inst_name/$pin_name"
+            continue
+        }
+        set net [$iterm getNet]
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        odb::dbWire_destroy $wire
+        lappend freed [$net getName]
+    }
+    return $freed
+}
+
 rename detailed_route detailed_route_once
 proc detailed_route {args} {
-    set block [ord::get_db_block]
+    global report_dir eco_known_stops
+    set freed [eco_free_pin_nets $eco_known_stops]
+    puts "ECO route: wires taken out before the route on the nets of earlier stops: [llength $freed] ([join $freed {, }])"
     for {set attempt 1} {$attempt <= 3} {incr attempt} {
-        if {![catch {detailed_route_once {*}$args} message options]} {
+        set copy $report_dir/eco_route_attempt_$attempt.log
+        utl::teeFileBegin $copy
+        set failed [catch {detailed_route_once {*}$args} message options]
+        utl::teeFileEnd
+        if {!$failed} {
             return
         }
-        set pins [regexp -all -inline {Pin (\S+)/([^\s/]+) does not have access point} $message]
+        set handle [open $copy]
+        set output [read $handle]
+        close $handle
+        set pins {}
+        foreach {match inst_name pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+)/([^\s/]+) does not have access point} $output] {
+            lappend pins $inst_name $pin_name
+        }
         if {![llength $pins]} {
             return -options $options $message
         }
-        set freed {}
-        foreach {match inst_name pin_name} $pins {
-            set inst [$block findInst $inst_name]
-            if {$inst eq "NULL"} continue
-            set iterm [$inst findITerm $pin_name]
-            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-            set net [$iterm getNet]
-            set wire [$net getWire]
-            if {$wire eq "NULL"} continue
-            odb::dbWire_destroy $wire
-            lappend freed [$net getName]
-        }
+        set freed [eco_free_pin_nets $pins]
         if {![llength $freed]} {
             return -options $options $message
         }
