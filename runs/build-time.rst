@@ -1,0 +1,103 @@
+Build time of a clean make signoff
+==================================
+
+A clean ``make signoff`` must fit in a working session of about six hours
+on this machine (15 cores, 47 GB). This record adds up the stage times
+that the flow wrote (``reports/stage_times.txt`` of each build folder, in
+seconds) and the sign-off runs' times, and finds where the time goes. No
+clean build from an empty ``build/`` has been run on the current flow; the
+figures are those of the last run of each stage.
+
+Stage times
+-----------
+
+Partitions, runs slice-r4 and nack-r6, built side by side (12 routing
+threads each on 15 cores):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Slice
+     - NACK partition
+   * - synthesis to stitched scan chains
+     - 7 min
+     - 4 min
+   * - clock tree
+     - 3 min
+     - 1.5 min
+   * - global route
+     - 7 min
+     - 2.5 min
+   * - detailed route
+     - 75 min (63 min in slice-r3)
+     - 55 min (47 min in nack-r5)
+   * - ECO stage
+     - 64 min (43 min in slice-r3)
+     - 51 min (38 min in nack-r5)
+   * - final and three timing views
+     - 4 min
+     - 3 min
+   * - to the views
+     - about 2 h 40 min
+     - about 2 h
+
+Top, run top-r5, alone on the machine (12 routing threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+   * - synthesis to stitched scan chains (runs top-r3 and top-r4)
+     - 12 to 14 min
+   * - clock tree
+     - 18 min
+   * - global route
+     - 11 min
+   * - detailed route
+     - 2 h 24 min
+   * - ECO stage
+     - see below
+   * - sign-off run (run top-r2, whole, 8 jobs)
+     - about 67 min
+
+The critical path of a clean build is the slice to its views, then the
+top from its floorplan (which reads the slice's routed views) to GDS, then
+the top's sign-off run: about 2 h 40 min + 4 h 30 min + 1 h 10 min, some
+8 h 20 min, against about six. The B0 top adds its own ECO stage and
+sign-off run after the A0 top's final stage.
+
+Where the time goes
+-------------------
+
+1. Every pass of the detailed router visits the whole die, whatever the
+   number of nets to route. The top's die is 459 by 244 um, of which the
+   partitions cover about 60%; over them the top routes on M7 to M9
+   through the via arrays of its grid (1.1 million V7 and 1.5 million V8
+   cut shapes in the router's region query). The top's first two passes
+   took 40 and 46 minutes for 24,636 nets; the NACK partition's, 16 and
+   19 minutes for about 18,000.
+2. The ECO stage's route costs nearly a whole route. After the repair,
+   the router's first pass again visits the whole die: 19 minutes in the
+   slice's ECO stage against 19 minutes in its full route, and 33 minutes
+   in run top-r5's ECO stage for 36 rerouted nets, against 40 minutes in
+   the full route. The ECO stage runs its route whenever it changed a
+   cell, for any slew violation or any hold slack under its margin (10 ps
+   in A0, 5 ps over the B0 uncertainty).
+3. The top cannot start before the partitions are routed: its floorplan
+   and tree read the partitions' routed views, because views from
+   placement or from the tree stage differ from them in clock latency.
+4. The router's stop on a pin without an access point (DRT-1231) costs a
+   whole ECO route again: run top-r5's ECO stage stopped after 67 minutes
+   of routing and was run again.
+
+What would shorten it, not yet tried:
+
+- Repair at global route with the margins that the ECO stage applies
+  (slew and hold), so that the ECO stage on the routed database finds
+  nothing to change in most runs and skips its route: up to 1 h at each
+  partition and about 1 h 30 min at the top.
+- Fewer violations after the top's first pass (trial top-r6x, a lower
+  placement density, cut the densest square from about 1,690 to 1,295
+  cells at global route; not routed).

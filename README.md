@@ -62,7 +62,11 @@ Closed:
   `signoff run --early` passes at every level.
 - The ECO stage on the routed database at every level (`make LEVEL-eco`):
   it took the slice's hold miss of run slice-r2 (-6.0 ps at FF in this
-  build) to +10.0 ps.
+  build) to +10.0 ps. The top's stage (`flow/eco_top.tcl`) also routes
+  again when the router stops on a pin without an access point
+  (DRT-1231), reading the pin from the router's output; the partitions'
+  stage reads it from the error's message, which holds only the code, so
+  it would stop there (it has not met the case).
 - Both partitions sign off in A0 and B0 on the head's flow: `SIGNOFF PASS`
   for `rrt_slice` and `rrt_slice_b0` (run slice-r4) and for `rrt_nack` and
   `rrt_nack_b0` (run nack-r6).
@@ -93,23 +97,23 @@ Open (each miss is in `signoff/pending`):
   iteration, beside run top-r5's route: a top's detailed route (about
   24 GB) must run alone on this machine.
 - The B0 top, the hand-off views and release 1.0.
-- A clean `make signoff` does not yet fit in a working session: the
-  partitions take about two hours to their views (detailed route 47 and 62
-  minutes, the ECO stage 38 and 43 minutes, because the router's first
-  pass revisits every net), the top about 40 minutes to global route and
-  2 to 2.5 hours of detailed routing (first pass 33 to 40 minutes on 12
-  threads with about 7,000 violations, mostly end-of-line keep-out and
-  re-checks on M2), and the top's sign-off run about an hour. Keeping the
-  top's long wires off M2 at global route (commit 9186310) did not change
-  the first pass (6,910 violations, 40 minutes in run top-r5; the whole
-  route took 2 h 24 min). After the second pass 70% of the violations lie
-  in the west block's north-east quarter beside the spine, where the
-  cells are densest. Trial top-r6x placed the top at a density of 0.45 in
-  place of 0.60 (densest square 1,295 cells at global route against about
-  1,690, 5% more wire); it has not been routed, so the density stays.
+- A clean `make signoff` does not yet fit in a working session: its
+  critical path adds up to about 8 h 20 min against about six (record
+  Build time of a clean make signoff, under `runs/`). Every pass of the
+  detailed router visits the whole die whatever it has to route, so the
+  ECO stage's route of a few dozen nets costs nearly a whole route (33
+  and 32 minutes for the first two passes of run top-r5's ECO stage,
+  against 40 and 46 in its full route); the top's route takes 2 h 24 min;
+  and the top waits for the partitions' routed views. Repairing at global
+  route with the ECO stage's margins, so that the ECO stage finds nothing
+  to change, and a lower placement density at the top (trial top-r6x,
+  not routed) have not yet been tried.
 - Weaknesses: the flat timing script reads a newer ASAP7 RVT fast Liberty
   than the flow, and its failure on a partially annotated driver has not
-  yet been seen to fail on a bad input.
+  yet been seen to fail on a bad input. The partitions' ECO stage
+  (`flow/eco.tcl`) cannot read the pin of a DRT-1231 stop, so such a stop
+  fails the stage; the fix lives in the top's stage only, since changing
+  the partitions' stage would rebuild both partitions and the top.
 
 ## Building and testing
 
