@@ -89,8 +89,13 @@ Where the time goes
    and tree read the partitions' routed views, because views from
    placement or from the tree stage differ from them in clock latency.
 4. The router's stop on a pin without an access point (DRT-1231) costs a
-   whole ECO route again: run top-r5's ECO stage stopped after 67 minutes
-   of routing and was run again.
+   whole ECO route again. Run top-r5's ECO stage stopped in its third
+   pass, about 67 minutes into its route, on u_rx0.head[36]/D, which
+   lies in the top's densest 20 um square. It stopped there a second
+   time, because the stage's retry looked for the pin in the error's
+   message, which holds only the code. The top's stage now reads the pin
+   from the router's output and takes that net's wires out before the
+   first attempt.
 
 What would shorten it, not yet tried:
 

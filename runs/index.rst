@@ -359,6 +359,7 @@ Records, by title:
   top-r3)
 - The tx_ready window: partition budgets and the top's tree (runs top-r4,
   nack-r7a, nack-r7b, top-r5x, top-r5)
+- Build time of a clean make signoff
 - Project checks seen to fail on bad inputs
 
 The layout pictures are in the pictures folder.
