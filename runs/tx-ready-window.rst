@@ -221,6 +221,50 @@ The spread cost 5% of wire and left ``tx_ready``'s window about where it
 was. Whether it shortens detailed routing needs a routed trial; none was
 run, so the density stays at 0.60.
 
+ECO stage of run top-r5
+~~~~~~~~~~~~~~~~~~~~~~~
+
+On its extracted wires, before repair, the routed top had setup +19.1 ps
+at SS and hold +3.8 ps at FF (``nack_ev_data[107]`` into its scan input).
+The stage's repair found 11 slew violations and fixed them with 12
+buffers and one resize, and put 6 hold buffers on the endpoints under its
+10 ps margin; hold then read +8.6 ps on ``u_nack/tx_ready``, with the
+changed nets estimated. In all, 18 cells were added and one resized, and
+36 nets were routed again.
+
+The route of those nets took the router's whole passes: 33 minutes and
+1,159 violations after the first, 32 minutes and 857 after the second,
+the same in every attempt. Each attempt then stopped in the third pass
+on a pin without an access point (DRT-1231), in a net that the ECO had
+not touched:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Commit
+     - Stop
+   * - 1
+     - 88db633
+     - ``u_rx0.head[36]/D`` at (64.7, 117.2) um, in the top's densest
+       20 um square; the stage's retry found no pin in the error's
+       message, which holds only the code, and the stage failed
+   * - 2
+     - 5ad02b6
+     - the same pin, for the same reason (the route is deterministic)
+   * - 3
+     - b151747
+     - that net's wires taken out first; stopped on
+       ``u_completion1.entry_data[335]/SI``, and the stage routed again
+       with that net's wires taken out as well
+
+A probe wrote the stage's database just before its route. Within 2 um of
+both registers it holds the same cells in the same places as the routed
+database (the fill cells were taken out and put back where they stood),
+and the router's pin access gives ``u_rx0.head[36]/D`` the same pattern
+and the same access point on M1 in both. So no changed neighbour explains
+the stops, and their cause is not found.
+
 .. image:: pictures/rrt_top_r5_route.png
 
 Run top-r5's routed database (supply nets hidden): the top's logic sits in
