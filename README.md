@@ -23,10 +23,13 @@ under `runs/`.
 off in A0 and B0 on the head's flow: the NACK partition in run nack-r6
 (commit c0af599) and the slice in run slice-r4 (commit 7940a1f for A0,
 ebaf149 for B0). The top does not: its last sign-off run is top-r2's. Run top-r5 (commit b391cd5, with
-the reworked tree stage) routed with no violations and reached its ECO
-stage at this commit: on its extracted wires, setup +19.1 ps and hold
-+3.8 ps before the stage's repair, and hold +8.6 ps on `tx_ready` after
-it. The figures below come from the runs named in the
+the reworked tree stage) routed with no violations. On its extracted
+wires its ECO stage read setup +19.1 ps and hold +3.8 ps before repair,
+and hold +8.6 ps on `tx_ready` after it; the stage's route of the 36
+changed nets stopped in its third pass on a pin without an access point
+(DRT-1231) in nets that the ECO had not touched, on two different pins
+in three attempts, so the top has no final database yet (record The
+tx_ready window, section ECO stage of run top-r5). The figures below come from the runs named in the
 last column; each run's commit is in the run table under `runs/`. The RTL
 is frozen at commit a705d8c.
 
