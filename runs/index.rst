@@ -292,7 +292,8 @@ typical-only SRAM views, so all of them are estimates until sign-off.
    * - top-r5
      - b391cd5 (tree), 9186310 (global route)
      - top
-     - detailed route (2 h 24 min), ECO stage
+     - detailed route (2 h 24 min); the ECO stage's route stopped on
+       DRT-1231 in its third pass
      - +19.1 (extracted, ECO stage); -7.7 at global route
      - 0
      - +3.8 (extracted), +8.6 after the ECO stage's repair
