@@ -20,6 +20,7 @@
 # skipped.
 set eco_known_stops {
     {u_rx0.head\[36\]$_DFFE_PP_} D
+    {u_completion1.entry_data\[335\]$_DFF_P_} SI
 }
 
 proc eco_free_pin_nets {pins} {
