@@ -256,14 +256,22 @@ not touched:
      - b151747
      - that net's wires taken out first; stopped on
        ``u_completion1.entry_data[335]/SI``, and the stage routed again
-       with that net's wires taken out as well
+       in the same session with that net's wires taken out as well. The
+       second route started from the stopped route's database and did not
+       converge: 2,016 violations after its first pass, 1,714 after the
+       second and 1,715 after the third. It was stopped at the session's
+       end, so run top-r5 still has no ECO database.
 
 A probe wrote the stage's database just before its route. Within 2 um of
 both registers it holds the same cells in the same places as the routed
 database (the fill cells were taken out and put back where they stood),
 and the router's pin access gives ``u_rx0.head[36]/D`` the same pattern
 and the same access point on M1 in both. So no changed neighbour explains
-the stops, and their cause is not found.
+the stops, and their cause is not found. The next attempt (commit 609ee80)
+takes out the wires of both stops' nets before its first route, in a fresh
+session. Should the router stop again, routing the whole top again from
+the incremental global route's guides (about the 2 h 24 min of the first
+route, which never stopped on DRT-1231) is the fallback.
 
 .. image:: pictures/rrt_top_r5_route.png
 
