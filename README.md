@@ -85,9 +85,12 @@ Closed:
 
 Open (each miss is in `signoff/pending`):
 
-- Top: run top-r5 has had no sign-off run, so the top's timing, grid
+- Top: run top-r5 has no final database, since its ECO stage's route
+  stopped on DRT-1231, and no sign-off run, so the top's timing, grid
   (run top-r2g), scan ports, transitions, flat timing and `levels` are
-  open. `tx_ready`, from the top's pin into the NACK partition, has a
+  open. The next step is `make top-final`, which starts the ECO stage in
+  a fresh session with both stops' nets taken out before the route, then
+  the top's sign-off run alone on the machine. `tx_ready`, from the top's pin into the NACK partition, has a
   narrow window between setup at SS and hold at FF, set by the clock
   derates on both whole clock paths (pessimism removal does not reach an
   input delay's reference) and by the partitions' lateness at FF.
