@@ -257,17 +257,25 @@ not touched:
      - that net's wires taken out first; stopped on
        ``u_completion1.entry_data[335]/SI``, and the stage routed again
        in the same session with that net's wires taken out as well. The
-       second route started from the stopped route's database and did not
-       converge: 2,016 violations after its first pass, 1,714 after the
-       second and 1,715 after the third. It was stopped at the session's
-       end, so run top-r5 still has no ECO database.
+       second route started from the stopped route's database: 2,016
+       violations after its first pass, 1,714 after the second, 861 after
+       the fifth, then 857 through all 64 passes, and the stage failed
+       with 857 violations left, so run top-r5 still has no ECO database
 
 A probe wrote the stage's database just before its route. Within 2 um of
 both registers it holds the same cells in the same places as the routed
 database (the fill cells were taken out and put back where they stood),
 and the router's pin access gives ``u_rx0.head[36]/D`` the same pattern
 and the same access point on M1 in both. So no changed neighbour explains
-the stops, and their cause is not found. The next attempt (commit 609ee80)
+the stops, and their cause is not found. The 857 violations left are metal spacing on M2 (533) and M1 (324); 852
+of them are between a clock net's wire (the top's gated clocks, trunk,
+port and delay nets) and a supply rail, over the dense area beside the
+spine (116 in the 20 um square at (60, 140) um, 110 at (60, 120)). Every
+attempt had the same count after its second pass, so the stops were not
+the only obstacle: the ECO's route does not clear the clock nets' spacing
+to the rails, which the first route left clean. Whether the routed
+database read back by a fresh router session already shows them has not
+been checked. The next attempt (commit 609ee80)
 takes out the wires of both stops' nets before its first route, in a fresh
 session. Should the router stop again, routing the whole top again from
 the incremental global route's guides (about the 2 h 24 min of the first

@@ -28,7 +28,10 @@ wires its ECO stage read setup +19.1 ps and hold +3.8 ps before repair,
 and hold +8.6 ps on `tx_ready` after it; the stage's route of the 36
 changed nets stopped in its third pass on a pin without an access point
 (DRT-1231) in nets that the ECO had not touched, on two different pins
-in three attempts, so the top has no final database yet (record The
+in three attempts, and the last attempt's retry ended with 857 spacing
+violations between clock nets' wires and the supply rails on M1 and M2,
+the count that every attempt had after its second pass. So the top has
+no final database yet (record The
 tx_ready window, section ECO stage of run top-r5). The figures below come from the runs named in the
 last column; each run's commit is in the run table under `runs/`. The RTL
 is frozen at commit a705d8c.
@@ -88,9 +91,10 @@ Open (each miss is in `signoff/pending`):
 - Top: run top-r5 has no final database, since its ECO stage's route
   stopped on DRT-1231, and no sign-off run, so the top's timing, grid
   (run top-r2g), scan ports, transitions, flat timing and `levels` are
-  open. The next step is `make top-final`, which starts the ECO stage in
-  a fresh session with both stops' nets taken out before the route, then
-  the top's sign-off run alone on the machine. `tx_ready`, from the top's pin into the NACK partition, has a
+  open. The next steps: find why the ECO's route leaves the clock
+  nets' spacing to the rails (857 violations) where the first route left
+  none, then `make top-final` and the top's sign-off run alone on the
+  machine. `tx_ready`, from the top's pin into the NACK partition, has a
   narrow window between setup at SS and hold at FF, set by the clock
   derates on both whole clock paths (pessimism removal does not reach an
   input delay's reference) and by the partitions' lateness at FF.
