@@ -290,15 +290,16 @@ typical-only SRAM views, so all of them are estimates until sign-off.
      - not run
      - 2,877 hold buffers, 8.6%
    * - top-r5
-     - b391cd5 (tree), 9186310 (global route)
+     - b391cd5 (tree), 9186310 (global route), 7ba66ef (ECO stage)
      - top
-     - detailed route (2 h 24 min); the ECO stage's route stopped on
-       DRT-1231 in its third pass
-     - +19.1 (extracted, ECO stage); -7.7 at global route
+     - sign-off: FAIL on slack only (hold -1.77 ps at FF, ``tx_ready``);
+       B0 sign-off: FAIL on slack only (hold -6.77 ps); every other check
+       passes, IR included
+     - +28.1 (sign-off); +13.1 after the ECO stage; -7.7 at global route
      - 0
-     - +3.8 (extracted), +8.6 after the ECO stage's repair
+     - -1.77 (sign-off, FF); +8.6 after the ECO stage
      - 0
-     - 0 (6,910 after the first pass)
+     - 0 (detailed route and ECO route)
      - 33,077 at global route, hold buffers 8.6%
    * - top-r6x
      - 9152a8d with a placement density of 0.45, scratch folder

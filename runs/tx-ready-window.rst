@@ -260,26 +260,45 @@ not touched:
        second route started from the stopped route's database: 2,016
        violations after its first pass, 1,714 after the second, 861 after
        the fifth, then 857 through all 64 passes, and the stage failed
-       with 857 violations left, so run top-r5 still has no ECO database
+       with 857 violations left
+   * - 4
+     - 7ba66ef
+     - the clock nets' non-default rule taken off for the route (below);
+       291 violations after the first pass (24 min 41 s), 3 after the
+       second and third, none after the fourth: the stage passed in
+       1,841 s with both stops' nets routed from the start
 
 A probe wrote the stage's database just before its route. Within 2 um of
 both registers it holds the same cells in the same places as the routed
 database (the fill cells were taken out and put back where they stood),
 and the router's pin access gives ``u_rx0.head[36]/D`` the same pattern
 and the same access point on M1 in both. So no changed neighbour explains
-the stops, and their cause is not found. The 857 violations left are metal spacing on M2 (533) and M1 (324); 852
-of them are between a clock net's wire (the top's gated clocks, trunk,
-port and delay nets) and a supply rail, over the dense area beside the
-spine (116 in the 20 um square at (60, 140) um, 110 at (60, 120)). Every
-attempt had the same count after its second pass, so the stops were not
-the only obstacle: the ECO's route does not clear the clock nets' spacing
-to the rails, which the first route left clean. Whether the routed
-database read back by a fresh router session already shows them has not
-been checked. The next attempt (commit 609ee80)
-takes out the wires of both stops' nets before its first route, in a fresh
-session. Should the router stop again, routing the whole top again from
-the incremental global route's guides (about the 2 h 24 min of the first
-route, which never stopped on DRT-1231) is the fallback.
+the stops.
+
+The 857 violations left by attempt 3 are metal spacing on M2 (533) and M1
+(324), and every attempt had the same count after its second pass. 852 of
+them involve a clock net (the top's gated clocks, trunk, port and delay
+nets), 749 of those against a supply rail, over the dense area beside the
+spine (116 in the 20 um square at (60, 140) um, 110 at (60, 120)). Clock
+tree synthesis gave 389 of the top's clock nets a non-default rule of
+twice the kit's spacing, 36 nm on M1 to M3 against 18 nm. The routed
+database was read for two of the nets named (``u_completion1``'s gated
+header clock of entry 4 and ``clktrunk_115840``): at a pin's via, each
+already stands 25 nm from the rail, which meets the kit's spacing and not
+the rule's. The first route had reported these nets clean. The
+incremental route reads the rule as broken there, tears up the clock
+wires and cannot put them back under it, and the stops came in the third
+pass of that churn. Attempt 4 (flow/eco_top.tcl) takes the rule off the
+nets for the route and puts it back before the database is saved: the
+ECO leaves the clock network as routed, and the route checks the clock
+wires against the kit's spacing, the one that the sign-off rule deck
+checks. The clock nets therefore keep the spacing of the first route,
+which at those vias is under their own rule; this is listed among the
+weaknesses in the README.
+
+After attempt 4 the stage reads setup +13.1 ps (SS) and hold +8.6 ps
+(FF), with 18 cells added, one resized and 36 nets routed again, on the
+extracted wires of the routed result.
 
 .. image:: pictures/rrt_top_r5_route.png
 
