@@ -31,6 +31,18 @@ extract_stage $input_stage $build_dir/${output_stage}_input.spef
 open_corners $input_stage
 set block [ord::get_db_block]
 set ::clock_tree_built 1
+# The sign-off command reads its extracted parasitics before the
+# constraints, so at_mean_arrival picks the register nearest the mean on
+# the extracted clock network, and the port budgets count from it. Read
+# before the parasitics, as here by default, the constraints pick it on
+# the routed network without wire parasitics. The top's stage reads the
+# parasitics first (eco_parasitics_first in flow/eco_top.tcl); the
+# partitions keep the order under which they were signed off. The
+# parasitics are read again after the constraints, whose set_load would
+# otherwise be timed wrongly.
+if {[info exists eco_parasitics_first] && $eco_parasitics_first} {
+    read_routed_parasitics $build_dir/${output_stage}_input.spef
+}
 read_flow_constraints
 if {$level eq "top"} {
     source $flow_dir/top_timing.tcl

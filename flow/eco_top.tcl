@@ -117,4 +117,13 @@ proc eco_route_attempts {args} {
     }
     error "detailed routing after the ECO stopped three times on DRT-1231"
 }
+# PARASITICS BEFORE CONSTRAINTS
+# The port budgets count from the register that at_mean_arrival picks as
+# nearest the mean clock arrival when the constraints are read. Run
+# top-r5's stage read the constraints before the extracted parasitics and
+# read +8.6 ps of hold on tx_ready into the NACK partition at FF, where
+# sign-off, which extracts first, read -1.77 ps (B0: +3.6 and -6.77 ps).
+# The top's stage therefore reads the extracted parasitics first.
+set eco_parasitics_first 1
+
 source [file dirname [info script]]/eco.tcl

@@ -60,12 +60,18 @@ write_layout_image $report_dir/final.png
 
 # TIMING ON EXTRACTED WIRES
 # The SPEF is read for each corner, so that hold at FF uses its own
-# annotation.
+# annotation. As in sign-off, it is read before the constraints, so that
+# at_mean_arrival picks its reference register on the extracted clock
+# network, and again after them, since their set_load would otherwise be
+# timed wrongly.
 set ::clock_tree_built 1
-read_flow_constraints
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
+foreach corner [sta::scenes] {
+    read_spef -corner $corner $build_dir/final.spef
+}
+read_flow_constraints
 foreach corner [sta::scenes] {
     read_spef -corner $corner $build_dir/final.spef
 }
