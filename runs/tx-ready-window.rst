@@ -305,3 +305,68 @@ extracted wires of the routed result.
 Run top-r5's routed database (supply nets hidden): the top's logic sits in
 a band along the spine and where the spine meets the west block, and most
 of the west block holds only the scan and port wiring.
+
+The reference register of the port budgets (run nack-r8)
+--------------------------------------------------------
+
+The port budgets count from the register that ``at_mean_arrival`` picks
+as nearest the mean clock arrival, and it picks it when the constraints
+are read. Sign-off extracts first and then reads the constraints. The
+flow's ECO and final stages read the constraints first, on the routed
+clock network without wire parasitics, and the extracted parasitics
+after them, so they can pick another register and time every port
+against its arrival.
+
+Run nack-r8 is the NACK partition built again from an empty build folder
+at commit 74fb6b3, on a new machine about three times as fast (its
+detailed route took 17.5 minutes, against 47 to 55). Its ECO stage
+(constraints first) and its
+final stage (parasitics first, since commit 74fb6b3) read the same
+extracted database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ECO stage, constraints first
+     - Final stage, parasitics first
+     - Sign-off of run nack-r6
+   * - Setup WNS at SS (ps)
+     - +45.1
+     - +42.5
+     - +42.5
+   * - Hold WNS at FF (ps)
+     - +10.5
+     - +10.5
+     - +10.5
+
+``scripts/constraint_order.tcl`` times ``tx_ready``'s paths on run
+nack-r8's ECO database both ways:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - Reference register
+     - Hold at FF (ps)
+     - Setup at SS (ps)
+   * - constraints first
+     - ``a_conn[4]``
+     - +17.07
+     - +45.06
+   * - parasitics first
+     - ``u_ack_table.entry_psn[374]``
+     - +18.58
+     - +42.53
+
+So the order alone moves the port paths by a few picoseconds at the
+partition, and only the parasitics-first order gives sign-off's figure.
+At the top, run top-r5's ECO stage read +8.6 ps of hold on ``tx_ready``
+where sign-off read -1.77 ps (B0: +3.6 and -6.77 ps), and setup +13.1 ps
+against sign-off's +28.1 ps: both differences point the same way, as a
+later reference arrival in the stage than in sign-off. Since commit
+74fb6b3 the top's ECO stage reads the extracted parasitics first and
+again after the constraints (whose ``set_load`` needs them read again),
+and every level's final stage does the same. The partitions' ECO stage
+keeps the constraints-first order under which both partitions were
+signed off.
