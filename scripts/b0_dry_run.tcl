@@ -37,6 +37,12 @@ foreach file $inputs {
 # The routed database is read and never written back.
 open_corners final
 set ::clock_tree_built 1
+# As in sign-off, the parasitics come before the constraints, so that
+# at_mean_arrival picks its reference register on the extracted clock
+# network, and again after them, for the SDC's set_load.
+foreach corner [sta::scenes] {
+    read_spef -corner $corner $spef
+}
 read_constraints $sdc
 foreach corner [sta::scenes] {
     read_spef -corner $corner $spef

@@ -319,8 +319,11 @@ proc boundary_node {node net escaped junction_nodes pins} {
 
 # PARASITICS
 # Each copy of a partition is annotated from the partition's own SPEF.
+# Every read is kept in order in parasitic_reads, so that the whole
+# annotation can be read again after the constraints.
 set partition_instances {}
 set partition_spefs {}
+set parasitic_reads {}
 foreach design $levels {
     set spef [level_file SPEF $design $signoff_root/$design/parasitics/$corner.spef]
     set copies [expr {$design eq $top ? {} : [get_cells -quiet -filter "ref_name == $design" *]}]
@@ -331,13 +334,16 @@ foreach design $levels {
     if {![file exists $spef]} {
         problem "no parasitics $spef"
     } elseif {$design eq $top} {
-        read_spef $spef
+        lappend parasitic_reads [list read_spef $spef]
     } else {
         foreach instance $copies {
-            read_spef -path [get_full_name $instance] $spef
+            lappend parasitic_reads [list read_spef -path [get_full_name $instance] $spef]
         }
         lappend partition_spefs $design $spef
     }
+}
+foreach command $parasitic_reads {
+    {*}$command
 }
 
 # BOUNDARY NETS
@@ -352,10 +358,15 @@ if {[llength $partition_instances]} {
     set joined [write_boundary_spef $boundary_spef \
         [level_file SPEF $top $signoff_root/$top/parasitics/$corner.spef] $partition_spefs $partition_instances]
     puts "boundary nets joined: $joined"
+    lappend parasitic_reads [list read_spef $boundary_spef]
     read_spef $boundary_spef
 }
 
 # CONSTRAINTS
+# As in sign-off, the constraints are read after the parasitics, so that
+# at_mean_arrival picks its reference register on the extracted clock
+# network. The SDC's set_load is timed wrongly until the parasitics are
+# read again, so every read above is repeated after it, in the same order.
 set ::clock_tree_built 1
 set sdc constraints/${top}_$mode.sdc
 if {![file exists $sdc]} {
@@ -363,6 +374,9 @@ if {![file exists $sdc]} {
     finish
 }
 read_sdc $sdc
+foreach command $parasitic_reads {
+    {*}$command
+}
 
 # OpenSTA passes no clock edge through an ICG whose SE is held at 1, which
 # would leave every gated register untimed in shift. The case analysis
