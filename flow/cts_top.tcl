@@ -145,6 +145,20 @@ dict for {name inst} $slow_drivers {
 set upsized [dict size $slow_drivers]
 puts "Clock buffers swapped for BUFx24 over $leaf_limit ps at SS: $upsized"
 
+# LONG TREE NETS
+# The tree builder's own wire repair reads the clock wires at M5's
+# resistance. In run top-r6 it left six nets of the register tree over
+# 85 um (up to 232 um, each to 6 to 15 leaf buffers), and sign-off found
+# 11 leaf buffers' inputs over the 160 ps slew limit at every corner, 207
+# ps the worst; a BUFx24 in the driver's place took only 4 ps off, since
+# the wire's resistance sets that slew. Clock nets over 100 um are
+# therefore buffered again here. In a trial of this stage on run top-r6's
+# stitched database no leaf buffer's input was left over 110 ps at the
+# placement estimate (237 ps before), and the mean arrival and the port
+# registers' spread moved by under 1.1 ps.
+repair_clock_nets -max_wire_length 100
+estimate_parasitics -placement
+
 # PARTITION CLOCK PINS
 # Each partition's clock pin is fed from the end of the trunk, the clock
 # net of the tree builder's root, by its own chain of clock buffers at

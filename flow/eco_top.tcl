@@ -117,6 +117,109 @@ proc eco_route_attempts {args} {
     }
     error "detailed routing after the ECO stopped three times on DRT-1231"
 }
+# HOLD DELAY CELLS
+# Hold repair puts one buffer on an endpoint and stops where the hold
+# buffer that it would add next costs more setup than the path has. On
+# tx_ready into the NACK partition it added one BUFx2 (11.4 ps at FF) and
+# stopped at -0.3 ps of hold with +23.1 ps of setup at SS (run top-r6),
+# although a slower cell in that buffer's place fits the window. After
+# each hold repair, every endpoint still under the hold margin at FF is
+# therefore taken in turn: each buffer on its worst hold path that this
+# stage added, or that an earlier hold repair added (named hold*), is
+# tried as each buffer and delay cell below. A cell that gives the margin
+# in hold and in setup (at SS, over every path through the cell) wins,
+# the one with the most setup first; else the cell that gives the larger
+# of the two slacks' minimum, if that beats the present cell by 0.1 ps.
+# The cell's nets keep their extracted parasitics until the stage routes
+# and extracts again.
+set eco_hold_cells {}
+foreach vt {L R} {
+    foreach name {BUFx2 HB1xp67 HB2xp67 HB3xp67 HB4xp67} {
+        lappend eco_hold_cells ${name}_ASAP7_75t_$vt
+    }
+}
+
+proc eco_through_slack {pin delay corner} {
+    set paths [find_timing_paths -through $pin -path_delay $delay -corner $corner]
+    if {![llength $paths]} {
+        return 1e9
+    }
+    return [get_property [lindex $paths 0] slack]
+}
+
+proc eco_swap_hold_cells {new_instances margin} {
+    global eco_hold_cells
+    set paths [find_timing_paths -path_delay min -corner FF -group_path_count 1000 -endpoint_path_count 1 \
+        -slack_max $margin]
+    set tried [dict create]
+    foreach path $paths {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
+            set inst_name [get_full_name [$pin instance]]
+            if {[dict exists $tried $inst_name]} continue
+            if {![dict exists $new_instances $inst_name] && ![string match hold* $inst_name]} continue
+            set inst [get_cells $inst_name]
+            set original [get_property $inst ref_name]
+            if {$original ni $eco_hold_cells} continue
+            dict set tried $inst_name 1
+            set output [get_pins $inst_name/Y]
+            set hold [eco_through_slack $output min FF]
+            set setup [eco_through_slack $output max SS]
+            set best $original
+            set best_hold $hold
+            set best_setup $setup
+            set best_meets 0
+            foreach cell $eco_hold_cells {
+                if {$cell eq $original} continue
+                replace_cell $inst [lindex [get_lib_cells $cell] 0]
+                set try_hold [eco_through_slack $output min FF]
+                set try_setup [eco_through_slack $output max SS]
+                set meets [expr {$try_hold >= $margin && $try_setup >= $margin}]
+                if {$meets} {
+                    set better [expr {!$best_meets || $try_setup > $best_setup}]
+                } else {
+                    set better [expr {!$best_meets
+                        && min($try_hold, $try_setup) > min($best_hold, $best_setup) + 0.1}]
+                }
+                if {$better} {
+                    set best $cell
+                    set best_hold $try_hold
+                    set best_setup $try_setup
+                    set best_meets $meets
+                }
+            }
+            replace_cell $inst [lindex [get_lib_cells $best] 0]
+            puts [format "ECO hold cell: %s %s -> %s, hold at FF %.2f -> %.2f ps, setup at SS %.2f -> %.2f ps" \
+                $inst_name $original $best $hold $best_hold $setup $best_setup]
+        }
+    }
+}
+
+rename repair_timing repair_timing_once
+proc repair_timing {args} {
+    if {"-hold" ni $args} {
+        return [repair_timing_once {*}$args]
+    }
+    set before [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set before [$inst getName] 1
+    }
+    repair_timing_once {*}$args
+    set new_instances [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![dict exists $before [$inst getName]]} {
+            dict set new_instances [$inst getName] 1
+        }
+    }
+    set at [lsearch -exact $args -hold_margin]
+    if {$at < 0} {
+        fail "the ECO stage's hold repair names no -hold_margin"
+    }
+    set margin [lindex $args [expr {$at + 1}]]
+    eco_swap_hold_cells $new_instances $margin
+}
+
 # PARASITICS BEFORE CONSTRAINTS
 # The port budgets count from the register that at_mean_arrival picks as
 # nearest the mean clock arrival when the constraints are read. Run
