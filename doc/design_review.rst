@@ -244,7 +244,8 @@ run that covers it; where that run has not yet passed, the row says so.
        setup and +0.2 ps of hold (a window of 6.3 ps in run top-r4, and
        -26 ps of hold in run top-r3); routed and extracted in the ECO
        stage, setup +19.1 ps and hold +8.6 ps on ``tx_ready`` after repair.
-       Not yet covered: no top of the current flow has had a sign-off run.
+       Run top-r7: the sign-off runs of ``rrt_top`` and ``rrt_top_b0``
+       pass, port skew included (setup +16.0 ps, hold +6.9 ps in A0).
    * - DR-22
      - Hierarchical and flat timing disagree by about 32 ps of hold on the
        slices' verdict outputs (run top-r2), and the plan does not say
@@ -255,8 +256,12 @@ run that covers it; where that run has not yet passed, the row says so.
        Clocking). The flat script joins the two halves of every boundary
        net and fails on any partially annotated driver, which removed the
        disagreement on the verdict outputs (run flat-j1).
-     - Run flat-j1 (trial on top-r2's databases). Flat timing of a routed
-       top of the current flow has not been run.
+     - Run flat-j1 (trial on top-r2's databases). Run top-r7: flat timing
+       passes func FF, shift SS and shift FF, and fails func SS setup by
+       26.3 ps on ``tx_ready``, where flat timing picks the port budgets'
+       reference register among the partitions' registers too; the two
+       paths have not yet been compared, so the finding stays open for
+       ports.
    * - DR-23
      - The top's grid missed its IR share twice (4.0% in run top-r1, 2.46%
        in run top-r2), each time with a denser grid rather than a fix found
@@ -267,8 +272,8 @@ run that covers it; where that run has not yet passed, the row says so.
        pin line. M8 and M9 now run on the 5.4 um pitch of M7 and each pad
        feeds every strap of its rail beneath it.
      - Run top-r2g (1.45% VDD, 1.33% VSS on top-r2's database with the new
-       grid). The ``ir`` check of a routed top of the current flow has not
-       been run.
+       grid). Run top-r7: the sign-off ``ir`` check passes at 1.45%, and
+       the targets script gives 2.0% with the worst partition.
    * - DR-24
      - The west block is 120 um wide and mostly empty, and the plan does
        not derive its width.

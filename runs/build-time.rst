@@ -4,12 +4,53 @@ Build time of a clean make signoff
 A clean ``make signoff`` must fit in a working session of about six hours
 on this machine (15 cores, 47 GB). This record adds up the stage times
 that the flow wrote (``reports/stage_times.txt`` of each build folder, in
-seconds) and the sign-off runs' times, and finds where the time goes. No
-clean build from an empty ``build/`` has been run on the current flow; the
-figures are those of the last run of each stage.
+seconds) and the sign-off runs' times, and finds where the time goes.
+
+On the new machine (runs slice-r5, nack-r8, top-r6, top-r7)
+-----------------------------------------------------------
+
+The machine was replaced by one of the same size that runs each stage
+about three times as fast; the routing thread counts are unchanged (8 for
+the slice, 6 for the NACK partition, 12 for the top), so the partitions'
+results repeat. The build ran from an empty build folder, as several make
+commands (record Rebuild from an empty build folder); no single clean
+``make signoff`` has been timed yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - Slice to its views (both partitions side by side)
+     - 53 min (detailed route 24 min, ECO stage 19 min)
+   * - NACK partition to its views
+     - 39 min (detailed route 17.5 min, ECO stage 16 min)
+   * - Partitions' sign-off runs, A0 and B0 (4 jobs each)
+     - 9 to 15 min each, beside the top's build
+   * - Top, synthesis to stitched chains
+     - 7 min
+   * - Top, tree and global route
+     - 7 min (top-r7: 151 s and 242 s)
+   * - Top, detailed route
+     - 38 to 39 min (2,357 s in top-r6, 2,293 s in top-r7)
+   * - Top, ECO stage and final stage
+     - about 13 min (top-r6: 722 s and 62 s)
+   * - Top sign-off run (6 jobs)
+     - 44 min to its last check (drc), run top-r6
+
+The critical path is the slice to its views, then the top from its
+floorplan to GDS, then the top's sign-off: about 53 + 66 + 44 minutes,
+some 2 h 45 min. The B0 top's ECO stage and sign-off run beside the A0
+top's sign-off and add about 15 minutes, and the own checks follow. A
+clean build therefore fits in a session on this machine with room to
+land, on the estimate; the figures below, from the earlier machine, stand
+as its history.
+
+On the earlier machine
+----------------------
 
 Stage times
------------
+~~~~~~~~~~~
 
 Partitions, runs slice-r4 and nack-r6, built side by side (12 routing
 threads each on 15 cores):
@@ -68,8 +109,8 @@ the top's sign-off run: about 2 h 40 min + 4 h 30 min + 1 h 10 min, some
 8 h 20 min, against about six. The B0 top adds its own ECO stage and
 sign-off run after the A0 top's final stage.
 
-Where the time goes
--------------------
+Where the time went
+~~~~~~~~~~~~~~~~~~~
 
 1. Every pass of the detailed router visits the whole die, whatever the
    number of nets to route. The top's die is 459 by 244 um, of which the

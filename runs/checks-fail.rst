@@ -77,6 +77,17 @@ the repository.
      - stopped on ``[ERROR DPL-0036] Detailed placement failed`` (six
        buffers over a macro)
 
-The flat timing script's new failure on a partially annotated driver
-(commit 9c82e41) has not yet been seen to fail on a bad input, because no
-routed top of the current flow exists to run it on.
+The flat timing script's failure on a partially annotated driver (commit
+9c82e41) was seen to fail on run top-r7 with a bad input: a copy of the
+NACK partition's sign-off SPEF at SS with the ``*D_NET`` of ``tx_ready``
+taken out, given as ``FLAT_SPEF_rrt_nack`` to a func SS run
+(``MODE=func CORNER=SS``) with a report folder of its own. The script
+joined 1,449 boundary nets instead of 1,450, and printed "FAIL: 1
+partially annotated drivers" (``port_buffer_6/Y``, whose load
+``u_nack/port_buffer_96/A`` had no parasitics) and ended with
+"flat_timing rrt_top func_ss: FAIL (2 problems)", exit status 1; the
+second problem was the run's setup WNS. The copy was made with::
+
+    id=$(awk '$2=="tx_ready" && $1 ~ /^\*[0-9]+$/ {print $1; exit}' SS.spef)
+    awk -v id="$id" '$1=="*D_NET" && $2==id {skip=1} !skip {print} skip && $1=="*END" {skip=0}' \
+        SS.spef > nack_SS_no_tx_ready.spef

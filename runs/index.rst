@@ -311,6 +311,48 @@ typical-only SRAM views, so all of them are estimates until sign-off.
      - 0
      - not run
      - 2,610 hold buffers, 7.9%; 312,230 um of wire
+   * - slice-r5
+     - 07122d6 (74fb6b3 for the final stage), new machine, empty build folder
+     - slice
+     - GDS, ECO, whole sign-off runs A0 and B0 (both pass)
+     - +1.65 (A0), +2.49 (B0, sign-off)
+     - 0
+     - +9.13 (A0), +4.62 (B0, sign-off)
+     - 0
+     - 0
+     - B0 ECO: 7 added (0.024%)
+   * - nack-r8
+     - 07122d6 (74fb6b3 for the final stage), new machine, empty build folder
+     - NACK
+     - GDS, ECO, whole sign-off runs A0 and B0 (both pass)
+     - +42.5 (sign-off)
+     - 0
+     - +10.5 (A0), +5.5 (B0, sign-off)
+     - 0
+     - 0
+     - B0 ECO: nothing changed
+   * - top-r6
+     - 74fb6b3, on slice-r5 and nack-r8
+     - top
+     - GDS, sign-off run stopped after its last check: FAIL on electrical
+       (clock slew, 11 leaf buffer inputs, 207 ps) and on the pending row
+       of slack, which no longer failed (hold +1.2 ps)
+     - +22.8 after the ECO stage; +5.4 at global route
+     - 0
+     - -0.3 after the ECO stage (FF, ``tx_ready``); -9.6 at global route
+     - 0
+     - 0 (detailed route and ECO route)
+     - ECO stage: 29 added
+   * - top-r7
+     - 6ff1459, on slice-r5 and nack-r8, from the tree stage
+     - top
+     - GDS, whole sign-off runs A0 and B0: both pass
+     - +16.0 (sign-off); +12.2 after the ECO stage; +8.6 at global route
+     - 0
+     - +6.9 (A0), +1.9 (B0, sign-off, FF); +6.0 after the ECO stage; -14.0 at global route
+     - 0
+     - 0 (detailed route and ECO route)
+     - ECO stage: 24 added, 2 resized; hold buffers 8.2%
    * - nack-r4
      - e0f30b0 with the queue's straps
      - NACK
@@ -360,8 +402,11 @@ Records, by title:
 - Top on the partitions of runs slice-r3 and nack-r5, to global route (run
   top-r3)
 - The tx_ready window: partition budgets and the top's tree (runs top-r4,
-  nack-r7a, nack-r7b, top-r5x, top-r5)
+  nack-r7a, nack-r7b, top-r5x, top-r5, and the reference register of the
+  port budgets, run nack-r8)
 - Build time of a clean make signoff
+- Rebuild from an empty build folder (runs slice-r5, nack-r8, top-r6,
+  top-r7)
 - Project checks seen to fail on bad inputs
 
 The layout pictures are in the pictures folder.

@@ -26,7 +26,7 @@ Partitions
      - SIGNOFF PASS: setup +1.65 ps, hold +9.13 ps
      - SIGNOFF PASS: setup +42.53 ps, hold +10.53 ps
    * - Sign-off, B0
-     - see below
+     - SIGNOFF PASS: setup +2.49 ps, hold +4.62 ps (second run, below)
      - SIGNOFF PASS: hold +5.53 ps
    * - B0 ECO stage
      - 7 cells added, 14 nets routed again
@@ -176,3 +176,73 @@ The pins still over 110 ps in every trial are inputs of the tree
 builder's wire buffers, at up to 200 ps; sign-off of run top-r6 flagged
 none of them. The second trial was taken into the tree stage (commit
 6ff1459).
+
+Top, run top-r7
+---------------
+
+Run top-r7 is run top-r6 built again from its tree stage at commit
+6ff1459, with both fixes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS at SS (ps)
+     - Hold WNS at FF (ps)
+     - Time (s)
+   * - tree
+     -
+     -
+     - 151
+   * - global route
+     - +8.6
+     - -14.0 (``tx_ready``)
+     - 242
+   * - detailed route (877 violations after the second pass, none after
+       the fifth)
+     -
+     -
+     - 2,293
+   * - ECO stage (24 cells added, 2 resized, 56 nets routed again)
+     - +12.2
+     - +6.0
+     - 636
+   * - final stage
+     - +12.2
+     - +6.0
+     - 65
+
+In the ECO stage the hold repair again left ``tx_ready`` short (-0.67 ps,
+estimated), and the delay-cell step put an HB2xp67_ASAP7_75t_L in place
+of the BUFx2 it had added: hold +5.31 ps and setup +14.19 ps, estimated.
+The leaf buffers' inputs met the flow's own 110 ps limit in the final
+stage's report.
+
+Sign-off (signoff 1.6d, 6 jobs each, A0 and B0 side by side, about 48
+minutes each, started 6 minutes apart):
+
+- ``rrt_top``: SIGNOFF PASS, 30 checks passed. Setup +15.99 ps, hold
+  +6.92 ps, IR drop 1.45%, power 166.98 mW, 254,789 um of wire.
+- ``rrt_top_b0``: SIGNOFF PASS, 31 checks passed. Setup +15.99 ps, hold
+  +1.92 ps with the 10 ps uncertainty. Its B0 ECO stage (765 s) added one
+  cell (``eco_changed_pct`` 0.0042).
+
+Both runs were started once before with the pending rows of the top's
+slack still listed; since the slack check passed, those rows failed as no
+longer needed, and both runs were started again without them.
+
+Own checks on these runs: ``make scan-shift``, ``make xcheck``, ``make
+targets``, ``make b0-dry-run`` and ``make b0-count`` pass. ``make
+flat-timing`` fails func SS setup: -26.3 ps on ``tx_ready`` into
+``u_nack/u_tx_buffer.loaded[4]`` and -10.0 ps on ``scan_in[6]`` into
+``u_slice_3``, TNS -189.5 ps; func FF, shift SS and shift FF pass. In the
+flat path the input delay counts from a reference register whose clock
+arrives at 583.9 ps (SS, late derate), since flat timing picks it among
+every register, the partitions' included; the top's own timing and
+sign-off pick it among the top's registers (final stage mean 524.5 ps
+before derates). The two paths have not yet been compared stage by stage.
+
+.. image:: pictures/rrt_top_final.png
+
+Run top-r7's final database: the four slices, the NACK partition at the
+east end, and the top's logic along the spine.

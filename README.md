@@ -19,26 +19,22 @@ under `runs/`.
 
 ## Status
 
-**The design is not signed off, in either revision.** Both partitions sign
-off in A0 and B0 on the head's flow: the NACK partition in run nack-r6
-(commit c0af599) and the slice in run slice-r4 (commit 7940a1f for A0,
-ebaf149 for B0). The top does not, in either revision, and on one endpoint only. Run top-r5
-(commits b391cd5, 9186310, and 7ba66ef for its ECO stage) routed with no
-violations and its ECO stage passed once the clock nets' non-default
-spacing rule was taken off for the ECO's route (record The tx_ready
-window, section ECO stage of run top-r5). Its sign-off fails the slack
-check alone: hold -1.77 ps at FF on `tx_ready` into the NACK partition
-(B0: -6.77 ps, with the 10 ps hold uncertainty); setup +28.1 ps, and the
-drc, routing, lvs, IR, electrical and levels checks pass. Flat timing of
-run top-r5 fails func SS setup by 10.4 ps. The figures below come from the runs named in the
+**The top signs off in A0 and B0 (`SIGNOFF PASS` for `rrt_top` and `rrt_top_b0`), but the design is not yet released:** flat timing fails at SS in func mode, and the single clean build at one commit has not been run. Run top-r7 (commit 6ff1459) is the top on the
+partitions of runs slice-r5 and nack-r8, which sign off in A0 and B0
+(`SIGNOFF PASS` for `rrt_slice`, `rrt_slice_b0`, `rrt_nack` and
+`rrt_nack_b0`). All four runs were built from an empty build folder on a
+new, faster machine (record Rebuild from an empty build folder, under
+`runs/`), as several make commands over commits 07122d6 to 6ff1459; a
+single clean `make signoff` at one commit, and release 1.0, have not been
+run yet. Flat timing of run top-r7 fails func SS setup by 26.3 ps on `tx_ready` into the NACK partition (func FF, shift SS and shift FF pass). The figures below come from the runs named in the
 last column; each run's commit is in the run table under `runs/`. The RTL
 is frozen at commit a705d8c.
 
 | Target | Limit | A0 | B0 | Run |
 |---|---|---|---|---|
-| Clock, routed and extracted, slice | setup and hold slack at least 0, both modes, SS and FF (B0: 10 ps hold uncertainty) | **SIGNOFF PASS**: setup +6.0 ps, hold +9.7 ps | **SIGNOFF PASS**: setup +6.7 ps, hold +4.7 ps | slice-r4 |
-| Clock, NACK partition | same | **SIGNOFF PASS**: setup +42.5 ps, hold +10.5 ps | **SIGNOFF PASS**: setup +42.5 ps, hold +5.5 ps | nack-r6 |
-| Clock, top | same | SIGNOFF FAIL, slack only: setup +28.1 ps, hold -1.77 ps at FF on `tx_ready` (1 of 9,061 endpoints) | SIGNOFF FAIL, slack only: setup +27.9 ps, hold -6.77 ps on `tx_ready` | top-r5 |
+| Clock, routed and extracted, slice | setup and hold slack at least 0, both modes, SS and FF (B0: 10 ps hold uncertainty) | **SIGNOFF PASS**: setup +1.65 ps, hold +9.13 ps | **SIGNOFF PASS**: setup +2.49 ps, hold +4.62 ps | slice-r5 |
+| Clock, NACK partition | same | **SIGNOFF PASS**: setup +42.5 ps, hold +10.5 ps | **SIGNOFF PASS**: setup +42.5 ps, hold +5.5 ps | nack-r8 (as nack-r6) |
+| Clock, top | same | **SIGNOFF PASS**: setup +16.0 ps, hold +6.9 ps | **SIGNOFF PASS**: setup +16.0 ps, hold +1.9 ps | top-r7 |
 | Headers per 1,000 cycles, both ports | at least 1,900 | 2,000 | same RTL | bench `test=workload` |
 | Header to verdict latency | at most 12 cycles | 11 (miss), 10 (hit) | same RTL | bench `test=latency` |
 | All-miss headers per 1,000 cycles | record only | 1,333 | same RTL | bench `test=misses` |
@@ -46,11 +42,11 @@ is frozen at commit a705d8c.
 | Utilization at placement, NACK partition | 54% | 53.99% | same database | nack-r3 |
 | Plain channels between partitions | at most 12 um | 6 um | same | top-r1 |
 | SLVT share of cells | at most 32% per level | 1.2% slice, 0.8% NACK, 0.5% top | no change | slice-r2, nack-r5, top-r2 |
-| Hold buffers | under 10% of cell area per level | 7.9% slice, 5.6% NACK, 8.6% top at global route | no change at the partitions | slice-r3, nack-r6, top-r5 |
-| Static IR drop | under 3% (0.9% partition, 2.0% top) | 0.53% slice, 0.43% NACK; top: the sign-off IR check of run top-r5 passes (third grid); the targets script is not yet run on it | no change at the partitions | slice-r3, nack-r5, top-r5 |
-| TX path inside the block | under 400 ps | 307 ps from `tx_ready`, 169 ps to the pins (NACK partition) | not measured | target script on nack-r3 |
+| Hold buffers | under 10% of cell area per level | 7.2% slice, 5.6% NACK, 8.2% top (final databases, targets script) | B0 adds 7 cells at the slice, 1 at the top | slice-r5, nack-r8, top-r7 |
+| Static IR drop | under 3% (0.9% partition, 2.0% top) | 0.6% slice, 0.4% NACK (targets script); top: 1.45% in the sign-off IR check, 2.0% with the worst partition (targets script) | same grid | slice-r5, nack-r8, top-r7 |
+| TX path inside the block | under 400 ps | 283.6 ps from `tx_ready`, 176.0 ps to the pins (NACK partition) | NACK B0 ECO changed nothing | targets script on nack-r8 |
 | Power | record only | 34.0 mW slice, 25.8 mW NACK partition, 168 mW whole block at the top | no change at the partitions | slice-r3, nack-r5, top-r1 |
-| B0 changes | at most 3% of instances per level | | 0.0034% slice (1 of 29,319), 0% NACK partition; top: 1 cell added by its B0 ECO stage (sign-off figure 0.0042%), `make b0-count` not run on it | slice-r4, nack-r6, top-r5 |
+| B0 changes | at most 3% of instances per level | | `make b0-count`: 0.02% slice (7 of 29,320), 0% NACK partition, 0.004% top (1 of 23,703); B0 dry run on the A0 databases: 0% at every level | slice-r5, nack-r8, top-r7 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | top 28/30 and 18/20; slice 90% and 90%; NACK 90% and 95% | same RTL | function run at 17d56d4, nack-r5 |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | same RTL | same |
 | Cell counts (synthesized) | estimates | slice 21,932, NACK 13,864, top 16,368 | same | slice-r3, nack-r5, top-r1 |
@@ -71,9 +67,26 @@ Closed:
   (DRT-1231), reading the pin from the router's output; the partitions'
   stage reads it from the error's message, which holds only the code, so
   it would stop there (it has not met the case).
-- Both partitions sign off in A0 and B0 on the head's flow: `SIGNOFF PASS`
-  for `rrt_slice` and `rrt_slice_b0` (run slice-r4) and for `rrt_nack` and
-  `rrt_nack_b0` (run nack-r6).
+- Every level signs off in A0 and B0 on the head's flow: `SIGNOFF PASS`
+  for `rrt_slice` and `rrt_slice_b0` (run slice-r5), `rrt_nack` and
+  `rrt_nack_b0` (run nack-r8), and `rrt_top` and `rrt_top_b0` (run top-r7,
+  commit 6ff1459). The top's last misses were fixed at their causes: the
+  ECO stage now reads the extracted parasitics before the constraints, as
+  sign-off does, so that the port budgets count from the same reference
+  register (the stage and sign-off differed by 10.4 ps of hold on
+  `tx_ready` in run top-r5, by 1.5 ps in run top-r6); it tries slower
+  buffer and delay cells on a hold buffer that repair left short (hold on
+  `tx_ready` from -0.3 to +6.1 ps); and the tree stage buffers clock nets
+  over 100 um, which took the leaf buffers' input slew from 207 ps at
+  sign-off (run top-r6) to within the limit.
+- Build time: on the machine of these runs the critical path of a clean
+  build adds up to about 2 h 45 min from its stage times (slice 53 min,
+  top from its floorplan 66 min, the top's sign-off 44 min), within a
+  working session (record Build time of a clean make signoff).
+- Own checks on runs slice-r5, nack-r8 and top-r7: scan shift through
+  every chain, four-state reset simulation, the targets script (IR 1.45%
+  at the top, 2.0% with the worst partition), the B0 dry run (0% at every
+  level) and the B0 count (0.02% slice, 0% NACK, 0.004% top) pass.
 - The B0 ECO as make stages (`make b0`), the B0 sign-off configurations
   with `[frozen]`, and the B0 change counter (`make b0-count`), seen to
   fail on a bad input. Both partitions' B0 ECOs pass the `frozen` check.
@@ -86,36 +99,31 @@ Closed:
 
 Open (each miss is in `signoff/pending`):
 
-- Top: run top-r5's sign-off fails on slack alone: hold -1.77 ps at FF on
-  `tx_ready`, from the top's pin into the NACK partition (B0: -6.77 ps).
-  The ECO stage read +8.6 ps there with the changed nets estimated; the
-  sign-off times the partition through its Liberty view. `tx_ready` has a
-  narrow window between setup at SS and hold at FF, set by the clock
-  derates on both whole clock paths (pessimism removal does not reach an
-  input delay's reference) and by the partitions' lateness at FF.
-  Partition budgets that follow the real path only move the hold buffers
-  (runs nack-r7a and nack-r7b); less insertion delay widened the window
-  from 6.3 ps (top-r4) to 10.8 ps (trial top-r5x) at global route. See
-  the design plan, section The tx_ready window. Flat timing of run top-r5
-  fails func SS setup by 10.4 ps (TNS -18.1 ps); the targets script, the
-  B0 dry run and the B0 count have not yet been run on the top. A top's
-  detailed route (about 24 GB) must run alone on this machine.
-- The B0 top is built (run top-r5's B0 ECO stage added one cell) and fails
-  sign-off on the same endpoint; the hand-off views and release 1.0.
-- A clean `make signoff` does not yet fit in a working session: its
-  critical path adds up to about 8 h 20 min against about six (record
-  Build time of a clean make signoff, under `runs/`). Every pass of the
-  detailed router visits the whole die whatever it has to route, so the
-  ECO stage's route of a few dozen nets costs nearly a whole route (33
-  and 32 minutes for the first two passes of run top-r5's ECO stage,
-  against 40 and 46 in its full route); the top's route takes 2 h 24 min;
-  and the top waits for the partitions' routed views. Repairing at global
-  route with the ECO stage's margins, so that the ECO stage finds nothing
-  to change, and a lower placement density at the top (trial top-r6x,
-  not routed) have not yet been tried.
+- Flat timing of run top-r7 fails func SS setup: -26.3 ps on `tx_ready`
+  into the NACK partition's `u_tx_buffer.loaded[4]`, -10.0 ps on
+  `scan_in[6]` into `u_slice_3`, TNS -189.5 ps. Flat timing picks the
+  port budgets' reference register among every register, the partitions'
+  included, and on that path its clock reaches 583.9 ps at SS, where the
+  top's own timing and sign-off take the top's registers only. The two
+  paths have not yet been compared stage by stage; the design plan must
+  say which reference the top's port budgets count from, and the other
+  must be made to agree.
+- One `make signoff` from a clean checkout at one commit, A0 and B0, and
+  release 1.0 (`signoff run --release` on each configuration). The runs
+  above were built from an empty build folder but as several make
+  commands over three commits. `runs/signoff.csv` still holds run top-r5's
+  figures for `rrt_top` and `rrt_top_b0` (the record check compares only
+  the main figures, which agree within 2%); the release run writes them
+  again with `--record`.
+- The hand-off (`make handoff`) has not been built on runs slice-r5,
+  nack-r8 and top-r7.
 - Weaknesses: the flat timing script reads a newer ASAP7 RVT fast Liberty
-  than the flow, and its failure on a partially annotated driver has not
-  yet been seen to fail on a bad input. The partitions' ECO stage
+  than the flow. The slice's setup margin at sign-off is 1.65 ps (A0) and
+  2.49 ps (B0), and run slice-r5 did not repeat run slice-r4's figures
+  (+6.0 ps, +9.7 ps) on inputs that the committed flow shows as the same;
+  the cause was not looked for. The partitions' ECO stage reads the
+  constraints before the extracted parasitics, unlike sign-off and the
+  top's stage; both partitions sign off with it as it is. The partitions' ECO stage
   (`flow/eco.tcl`) cannot read the pin of a DRT-1231 stop, so such a stop
   fails the stage; the fix lives in the top's stage only, since changing
   the partitions' stage would rebuild both partitions and the top. The
