@@ -22,7 +22,7 @@ under `runs/`.
 **The top signs off in A0 and B0 (`SIGNOFF PASS` for `rrt_top` and `rrt_top_b0`), but the design is not yet released:** flat timing fails at SS in func mode, and the single clean build at one commit has not been run. Run top-r7 (commit 6ff1459) is the top on the
 partitions of runs slice-r5 and nack-r8, which sign off in A0 and B0
 (`SIGNOFF PASS` for `rrt_slice`, `rrt_slice_b0`, `rrt_nack` and
-`rrt_nack_b0`). All four runs were built from an empty build folder on a
+`rrt_nack_b0`). These runs were built from an empty build folder on a
 new, faster machine (record Rebuild from an empty build folder, under
 `runs/`), as several make commands over commits 07122d6 to 6ff1459; a
 single clean `make signoff` at one commit, and release 1.0, have not been
@@ -115,8 +115,13 @@ Open (each miss is in `signoff/pending`):
   figures for `rrt_top` and `rrt_top_b0` (the record check compares only
   the main figures, which agree within 2%); the release run writes them
   again with `--record`.
-- The hand-off (`make handoff`) has not been built on runs slice-r5,
-  nack-r8 and top-r7.
+- The hand-off was built by `make handoff` on runs slice-r5, nack-r8 and
+  top-r7: six sets (three levels, A0 and B0) of 16 files, each from a
+  sign-off run that passed. The integration notes
+  (`doc/integration.rst`) still quote the partitions' latencies and the
+  top's alignment from runs slice-r4, nack-r6 and top-r5, and say that
+  the B0 top has not been built; they are not yet brought to runs
+  slice-r5, nack-r8 and top-r7.
 - Weaknesses: the flat timing script reads a newer ASAP7 RVT fast Liberty
   than the flow. The slice's setup margin at sign-off is 1.65 ps (A0) and
   2.49 ps (B0), and run slice-r5 did not repeat run slice-r4's figures
