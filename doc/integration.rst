@@ -167,13 +167,13 @@ the view's own session at each corner):
      - FF
      - Port registers
    * - ``rrt_slice``
-     - slice-r4
-     - 254.1 ps (243.2 to 292.8)
-     - 194.0 ps
-     - 159.7 ps
+     - slice-r5
+     - 254.8 ps (243.3 to 293.2)
+     - 194.7 ps
+     - 160.4 ps
      - 313
    * - ``rrt_nack``
-     - nack-r6
+     - nack-r8
      - 249.4 ps (237.0 to 276.9)
      - 189.6 ps
      - 156.2 ps
@@ -184,15 +184,17 @@ by about these latencies, by design. The top's tree builder does not see
 the partitions' pins: each is fed by its own chain of clock buffers from
 the end of the clock trunk, and the top's register tree takes delay
 buffers at its root until its mean arrival meets the latest partition's
-port registers; the others take delay buffers beside their pins. At
-global route of run top-r5 the partitions' port registers were 4.9 to
-24.7 ps early at SS and 14.2 to 25.7 ps late at FF against the top's mean
-of 651.2 ps at SS and 346.3 ps at FF (the FF figures add the view's late
+port registers; the others take delay buffers beside their pins. At the
+final stage of run top-r7 the partitions' port registers were 2.2 to
+13.9 ps late at SS and 30.9 to 38.0 ps late at FF against the top's mean
+of 559.9 ps at SS and 297.1 ps at FF (the FF figures add the view's late
 latency to the pin's early arrival, so they read about 15 ps late). The
 partitions' latency falls less from SS to FF than the top's tree does, so
 a chain aligned at SS is late at FF. ``tx_ready``, from the top's pin
 into the NACK partition, had a window of about 11 ps between setup at SS
-and hold at FF in that run (design plan, section The tx_ready window). The
+and hold at FF at global route of run top-r5 (design plan, section The
+tx_ready window); in run top-r7 its hold at FF reads +6.9 ps at sign-off
+after the ECO stage's delay cell. The
 arrivals in the table above are run top-r2's, from before that tree.
 
 Resets
@@ -432,7 +434,9 @@ holds the net from the ``clk_core`` port to the tree's root buffers to the
 110 ps limit as well, and those nets reached 128.6 ps (NACK partition) and
 129.9 ps (slice) in these runs. Since B0 keeps the tree, each partition's
 tree stage now puts a buffer beside the clock port in A0 already (runs
-slice-r4 and nack-r6). The B0 top has not been built.
+slice-r4 and nack-r6). The B0 ECO of runs slice-r5, nack-r8 and top-r7
+added 7 cells at the slice, none at the NACK partition and one at the top,
+and all three B0 sign-off runs pass.
 
 Estimates
 ---------

@@ -117,11 +117,10 @@ Open (each miss is in `signoff/pending`):
   again with `--record`.
 - The hand-off was built by `make handoff` on runs slice-r5, nack-r8 and
   top-r7: six sets (three levels, A0 and B0) of 16 files, each from a
-  sign-off run that passed. The integration notes
-  (`doc/integration.rst`) still quote the partitions' latencies and the
-  top's alignment from runs slice-r4, nack-r6 and top-r5, and say that
-  the B0 top has not been built; they are not yet brought to runs
-  slice-r5, nack-r8 and top-r7.
+  sign-off run that passed. The integration notes (`doc/integration.rst`)
+  now quote the partitions' latencies and alignment of runs slice-r5,
+  nack-r8 and top-r7; the rest of their figures (power, IR split, the
+  top's insertion delay) are not yet brought to these runs.
 - Weaknesses: the flat timing script reads a newer ASAP7 RVT fast Liberty
   than the flow. The slice's setup margin at sign-off is 1.65 ps (A0) and
   2.49 ps (B0), and run slice-r5 did not repeat run slice-r4's figures
