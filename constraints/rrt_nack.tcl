@@ -19,8 +19,11 @@ set spine_outputs [get_ports {ev_credit* stat_*}]
 set_output_delay {*}$outside -max 250 $spine_outputs
 set_output_delay {*}$outside -min 0 $spine_outputs
 
-# Descriptors, wired straight to the top's tx pins
-set_input_delay {*}$outside -max 750 [get_ports tx_ready]
+# Descriptors, wired straight to the top's tx pins. tx_ready's maximum
+# delay follows the top's real path with the derates on both clock paths
+# and room for the hold delay that the top adds in A0 and B0 (design plan,
+# section The tx_ready window).
+set_input_delay {*}$outside -max 820 [get_ports tx_ready]
 set_input_delay {*}$outside -min 10 [get_ports tx_ready]
 set_output_delay {*}$outside -max 750 [get_ports {tx_valid tx_desc*}]
 set_output_delay {*}$outside -min 0 [get_ports {tx_valid tx_desc*}]

@@ -1,7 +1,23 @@
 source [file join [file dirname [info script]] common.tcl]
 
+# BUDGET REFERENCE
+# The port budgets count from the mean clock arrival at the top's own
+# registers. The partitions and SRAMs are macros here, and no sinks of the
+# top's tree, so at_mean_arrival leaves their registers out. Flat timing
+# reads every partition register as a register of one netlist, so it names
+# in budget_reference(CLOCK), before these constraints, the register that
+# sign-off chose on the same layout, and the clocks are propagated here as
+# at_mean_arrival propagates them once the tree is built.
+proc budget_reference {clock} {
+    if {[info exists ::budget_reference($clock)]} {
+        set_propagated_clock [all_clocks]
+        return [list -clock $clock -reference_pin [get_pins $::budget_reference($clock)]]
+    }
+    return [at_mean_arrival $clock]
+}
+
 # CLK_CORE PORTS
-set core_outside [at_mean_arrival clk_core]
+set core_outside [budget_reference clk_core]
 
 # RX headers and time from the parser
 set rx_inputs [get_ports {rx0_valid rx0_hdr* rx1_valid rx1_hdr* rx_time*}]
@@ -34,7 +50,7 @@ set_output_delay {*}$core_outside -max $scan_budget $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
 
 # CLK_FABRIC PORTS
-set fabric_outside [at_mean_arrival clk_fabric]
+set fabric_outside [budget_reference clk_fabric]
 
 # AHB-Lite slave
 set ahb_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]

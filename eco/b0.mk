@@ -62,7 +62,7 @@ b0-$(1): $(1)-b0-finish
 	@for corner in SS TT FF; do \
 	    tag=$$$$(echo $$$$corner | tr A-Z a-z); \
 	    $(STAGE) $(B0_DIR_$(1)) views_$$$$tag $(B0_DIR_$(1))/abstract/rrt_$(1)_$$$$tag.lib \
-	        $(FLOW_DIR)/views.tcl $(FLOW_DIR)/config_$(1).tcl $(FLOW_COMMON) $(B0_SDC_INPUTS_$(1)) \
+	        $(FLOW_DIR)/views.tcl $(FLOW_DIR)/view_arcs.tcl $(FLOW_DIR)/config_$(1).tcl $(FLOW_COMMON) $(B0_SDC_INPUTS_$(1)) \
 	        $(B0_DIR_$(1))/final.key -- \
 	        $(call b0_env,$(1)) CORNER=$$$$corner $(OPENROAD) $(FLOW_DIR)/views.tcl || exit 1; \
 	done

@@ -18,3 +18,8 @@ write_timing_model -library_name ${design}_$corner_tag -cell_name $design $view_
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
 }
+
+# The view's setup and hold arcs with the block's derates (see view_arcs.tcl).
+# This removes the session's derates, so it comes last.
+source [file join [file dirname [info script]] view_arcs.tcl]
+derate_check_arcs $view_dir/${design}_$corner_tag.lib $view_dir/${design}_${corner_tag}_check_arcs.rpt

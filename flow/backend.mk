@@ -69,7 +69,7 @@ $(1)-final: $(1)-finish $(1)-abstract
 	@for corner in SS TT FF; do \
 	    tag=$$$$(echo $$$$corner | tr A-Z a-z); \
 	    $(STAGE) $(BUILD_$(1)) views_$$$$tag $(BUILD_$(1))/abstract/rrt_$(1)_$$$$tag.lib \
-	        $(FLOW_DIR)/views.tcl $(FLOW_DIR)/config_$(1).tcl $(FLOW_COMMON) $(SDC_INPUTS_$(1)) \
+	        $(FLOW_DIR)/views.tcl $(FLOW_DIR)/view_arcs.tcl $(FLOW_DIR)/config_$(1).tcl $(FLOW_COMMON) $(SDC_INPUTS_$(1)) \
 	        $(BUILD_$(1))/final.key -- \
 	        $(call flow_env,$(1)) CORNER=$$$$corner $(OPENROAD) $(FLOW_DIR)/views.tcl || exit 1; \
 	done

@@ -131,9 +131,12 @@ proc eco_route_attempts {args} {
 # the one with the most setup first; else the cell that gives the larger
 # of the two slacks' minimum, if that beats the present cell by 0.1 ps.
 # The cell's nets keep their extracted parasitics until the stage routes
-# and extracts again.
+# and extracts again. SLVT cells slow down less from FF to SS than LVT
+# and RVT ones (HB2xp67: 31.8 ps at SS for 17.8 ps at FF in SLVT, 38.9
+# for 20.2 in LVT, from the kit's tables at 1 fF), so they give a window
+# such as tx_ready's the most hold for its setup, and are tried too.
 set eco_hold_cells {}
-foreach vt {L R} {
+foreach vt {L R SL} {
     foreach name {BUFx2 HB1xp67 HB2xp67 HB3xp67 HB4xp67} {
         lappend eco_hold_cells ${name}_ASAP7_75t_$vt
     }

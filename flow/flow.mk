@@ -127,11 +127,11 @@ define abstract_rules
 
 $(1)-abstract: $(1)-stitch
 	@$(STAGE) $(BUILD_$(1)) abstract_ss $(BUILD_$(1))/abstract/rrt_$(1)_ss.lib \
-	    $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/config_$(1).tcl $(FLOW_COMMON) $(SDC_INPUTS_$(1)) \
+	    $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/view_arcs.tcl $(FLOW_DIR)/config_$(1).tcl $(FLOW_COMMON) $(SDC_INPUTS_$(1)) \
 	    $(BUILD_$(1))/stitch.key -- \
 	    $(call flow_env,$(1)) CORNER=SS $(OPENROAD) $(FLOW_DIR)/abstract.tcl
 	@$(STAGE) $(BUILD_$(1)) abstract_ff $(BUILD_$(1))/abstract/rrt_$(1)_ff.lib \
-	    $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/config_$(1).tcl $(FLOW_COMMON) $(SDC_INPUTS_$(1)) \
+	    $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/view_arcs.tcl $(FLOW_DIR)/config_$(1).tcl $(FLOW_COMMON) $(SDC_INPUTS_$(1)) \
 	    $(BUILD_$(1))/stitch.key -- \
 	    $(call flow_env,$(1)) CORNER=FF $(OPENROAD) $(FLOW_DIR)/abstract.tcl
 endef

@@ -56,3 +56,8 @@ set handle [open $view_dir/${design}_${corner_tag}_latency.txt w]
 puts $handle [format "port_register_latency_ps mean %.1f min %.1f max %.1f registers %d" \
     [expr {$total / [llength $arrivals]}] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [llength $arrivals]]
 close $handle
+
+# The view's setup and hold arcs with the block's derates (see view_arcs.tcl).
+# This removes the session's derates, so it comes last.
+source [file join [file dirname [info script]] view_arcs.tcl]
+derate_check_arcs $view_dir/${design}_$corner_tag.lib $view_dir/${design}_${corner_tag}_check_arcs.rpt

@@ -369,11 +369,74 @@ if {[llength $partition_instances]} {
 # read again, so every read above is repeated after it, in the same order.
 set ::clock_tree_built 1
 set sdc constraints/${top}_$mode.sdc
+
+# BUDGET REFERENCE
+# The top's port budgets count from the mean clock arrival at the top's own
+# registers: sign-off reads the partitions and SRAMs as macros, which are no
+# sinks of the top's tree. In this netlist the partitions' registers are
+# registers too, and at_mean_arrival would count them (in run top-r7 the
+# chosen register's clock reached 583.9 ps at SS, against 558.2 ps for
+# sign-off's). The top's constraints take, from budget_reference, the
+# register that sign-off chose for each clock, as its record of the same
+# layout, mode and corner names it. A record that is missing, or that names
+# no register or more than one for a clock, fails the check.
+if {[llength $partition_instances]} {
+    set record $signoff_root/$top/timing/$mode/$corner/sta.tsv
+    if {![file exists $record]} {
+        problem "no sign-off record $record to take the budget reference from"
+        finish
+    }
+    set references {}
+    set handle [open $record]
+    while {[gets $handle line] >= 0} {
+        set fields [split $line \t]
+        if {[lindex $fields 0] ne "sdc" || [lsearch -exact $fields -reference_pin] < 0} continue
+        set clock [lindex $fields [lsearch -glob $fields clocks:*]]
+        set pin [lindex $fields [expr {[lsearch -exact $fields -reference_pin] + 1}]]
+        if {![string match clocks:* $clock] || ![string match pins:* $pin]} {
+            problem "unparsed reference line in $record: $line"
+            continue
+        }
+        dict set references [string range $clock 7 end] [string range $pin 5 end] 1
+    }
+    close $handle
+    if {![dict size $references]} {
+        problem "$record names no reference register"
+        finish
+    }
+    dict for {clock pins} $references {
+        if {[dict size $pins] != 1} {
+            problem "$record names [dict size $pins] reference registers for $clock: [dict keys $pins]"
+            continue
+        }
+        set pin [lindex [dict keys $pins] 0]
+        set instance [file dirname $pin]
+        if {[llength [get_pins -quiet $pin]] != 1} {
+            problem "reference register pin $pin of $clock is not in the netlist"
+            continue
+        }
+        foreach copy $partition_instances {
+            if {[string match [get_full_name $copy]/* $pin]} {
+                problem "reference register pin $pin of $clock lies inside partition [get_full_name $copy]"
+            }
+        }
+        set ::budget_reference($clock) $pin
+        puts "budget reference of $clock: $pin (from $record)"
+    }
+    if {[llength $failures]} {
+        finish
+    }
+}
 if {![file exists $sdc]} {
     problem "no constraints $sdc"
     finish
 }
 read_sdc $sdc
+# at_mean_arrival times the design while the constraints are read, as it
+# does in sign-off; with the reference named above nothing does, and
+# parasitics read a second time onto nets that were never timed are added
+# to the first reading. The design is timed here in its place.
+sta::worst_slack_cmd max
 foreach command $parasitic_reads {
     {*}$command
 }

@@ -245,7 +245,7 @@ def top_views(top_set, work_root, threads):
         libs = [str(top_set.resolve(entry["lib"].get(role, entry["lib"].get(corner, "")))) for entry in macros]
         spef = top_set.spef[corner]
         inputs = [str(top_set.odb), str(spef), *sdc_inputs, *lefs, *libs,
-                  "scripts/handoff.tcl", "flow/common.tcl", "flow/config_top.tcl"]
+                  "scripts/handoff.tcl", "flow/view_arcs.tcl", "flow/common.tcl", "flow/config_top.tcl"]
         command = ["env", "LEVEL=top", f"BUILD_DIR={work}", f"BUILD_ROOT={top_set.build_root}",
                    f"CORNER={corner}", f"ODB={top_set.odb}", f"SPEF={spef}", f"SDC_FILE={func_sdc}",
                    f"PARTITION_LEFS={' '.join(lefs)}", f"PARTITION_LIBS={' '.join(libs)}",

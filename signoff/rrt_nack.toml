@@ -17,12 +17,14 @@ sdc = ["constraints/rrt_nack_shift.sdc"]
 # Port budgets: the top's clock-to-output plus the spine wire on inputs,
 # and the spine wire plus the top's setup on outputs (design plan,
 # section Partition port budgets).
-# The descriptor port adds the short top-level path to the tx pins, and
-# tx_ready's minimum delay is that path's at FF (design plan, section
-# Partition port budgets).
+# The descriptor port adds the short top-level path to the tx pins.
+# tx_ready's minimum delay is that path's at FF, and its maximum delay the
+# top's real path with the derates on both clock paths and room for the
+# top's hold delay (design plan, sections Partition port budgets and The
+# tx_ready window).
 [[timing.port]]
 name = "tx_*"
-input_ns = [0.010, 0.75]
+input_ns = [0.010, 0.82]
 output_ns = [0.0, 0.75]
 
 [[timing.port]]
