@@ -700,15 +700,34 @@ wire buffers on long leaf nets leave registers behind them late.
 The design is closed against sign-off, which times the top with the
 partitions' views. Flat timing reads every level's netlist and extracted
 parasitics, with the two halves of each boundary net joined into one, and
-must agree. A view holds the late path's delay of each arc with no derate,
-and sign-off derates it early by 0.95 like any cell, so it reads hold a few
-picoseconds better than flat timing where a partition's early path is
-shorter (4.0 ps on ``u_slice_1``'s ``vd_data[0]`` in run top-r2). The top's
-repair stages therefore give the partition instances an early cell derate
-of 0.90, and may use the HB delay cells for hold. In run top-r2 the flat
-script still timed the boundary nets with pin loads only, and found hold
-misses of 18 to 27 ps on the slices' verdict outputs that joined parasitics
-do not show.
+must agree. Three differences between the two readings are made to vanish
+or are allowed for:
+
+- Check arcs. ``write_timing_model`` sets the derates aside while it times
+  a block, so a view's setup and hold arcs count the block's own data and
+  clock paths without on-chip variation, and the top derates only the
+  view's delay arcs. Each view stage therefore raises every input's setup
+  and hold arc to its margin with the block's derates: by 15.4 to 26.2 ps
+  at SS on the NACK partition of run nack-r8 (``tx_ready``'s rising setup
+  arc from 8.2 to 30.1 ps), and by up to 20.2 ps on the slice of run
+  slice-r5.
+- Delay arcs. A view holds the late path's delay of each arc with no
+  derate, and sign-off derates it early by 0.95 like any cell, so it reads
+  hold a few picoseconds better than flat timing where a partition's early
+  path is shorter (4.0 ps on ``u_slice_1``'s ``vd_data[0]`` in run
+  top-r2). The top's repair stages therefore give the partition instances
+  an early cell derate of 0.90, and may use the HB delay cells for hold.
+- Budget reference. The top's port budgets count from the mean clock
+  arrival at the top's own registers. Sign-off reads the partitions and
+  SRAMs as macros, which are no sinks of the top's tree; in the flat
+  netlist every partition register is a register too, and the mean moves
+  to them (the chosen register's clock at 583.9 ps at SS in run top-r7,
+  against 558.2 ps for sign-off's). Flat timing therefore takes the
+  register that sign-off chose on the same layout, mode and corner.
+
+In run top-r2 the flat script still timed the boundary nets with pin
+loads only, and found hold misses of 18 to 27 ps on the slices' verdict
+outputs that joined parasitics do not show.
 The SRAM clock pins are
 taken off the tree builder's macro tree and hung on the register tree, so
 that an SRAM is not clocked far ahead of its flops. Port budgets count from
@@ -861,7 +880,9 @@ count from the mean arrival at the partition's port registers, which the
 top's tree brings to the mean arrival at the top's registers at SS (see
 Clocking). That leaves 1111.1 - 35 - 750 = 326 ps inside the partition for
 ``tx_ready`` to reach the output buffer's load enable and for
-clock-to-output on ``tx_desc``.
+clock-to-output on ``tx_desc``. Since run nack-r9 the maximum input delay
+of ``tx_ready`` is 820 ps, for the reason given below, which leaves 256 ps
+inside the partition.
 
 The ``tx_ready`` window
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -914,6 +935,34 @@ arrival fell from 775.6 to 648.4 ps at SS and from 413.9 to 344.0 ps at
 FF, and ``tx_ready`` had +12.9 ps of setup and -2.0 ps of hold at global
 route, a window of 10.8 ps. The partition keeps its budgets of 750 ps and
 10 ps, under which it signs off in run nack-r6.
+
+Those windows were read on views whose check arcs had no derates (see
+Clocking). Flat timing of run top-r7, with the register that sign-off
+chose as the budgets' reference, read -0.5 ps of setup at SS and -5.1 ps
+of hold at FF on ``tx_ready``, a window of -5.6 ps, where sign-off had
+read +16.0 ps of setup. The two cells that the top puts on the path (a
+hold cell and the port buffer) cannot open it: of every pairing of
+BUFx2 to BUFx4 and HB1xp67 to HB4xp67 in LVT, RVT and SLVT, estimated from
+the kit's tables at 1 fF, the best leaves -2.7 ps. The window has to come
+from the partition's long path, which runs from ``tx_ready`` through six
+gates to the output buffer's load enable, while the hold path runs
+through two; only the long path must be faster.
+
+The partition therefore takes, as the maximum input delay of
+``tx_ready``, the real path with room for the hold delay that the top adds:
+
+- Under 750 ps the partition timed the path with 45.0 ps of setup, and
+  flat timing read -0.5 ps, so the real path counts 795.5 ps from the
+  partition's reference.
+- The top's hold delay costs about twice its hold gain in setup, since
+  the buffers and HB cells are 1.8 to 2.1 times slower at SS than at FF.
+  A0's 5.1 ps of hold at FF and B0's 5 ps more hold uncertainty cost
+  about 20 ps at SS.
+- 795.5 + 20 = 815.5 ps, rounded up to 820 ps. Run nack-r7b met setup
+  under 820 ps with 0.3 ps at global route.
+
+The minimum input delay stays at 10 ps, because a lower one put hold
+buffers on the input's trunk in run nack-r7a.
 
 The scan chains run straight from the top's pins to the partitions. In
 shift mode the top gives the tester 3000 ps (30% of 10 ns). The longest top

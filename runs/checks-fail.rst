@@ -91,3 +91,19 @@ second problem was the run's setup WNS. The copy was made with::
     id=$(awk '$2=="tx_ready" && $1 ~ /^\*[0-9]+$/ {print $1; exit}' SS.spef)
     awk -v id="$id" '$1=="*D_NET" && $2==id {skip=1} !skip {print} skip && $1=="*END" {skip=0}' \
         SS.spef > nack_SS_no_tx_ready.spef
+
+Two checks of commit 6c96d66 were seen to fail once on bad inputs, on
+the databases of runs nack-r8 and top-r7 (record: Derated check arcs,
+the budgets' reference in flat timing, and tx_ready):
+
+- The view stage's check that its margins without derates equal the
+  arcs of ``write_timing_model``: a NACK view at SS whose ``tx_ready``
+  rising setup arc was lowered from 8.22968 to 5.22968 ps by ``sed``
+  stopped the step with "tx_ready rise setup: view 5.23 ps, found 8.23 ps
+  without derates", exit status 1.
+- The flat script's check of the budgets' reference: a copy of sign-off's
+  func SS record of run top-r7 with ``hdr_data1[1]$_DFF_P_/CLK`` replaced
+  by ``u_nack/u_tx_buffer.loaded[4]$_SDFFE_PN0P_/CLK``, given through
+  ``SIGNOFF_OUT``, gave "FAIL: reference register pin ... of clk_core lies
+  inside partition u_nack" and "flat_timing rrt_top func_ss: FAIL (1
+  problems)", exit status 1.
