@@ -3,6 +3,9 @@ export TMPDIR := /tmp
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
+# Extra words for every sign-off run of make signoff, such as --record
+# (writes the figures to runs/signoff.csv) or --release.
+SIGNOFF_FLAGS ?=
 
 .PHONY: all model-test bench mutants early function layout ci signoff
 
@@ -84,7 +87,7 @@ signoff-$(1): $(SIGNOFF_NEEDS_$(1))
 	@mkdir -p $(BUILD_ROOT)/signoff; \
 	log=$(BUILD_ROOT)/signoff/$(1).log; \
 	echo "=== signoff $(1), log in $$$$log"; \
-	$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out $(BUILD_ROOT)/signoff/$(1) > $$$$log 2>&1; \
+	$(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD_ROOT)/signoff/$(1) > $$$$log 2>&1; \
 	tail -n 1 $$$$log | tee $(BUILD_ROOT)/signoff/$(1).status
 endef
 

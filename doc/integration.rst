@@ -18,7 +18,10 @@ Ports and budgets
 -----------------
 
 Every budget below is the delay outside the block, counted from the clock
-edge at the mean clock arrival of the block's own registers. The
+edge at the mean clock arrival of the block's own registers. At the top
+these are the top's registers only: sign-off reads the partitions and SRAMs
+as macros, which are no sinks of the top's tree, and flat timing takes the
+register that sign-off chose (design plan, section Clocking). The
 constraints take the register nearest that mean at every corner as the
 reference pin. The partition budgets count the same way from the mean
 arrival at the partition's port registers, which the top's clock tree
@@ -117,7 +120,7 @@ under Clocks.
      - 300 ps
      - 250 ps
    * - ``tx_valid``, ``tx_ready``, ``tx_desc`` of ``rrt_nack``
-     - 750 ps
+     - 820 ps (``tx_ready``; 10 ps minimum)
      - 750 ps
    * - ``scan_in``, ``scan_out``, shift mode
      - 3.25 ns
