@@ -105,5 +105,7 @@ signoff: $(addprefix signoff-,$(SIGNOFF_LEVELS))
 	$(MAKE) --no-print-directory b0-dry-run || failed=$$((failed + 1)); \
 	echo "=== b0 count"; \
 	$(MAKE) --no-print-directory b0-count || failed=$$((failed + 1)); \
-	echo "signoff: $$failed of $(words $(SIGNOFF_LEVELS) own-checks b0-dry-run b0-count) steps failed"; \
+	echo "=== b0 flat timing"; \
+	$(MAKE) --no-print-directory flat-timing-b0 || failed=$$((failed + 1)); \
+	echo "signoff: $$failed of $(words $(SIGNOFF_LEVELS) own-checks b0-dry-run b0-count flat-timing-b0) steps failed"; \
 	test $$failed -eq 0

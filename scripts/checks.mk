@@ -1,7 +1,7 @@
 # OWN CHECKS
 # Checks that the sign-off command does not make. Each target runs every
 # level, mode or corner before it fails, and a check that cannot run fails.
-.PHONY: scan-shift xcheck flat-timing targets b0-dry-run b0-count own-checks
+.PHONY: scan-shift xcheck flat-timing flat-timing-b0 targets b0-dry-run b0-count own-checks
 
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
@@ -48,6 +48,30 @@ flat-timing:
 	    done; \
 	done; \
 	echo "flat-timing: $$failed of $(words $(FLAT_MODES)) x $(words $(FLAT_CORNERS)) runs failed"; \
+	test $$failed -eq 0
+
+# The same on the B0 databases, with the B0 constraints and the parasitics
+# and records of the B0 sign-off runs.
+FLAT_B0_DIR := build/b0/flat_timing
+flat-timing-b0:
+	@mkdir -p $(FLAT_B0_DIR); \
+	failed=0; \
+	for mode in $(FLAT_MODES); do \
+	    for corner in $(FLAT_CORNERS); do \
+	        log=$(FLAT_B0_DIR)/$${mode}_$$corner.log; \
+	        FLAT_REVISION=b0 BUILD_ROOT=build/b0 SIGNOFF_OUT=build/signoff MODE=$$mode CORNER=$$corner REPORT_DIR=$(FLAT_B0_DIR) \
+	            sta -threads 4 -no_splash -exit scripts/flat_timing.tcl > $$log 2>&1; \
+	        status=$$?; \
+	        grep -E '^(FAIL|func|shift|u_|Error)' $$log; \
+	        mismatches=$$(grep -cE '^Warning 16(48|50)' $$log); \
+	        if [ $$mismatches -gt 0 ]; then echo "FAIL: $$mismatches SPEF objects not in the netlist, see $$log"; fi; \
+	        if [ $$status -ne 0 ] || [ $$mismatches -gt 0 ] || ! tail -n 1 $$log | grep -q ': PASS$$'; then \
+	            echo "flat-timing-b0 $$mode $$corner: FAIL, see $$log"; \
+	            failed=$$((failed + 1)); \
+	        fi; \
+	    done; \
+	done; \
+	echo "flat-timing-b0: $$failed of $(words $(FLAT_MODES)) x $(words $(FLAT_CORNERS)) runs failed"; \
 	test $$failed -eq 0
 
 targets:

@@ -2,6 +2,14 @@ set mode $::env(MODE)
 set corner $::env(CORNER)
 set build_root [expr {[info exists ::env(BUILD_ROOT)] ? $::env(BUILD_ROOT) : "build"}]
 set signoff_root [expr {[info exists ::env(SIGNOFF_OUT)] ? $::env(SIGNOFF_OUT) : "$build_root/signoff"}]
+# FLAT_REVISION=b0 times the B0 databases (BUILD_ROOT=build/b0) with the B0
+# constraints and the parasitics and records of the B0 sign-off runs.
+set revision [expr {[info exists ::env(FLAT_REVISION)] ? $::env(FLAT_REVISION) : "a0"}]
+if {$revision ni {a0 b0}} {
+    puts "FAIL: FLAT_REVISION is $revision, not a0 or b0"
+    exit 1
+}
+set suffix [expr {$revision eq "b0" ? "_b0" : ""}]
 set top [expr {[info exists ::env(FLAT_TOP)] ? $::env(FLAT_TOP) : "rrt_top"}]
 set report_dir [expr {[info exists ::env(REPORT_DIR)] ? $::env(REPORT_DIR) : "$build_root/flat_timing"}]
 file mkdir $report_dir
@@ -21,12 +29,12 @@ proc level_file {kind design default} {
 }
 
 proc finish {} {
-    global failures top tag
+    global failures top tag suffix
     if {[llength $failures]} {
-        puts "flat_timing $top $tag: FAIL ([llength $failures] problems)"
+        puts "flat_timing $top$suffix $tag: FAIL ([llength $failures] problems)"
         exit 1
     }
-    puts "flat_timing $top $tag: PASS"
+    puts "flat_timing $top$suffix $tag: PASS"
     exit 0
 }
 
@@ -325,7 +333,7 @@ set partition_instances {}
 set partition_spefs {}
 set parasitic_reads {}
 foreach design $levels {
-    set spef [level_file SPEF $design $signoff_root/$design/parasitics/$corner.spef]
+    set spef [level_file SPEF $design $signoff_root/$design$suffix/parasitics/$corner.spef]
     set copies [expr {$design eq $top ? {} : [get_cells -quiet -filter "ref_name == $design" *]}]
     if {$design ne $top && ![llength $copies]} {
         problem "$top has no instance of $design"
@@ -356,7 +364,7 @@ foreach command $parasitic_reads {
 if {[llength $partition_instances]} {
     set boundary_spef $report_dir/boundary_$tag.spef
     set joined [write_boundary_spef $boundary_spef \
-        [level_file SPEF $top $signoff_root/$top/parasitics/$corner.spef] $partition_spefs $partition_instances]
+        [level_file SPEF $top $signoff_root/$top$suffix/parasitics/$corner.spef] $partition_spefs $partition_instances]
     puts "boundary nets joined: $joined"
     lappend parasitic_reads [list read_spef $boundary_spef]
     read_spef $boundary_spef
@@ -368,7 +376,7 @@ if {[llength $partition_instances]} {
 # network. The SDC's set_load is timed wrongly until the parasitics are
 # read again, so every read above is repeated after it, in the same order.
 set ::clock_tree_built 1
-set sdc constraints/${top}_$mode.sdc
+set sdc constraints/${top}_$mode$suffix.sdc
 
 # BUDGET REFERENCE
 # The top's port budgets count from the mean clock arrival at the top's own
@@ -381,7 +389,7 @@ set sdc constraints/${top}_$mode.sdc
 # layout, mode and corner names it. A record that is missing, or that names
 # no register or more than one for a clock, fails the check.
 if {[llength $partition_instances]} {
-    set record $signoff_root/$top/timing/$mode/$corner/sta.tsv
+    set record $signoff_root/$top$suffix/timing/$mode/$corner/sta.tsv
     if {![file exists $record]} {
         problem "no sign-off record $record to take the budget reference from"
         finish
