@@ -139,11 +139,17 @@ foreach pin [all_registers -clock_pins] {
         }
     }
 }
+# The swap goes through the timer (replace_cell), not odb alone: a master
+# swapped behind the estimator's back left its parasitics inconsistent,
+# and the next estimate_parasitics stopped with EST-0104 (clean build
+# clean-r1, one buffer swapped).
+set strong_cell [lindex [get_lib_cells BUFx24_ASAP7_75t_L] 0]
 dict for {name inst} $slow_drivers {
-    $inst swapMaster $strong_buffer
+    replace_cell [get_cells $name] $strong_cell
 }
 set upsized [dict size $slow_drivers]
 puts "Clock buffers swapped for BUFx24 over $leaf_limit ps at SS: $upsized"
+estimate_parasitics -placement
 
 # LONG TREE NETS
 # The tree builder's own wire repair reads the clock wires at M5's
