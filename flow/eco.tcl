@@ -283,6 +283,11 @@ save_stage $output_stage
 # EXTRACTED TIMING AFTER THE ECO
 extract_stage $output_stage $build_dir/$output_stage.spef
 read_routed_parasitics $build_dir/$output_stage.spef
+# A level's stage may change cells of the same footprint here, which
+# needs no new wiring and leaves the extracted parasitics as they are.
+if {[info commands eco_after_extraction] ne "" && [eco_after_extraction]} {
+    save_stage $output_stage
+}
 write_backend_reports $output_stage
 set summary [open $report_dir/${output_stage}_summary.txt a]
 puts $summary "eco_added [llength $added]"

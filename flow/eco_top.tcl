@@ -223,6 +223,89 @@ proc repair_timing {args} {
     eco_swap_hold_cells $new_instances $margin
 }
 
+# THRESHOLD VOLTAGE ON THE EXTRACTED DATABASE
+# The hold cells are chosen on placement estimates, and the route and
+# extraction that follow move a tight window: in the clean build clean-r1
+# tx_ready into the NACK partition went from +0.56 ps of setup at SS and
+# +2.87 ps of hold at FF at the estimate to -2.6 ps of setup after the
+# route. A cell of the same footprint in another threshold voltage needs
+# no new wiring, so after the extraction every top-level cell on a path
+# that still misses setup at SS is tried in the kit's other flavours
+# (LVT, RVT, SLVT) with the extracted parasitics, and keeps the flavour
+# that gives the larger of the two slacks' minimum (setup at SS, hold at
+# FF, over every path through its output), if that beats the present one
+# by 0.1 ps. Clock cells and the partitions are left alone.
+proc eco_same_footprint {first second} {
+    if {[$first getWidth] != [$second getWidth] || [$first getHeight] != [$second getHeight]} {
+        return 0
+    }
+    foreach mterm [$first getMTerms] {
+        set other [$second findMTerm [$mterm getName]]
+        if {$other eq "NULL" || [$mterm getBBox] eq "" } {
+            return 0
+        }
+        set a [$mterm getBBox]
+        set b [$other getBBox]
+        if {[list [$a xMin] [$a yMin] [$a xMax] [$a yMax]] ne [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc eco_after_extraction {} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set paths [find_timing_paths -path_delay max -corner SS -group_path_count 100 -endpoint_path_count 1 \
+        -slack_max 0]
+    set tried [dict create]
+    set swapped 0
+    foreach path $paths {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
+            set inst_name [get_full_name [$pin instance]]
+            if {[dict exists $tried $inst_name]} continue
+            dict set tried $inst_name 1
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+            set original [[$inst getMaster] getName]
+            if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $original -> base vt]} continue
+            set out_net [[$inst findITerm [lindex [split [get_full_name $pin] /] end]] getNet]
+            if {$out_net eq "NULL" || [$out_net getSigType] eq "CLOCK"} continue
+            set setup [eco_through_slack $pin max SS]
+            set hold [eco_through_slack $pin min FF]
+            set best $original
+            set best_min [expr {min($setup, $hold)}]
+            set best_setup $setup
+            set best_hold $hold
+            foreach flavour {L R SL} {
+                set cell $base$flavour
+                if {$cell eq $original} continue
+                set master [$db findMaster $cell]
+                if {$master eq "NULL" || ![eco_same_footprint [$inst getMaster] $master]} continue
+                replace_cell [get_cells $inst_name] [lindex [get_lib_cells $cell] 0]
+                set try_setup [eco_through_slack $pin max SS]
+                set try_hold [eco_through_slack $pin min FF]
+                if {min($try_setup, $try_hold) > $best_min + 0.1} {
+                    set best $cell
+                    set best_min [expr {min($try_setup, $try_hold)}]
+                    set best_setup $try_setup
+                    set best_hold $try_hold
+                }
+            }
+            replace_cell [get_cells $inst_name] [lindex [get_lib_cells $best] 0]
+            if {$best ne $original} {
+                incr swapped
+            }
+            puts [format "ECO flavour: %s %s -> %s, setup at SS %.2f -> %.2f ps, hold at FF %.2f -> %.2f ps" \
+                $inst_name $original $best $setup $best_setup $hold $best_hold]
+        }
+    }
+    puts "ECO flavour swaps on the extracted database: $swapped"
+    return $swapped
+}
+
 # PARASITICS BEFORE CONSTRAINTS
 # The port budgets count from the register that at_mean_arrival picks as
 # nearest the mean clock arrival when the constraints are read. Run
