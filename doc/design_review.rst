@@ -257,11 +257,13 @@ run that covers it; where that run has not yet passed, the row says so.
        net and fails on any partially annotated driver, which removed the
        disagreement on the verdict outputs (run flat-j1).
      - Run flat-j1 (trial on top-r2's databases). Run top-r7: flat timing
-       passes func FF, shift SS and shift FF, and fails func SS setup by
-       26.3 ps on ``tx_ready``, where flat timing picks the port budgets'
-       reference register among the partitions' registers too; the two
-       paths have not yet been compared, so the finding stays open for
-       ports.
+       failed func SS setup by 26.3 ps on ``tx_ready``; compared stage by
+       stage, the views' check arcs lacked the derates and flat timing
+       took another budget reference (record Derated check arcs, the
+       budgets' reference in flat timing, and tx_ready). With both fixed,
+       run top-r8 passes A0 flat timing at SS and FF in both modes, and
+       sign-off's slack check passes on the derated views. B0 flat timing
+       still misses hold by 2.4 ps at FF on ``tx_ready`` (pending list).
    * - DR-23
      - The top's grid missed its IR share twice (4.0% in run top-r1, 2.46%
        in run top-r2), each time with a denser grid rather than a fix found

@@ -474,6 +474,13 @@ Function (design plan, sections Data formats and Protocol models):
 - With every header missing the context cache, throughput falls to 1,333
   headers per 1,000 cycles (bench run ``misses``).
 
+Implementation, as of the clean build clean-r1 (runs slice-r6, nack-r9,
+top-r8): the partitions sign off in A0 and B0; the top fails sign-off on
+one clock pin's slew at TT (62.6 ps against 60 ps), and B0 also on seven
+clock-buffer inputs over 110 ps at SS; B0 flat timing misses hold by
+2.4 ps at FF on ``tx_ready``. The notes below that quote earlier runs are
+kept as they were written.
+
 Implementation, A0 as of run top-r2:
 
 - ``tx_ready`` misses setup by 55.4 ps at SS into the NACK partition

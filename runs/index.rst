@@ -353,6 +353,36 @@ typical-only SRAM views, so all of them are estimates until sign-off.
      - 0
      - 0 (detailed route and ECO route)
      - ECO stage: 24 added, 2 resized; hold buffers 8.2%
+   * - slice-r6
+     - bbe33b9, clean build clean-r1
+     - slice
+     - GDS, sign-off A0 and B0: both pass, and both release runs
+     - +5.95 (sign-off)
+     - 0
+     - +9.69 (A0), +4.69 (B0)
+     - 0
+     - 0
+     - 74,394 cells with fill; B0 ECO 1 instance
+   * - nack-r9
+     - bbe33b9, clean build clean-r1; tx_ready 820 ps
+     - NACK
+     - GDS, sign-off A0 and B0: both pass, and both release runs
+     - +8.51 (sign-off); +7.3 at global route
+     - 0
+     - +10.70 (A0), +5.86 (B0)
+     - 0
+     - 0
+     - utilization 92.6% with fill; B0 ECO 1 instance
+   * - top-r8
+     - aefad1a, on slice-r6 and nack-r9, clean build clean-r1
+     - top
+     - GDS, sign-off A0 and B0: both fail, on clock slew only
+     - +1.24 (sign-off); -2.1 at the final stage; +7.5 at global route
+     - 0 (sign-off)
+     - +6.01 (A0, sign-off); +4.2 at the final stage; -29.5 at global route
+     - 0
+     - 0 (detailed route and ECO route)
+     - ECO stage: 28 added; hold buffers 8.5%; flat A0 passes, flat B0 -2.4 ps hold
    * - nack-r4
      - e0f30b0 with the queue's straps
      - NACK
@@ -408,5 +438,8 @@ Records, by title:
 - Rebuild from an empty build folder (runs slice-r5, nack-r8, top-r6,
   top-r7)
 - Project checks seen to fail on bad inputs
+- Derated check arcs, the budgets' reference in flat timing, and tx_ready
+  (trials on runs slice-r5, nack-r8 and top-r7)
+- Clean build clean-r1 (runs slice-r6, nack-r9, top-r8)
 
 The layout pictures are in the pictures folder.

@@ -69,34 +69,34 @@ rrt_top,bench_cycles,7216
 rrt_top,bench_headers_per_kcycle,2000
 rrt_top,bench_miss_headers_per_kcycle,1333
 rrt_top,bench_verdict_latency_cycles,11
-rrt_top,cell_area_um2,3465.77
+rrt_top,cell_area_um2,3452.49
 rrt_top,core_area_um2,110584
 rrt_top,die_area_um2,112099
 rrt_top,excepted_endpoints,2087
 rrt_top,exceptions,15
-rrt_top,hold_slack_ns,-0.00177
+rrt_top,hold_slack_ns,0.00601
 rrt_top,max_delays_ns,13.6111
 rrt_top,period_ns,1.1111
-rrt_top,power_mw,167.242
-rrt_top,setup_slack_ns,0.028146
+rrt_top,power_mw,167.077
+rrt_top,setup_slack_ns,0.001237
 rrt_top,synth_cells,16363
 rrt_top,timed_endpoints,18545
-rrt_top,wire_length_um,254543
+rrt_top,wire_length_um,252931
 rrt_top_b0,bench_cycles,7216
 rrt_top_b0,bench_headers_per_kcycle,2000
 rrt_top_b0,bench_miss_headers_per_kcycle,1333
 rrt_top_b0,bench_verdict_latency_cycles,11
-rrt_top_b0,cell_area_um2,3465.84
+rrt_top_b0,cell_area_um2,3452.49
 rrt_top_b0,core_area_um2,110584
 rrt_top_b0,die_area_um2,112099
-rrt_top_b0,eco_changed_pct,0.00418148
+rrt_top_b0,eco_changed_pct,0.00420168
 rrt_top_b0,excepted_endpoints,2087
 rrt_top_b0,exceptions,15
-rrt_top_b0,hold_slack_ns,-0.00677
+rrt_top_b0,hold_slack_ns,9.4e-05
 rrt_top_b0,max_delays_ns,13.6111
 rrt_top_b0,period_ns,1.1111
-rrt_top_b0,power_mw,167.242
-rrt_top_b0,setup_slack_ns,0.027918
+rrt_top_b0,power_mw,167.077
+rrt_top_b0,setup_slack_ns,0.004986
 rrt_top_b0,synth_cells,16363
 rrt_top_b0,timed_endpoints,18545
-rrt_top_b0,wire_length_um,254544
+rrt_top_b0,wire_length_um,252932

@@ -19,34 +19,51 @@ under `runs/`.
 
 ## Status
 
-**The top signs off in A0 and B0 (`SIGNOFF PASS` for `rrt_top` and `rrt_top_b0`), but the design is not yet released:** flat timing fails at SS in func mode, and the single clean build at one commit has not been run. Run top-r7 (commit 6ff1459) is the top on the
-partitions of runs slice-r5 and nack-r8, which sign off in A0 and B0
-(`SIGNOFF PASS` for `rrt_slice`, `rrt_slice_b0`, `rrt_nack` and
-`rrt_nack_b0`). These runs were built from an empty build folder on a
-new, faster machine (record Rebuild from an empty build folder, under
-`runs/`), as several make commands over commits 07122d6 to 6ff1459; a
-single clean `make signoff` at one commit, and release 1.0, have not been
-run yet. Flat timing of run top-r7 fails func SS setup by 26.3 ps on `tx_ready` into the NACK partition (func FF, shift SS and shift FF pass). The figures below come from the runs named in the
-last column; each run's commit is in the run table under `runs/`. The RTL
-is frozen at commit a705d8c.
+**Not signed off.** The clean build clean-r1 (record Clean build clean-r1
+under `runs/`) built every level, A0 and B0, from an empty build folder
+with the flow of commit aefad1a, and ran the sign-off command on all six
+configurations:
+
+- `rrt_slice`, `rrt_slice_b0`, `rrt_nack`, `rrt_nack_b0`: **SIGNOFF PASS**
+  (runs slice-r6 and nack-r9), and **SIGNOFF PASS** again with
+  `signoff run --release` for all four.
+- `rrt_top` (run top-r8): **SIGNOFF FAIL** on `clocks` alone: one clock
+  pin of 3,934 at 62.6 ps of slew at TT against 60 ps. Its timing passes
+  (setup +1.24 ps, hold +6.01 ps).
+- `rrt_top_b0`: **SIGNOFF FAIL** on the same pin and on `electrical`:
+  seven leaf clock-buffer inputs up to 115.3 ps at SS against B0's 110 ps.
+  Its timing passes.
+- Own checks on that build: scan shift, reset simulation, A0 flat timing
+  (all four runs), the targets script, the B0 dry run and the B0 count
+  pass; B0 flat timing fails at FF by 2.4 ps of hold on `tx_ready`.
+
+The build did not run as one make command: it was resumed after a fix of
+the top's tree stage (EST-0104) and after the kernel killed the top's
+detailed route for want of memory; the record lists each step. Release 1.0
+is not named. The figures below come from the runs named in the last
+column; each run's commit is in the run table under `runs/`. The RTL is
+frozen at commit a705d8c. The head adds, after the build, a threshold
+voltage step to the top's ECO stage (tried on the build's database, not
+yet run in a build); every other build input at the head equals
+commit aefad1a's.
 
 | Target | Limit | A0 | B0 | Run |
 |---|---|---|---|---|
-| Clock, routed and extracted, slice | setup and hold slack at least 0, both modes, SS and FF (B0: 10 ps hold uncertainty) | **SIGNOFF PASS**: setup +1.65 ps, hold +9.13 ps | **SIGNOFF PASS**: setup +2.49 ps, hold +4.62 ps | slice-r5 |
-| Clock, NACK partition | same | **SIGNOFF PASS**: setup +42.5 ps, hold +10.5 ps | **SIGNOFF PASS**: setup +42.5 ps, hold +5.5 ps | nack-r8 (as nack-r6) |
-| Clock, top | same | **SIGNOFF PASS**: setup +16.0 ps, hold +6.9 ps | **SIGNOFF PASS**: setup +16.0 ps, hold +1.9 ps | top-r7 |
+| Clock, routed and extracted, slice | setup and hold slack at least 0, both modes, SS and FF (B0: 10 ps hold uncertainty) | **SIGNOFF PASS**: setup +5.95 ps, hold +9.69 ps | **SIGNOFF PASS**: setup +6.73 ps, hold +4.69 ps | slice-r6 |
+| Clock, NACK partition | same | **SIGNOFF PASS**: setup +8.51 ps, hold +10.70 ps | **SIGNOFF PASS**: setup +8.51 ps, hold +5.86 ps | nack-r9 |
+| Clock, top | same, and the clock rules | slack passes (setup +1.24 ps, hold +6.01 ps); **SIGNOFF FAIL** on clock-pin slew (62.6 ps against 60 ps at TT, one pin) | slack passes; **SIGNOFF FAIL** on the same pin and on 7 clock-buffer inputs over 110 ps at SS | top-r8 |
 | Headers per 1,000 cycles, both ports | at least 1,900 | 2,000 | same RTL | bench `test=workload` |
 | Header to verdict latency | at most 12 cycles | 11 (miss), 10 (hit) | same RTL | bench `test=latency` |
 | All-miss headers per 1,000 cycles | record only | 1,333 | same RTL | bench `test=misses` |
 | Utilization at placement, slice | 52% | 52.07% | same database | slice-r2 (placement unchanged since) |
 | Utilization at placement, NACK partition | 54% | 53.99% | same database | nack-r3 |
 | Plain channels between partitions | at most 12 um | 6 um | same | top-r1 |
-| SLVT share of cells | at most 32% per level | 1.2% slice, 0.8% NACK, 0.5% top | no change | slice-r2, nack-r5, top-r2 |
-| Hold buffers | under 10% of cell area per level | 7.2% slice, 5.6% NACK, 8.2% top (final databases, targets script) | B0 adds 7 cells at the slice, 1 at the top | slice-r5, nack-r8, top-r7 |
-| Static IR drop | under 3% (0.9% partition, 2.0% top) | 0.6% slice, 0.4% NACK (targets script); top: 1.45% in the sign-off IR check, 2.0% with the worst partition (targets script) | same grid | slice-r5, nack-r8, top-r7 |
-| TX path inside the block | under 400 ps | 283.6 ps from `tx_ready`, 176.0 ps to the pins (NACK partition) | NACK B0 ECO changed nothing | targets script on nack-r8 |
-| Power | record only | 34.0 mW slice, 25.8 mW NACK partition, 168 mW whole block at the top | no change at the partitions | slice-r3, nack-r5, top-r1 |
-| B0 changes | at most 3% of instances per level | | `make b0-count`: 0.02% slice (7 of 29,320), 0% NACK partition, 0.004% top (1 of 23,703); B0 dry run on the A0 databases: 0% at every level | slice-r5, nack-r8, top-r7 |
+| SLVT share of cells | at most 32% per level | 1.2% slice, 1.0% NACK, 1.2% top (targets script) | no change | slice-r6, nack-r9, top-r8 |
+| Hold buffers | under 10% of cell area per level | 7.2% slice, 5.6% NACK, 8.5% top (final databases, targets script) | B0 adds 1 cell at the slice and the NACK partition, resizes 1 at the top | slice-r6, nack-r9, top-r8 |
+| Static IR drop | under 3% (0.9% partition, 2.0% top) | 0.6% slice, 0.4% NACK, 1.5% top, 2.0% with the worst partition (targets script) | same grid | slice-r6, nack-r9, top-r8 |
+| TX path inside the block | under 400 ps | 247.6 ps from `tx_ready`, 198.4 ps to the pins (NACK partition) | not measured | targets script on nack-r9 |
+| Power | record only | 34.0 mW slice, 25.8 mW NACK partition, 167.1 mW whole block at the top | no change at the partitions | slice-r6, nack-r9, top-r8 |
+| B0 changes | at most 3% of instances per level | | `make b0-count`: 1 of 29,319 slice, 1 of 17,701 NACK, 1 of 23,805 top (0.00% to 0.01%); B0 dry run on the A0 databases: 0.00% at every level | slice-r6, nack-r9, top-r8 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | top 28/30 and 18/20; slice 90% and 90%; NACK 90% and 95% | same RTL | function run at 17d56d4, nack-r5 |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | same RTL | same |
 | Cell counts (synthesized) | estimates | slice 21,932, NACK 13,864, top 16,368 | same | slice-r3, nack-r5, top-r1 |
@@ -67,26 +84,30 @@ Closed:
   (DRT-1231), reading the pin from the router's output; the partitions'
   stage reads it from the error's message, which holds only the code, so
   it would stop there (it has not met the case).
-- Every level signs off in A0 and B0 on the head's flow: `SIGNOFF PASS`
-  for `rrt_slice` and `rrt_slice_b0` (run slice-r5), `rrt_nack` and
-  `rrt_nack_b0` (run nack-r8), and `rrt_top` and `rrt_top_b0` (run top-r7,
-  commit 6ff1459). The top's last misses were fixed at their causes: the
-  ECO stage now reads the extracted parasitics before the constraints, as
-  sign-off does, so that the port budgets count from the same reference
-  register (the stage and sign-off differed by 10.4 ps of hold on
-  `tx_ready` in run top-r5, by 1.5 ps in run top-r6); it tries slower
-  buffer and delay cells on a hold buffer that repair left short (hold on
-  `tx_ready` from -0.3 to +6.1 ps); and the tree stage buffers clock nets
-  over 100 um, which took the leaf buffers' input slew from 207 ps at
-  sign-off (run top-r6) to within the limit.
-- Build time: on the machine of these runs the critical path of a clean
-  build adds up to about 2 h 45 min from its stage times (slice 53 min,
-  top from its floorplan 66 min, the top's sign-off 44 min), within a
-  working session (record Build time of a clean make signoff).
-- Own checks on runs slice-r5, nack-r8 and top-r7: scan shift through
-  every chain, four-state reset simulation, the targets script (IR 1.45%
-  at the top, 2.0% with the worst partition), the B0 dry run (0% at every
-  level) and the B0 count (0.02% slice, 0% NACK, 0.004% top) pass.
+- The partitions sign off in A0 and B0 from the clean build clean-r1:
+  `SIGNOFF PASS` for `rrt_slice` and `rrt_slice_b0` (run slice-r6),
+  `rrt_nack` and `rrt_nack_b0` (run nack-r9), and again with
+  `signoff run --release`. Run top-r7 (commit 6ff1459) had also signed
+  off the top in A0 and B0, on views whose check arcs lacked the derates.
+- Hierarchical and flat timing agree (design plan, section Clocking;
+  record Derated check arcs, the budgets' reference in flat timing, and
+  tx_ready): each partition view's setup and hold arcs now carry the
+  block's derates, which `write_timing_model` sets aside (15 to 26 ps at
+  SS on the NACK partition), and flat timing counts the top's port
+  budgets from the register that sign-off chose. A0 flat timing of run
+  top-r8 passes at SS and FF in both modes (func SS setup +5.9 ps, FF
+  hold +3.4 ps), where run top-r7's failed by 26.3 ps. Both new checks
+  were seen to fail on bad inputs.
+- The NACK partition's `tx_ready` budget follows the top's real path
+  (820 ps, design plan, section The tx_ready window).
+- Build time of clean build clean-r1 on this machine: slice about
+  52 min, NACK partition 35 min (beside it), top 75 min with its
+  detailed route alone (44 min), each top sign-off run about 50 min
+  (record Clean build clean-r1).
+- Own checks on the clean build: scan shift through every chain,
+  four-state reset simulation, A0 flat timing, the targets script (IR 1.5%
+  at the top, 2.0% with the worst partition), the B0 dry run (0.00% at
+  every level) and the B0 count (at most 0.01%) pass.
 - The B0 ECO as make stages (`make b0`), the B0 sign-off configurations
   with `[frozen]`, and the B0 change counter (`make b0-count`), seen to
   fail on a bad input. Both partitions' B0 ECOs pass the `frozen` check.
@@ -95,47 +116,50 @@ Closed:
   waiting only for its own database (and a top's for its partitions' runs),
   so that `make -j2 signoff` runs the partitions' sign-off beside the top's
   build (two jobs, since a top's detailed route takes about 24 GB of the
-  machine's 47 GB); then the own checks, the B0 dry run and the B0 counter.
+  machine's 47 GB); then the own checks, the B0 dry run, the B0 counter
+  and B0 flat timing. `SIGNOFF_FLAGS=--record` writes each run's figures
+  to `runs/signoff.csv`, which release runs compare with.
 
 Open (each miss is in `signoff/pending`):
 
-- Flat timing of run top-r7 fails func SS setup: -26.3 ps on `tx_ready`
-  into the NACK partition's `u_tx_buffer.loaded[4]`, -10.0 ps on
-  `scan_in[6]` into `u_slice_3`, TNS -189.5 ps. Flat timing picks the
-  port budgets' reference register among every register, the partitions'
-  included, and on that path its clock reaches 583.9 ps at SS, where the
-  top's own timing and sign-off take the top's registers only. The two
-  paths have not yet been compared stage by stage; the design plan must
-  say which reference the top's port budgets count from, and the other
-  must be made to agree.
-- One `make signoff` from a clean checkout at one commit, A0 and B0, and
-  release 1.0 (`signoff run --release` on each configuration). The runs
-  above were built from an empty build folder but as several make
-  commands over three commits. `runs/signoff.csv` still holds run top-r5's
-  figures for `rrt_top` and `rrt_top_b0` (the record check compares only
-  the main figures, which agree within 2%); the release run writes them
-  again with `--record`.
-- The hand-off was built by `make handoff` on runs slice-r5, nack-r8 and
-  top-r7: six sets (three levels, A0 and B0) of 16 files, each from a
-  sign-off run that passed. The integration notes (`doc/integration.rst`)
-  now quote the partitions' latencies and alignment of runs slice-r5,
-  nack-r8 and top-r7; the rest of their figures (power, IR split, the
-  top's insertion delay) are not yet brought to these runs.
-- Weaknesses: the flat timing script reads a newer ASAP7 RVT fast Liberty
-  than the flow. The slice's setup margin at sign-off is 1.65 ps (A0) and
-  2.49 ps (B0), and run slice-r5 did not repeat run slice-r4's figures
-  (+6.0 ps, +9.7 ps) on inputs that the committed flow shows as the same;
-  the cause was not looked for. The partitions' ECO stage reads the
-  constraints before the extracted parasitics, unlike sign-off and the
-  top's stage; both partitions sign off with it as it is. The partitions' ECO stage
-  (`flow/eco.tcl`) cannot read the pin of a DRT-1231 stop, so such a stop
-  fails the stage; the fix lives in the top's stage only, since changing
-  the partitions' stage would rebuild both partitions and the top. The
-  top's ECO stage takes the clock nets' non-default spacing rule off for
-  its route, so the clock wires are held to the kit's spacing there; the
-  first route already left some of them 25 nm from a rail, under the
-  rule's 36 nm, and the sign-off routing check also holds such nets to
-  the kit's spacing only.
+- The top's clock tree (run top-r8): one clock pin at 62.6 ps of slew at
+  TT against 60 ps, behind an 87 um net from a wire buffer of the tree
+  stage's `repair_clock_nets -max_wire_length 100`; in B0, whose tree is
+  A0's, also seven leaf clock-buffer inputs up to 115.3 ps at SS against
+  the B0 limit of 110 ps, which the B0 constraints set with
+  `set_max_transition -data_path` and which sign-off's timer applies to
+  these clock pins. Run top-r7's tree, from the same stage, passed both.
+  Not yet fixed; the next step is a shorter wire length for clock nets.
+- B0 flat timing: -2.4 ps of hold at FF on `tx_ready` into
+  `u_nack/tx_desc[40]` (run top-r8's B0 databases). The `tx_ready`
+  window has had four attempts (partition budgets in runs nack-r7a and
+  nack-r7b, the top's tree in trial top-r5x, and the derated views with
+  the 820 ps budget and SLVT hold cells of this build); the head's
+  threshold voltage step in the top's ECO stage took A0's `tx_ready`
+  from -2.12 to +2.13 ps of setup on the build's database (+2.88 ps of
+  hold), and has not yet run in a build.
+- Release 1.0 is not named: the top's two configurations fail, so their
+  release runs were not made. The four partition configurations pass
+  `signoff run --release`.
+- The integration notes (`doc/integration.rst`) quote the alignment,
+  latencies, power and IR figures of earlier runs, not yet of the clean
+  build.
+- Weaknesses: a partition view's clock-to-output arc is one table, the
+  latest path, which the top times early with the 0.95 derate, so hold
+  into the top from a partition reads better on the views than in flat
+  timing; the flat script checks it. The flow's ECO and final stages read
+  -2.6 and -2.1 ps on `tx_ready` where sign-off passes it; the cause was
+  not looked for. The slice's figures differ between runs slice-r5 and
+  slice-r6 on the same inputs (+1.65 and +5.95 ps of setup); the cause was
+  not looked for. The flat timing script reads a newer ASAP7 RVT fast
+  Liberty than the flow. The partitions' ECO stage reads the constraints
+  before the extracted parasitics, unlike sign-off and the top's stage,
+  and cannot read the pin of a DRT-1231 stop. The top's ECO stage takes
+  the clock nets' non-default spacing rule off for its route. A top's
+  detailed route takes about 24 GB and must run alone: beside four
+  release runs it was killed for want of memory. The layout pictures
+  under `runs/pictures` are the final stages' pictures, reduced in size
+  and colours for the repository.
 
 ## Building and testing
 
@@ -155,6 +179,7 @@ and `signoff run --early` on every level, and ends with a pass/fail count.
 | `make handoff` | each level's A0 and B0 views from the files their sign-off runs judged, into `build/handoff/` |
 | `make model` | the two Murphi models (outside CI, about 5 minutes) |
 | `make own-checks` | scan shift, four-state reset simulation, flat timing and target checks |
+| `make flat-timing-b0` | flat timing of the B0 databases with the B0 constraints |
 | `make b0-dry-run` | what B0 repair would change on each routed level, against the 3% budget |
 | `make -j2 signoff` | every level rebuilt to GDS, A0 and B0, the sign-off command on all six configurations (`make signoff-NAME` for one), the own checks, the B0 dry run and the B0 counter |
 | `make top-bumps` | the top's bump feed points for sign-off, from its power grid |
