@@ -152,6 +152,7 @@ puts "Clock buffers swapped for BUFx24 over $leaf_limit ps at SS: $upsized"
 estimate_parasitics -placement
 
 # LONG TREE NETS
+set clock_wire_limit 60
 # The tree builder's own wire repair reads the clock wires at M5's
 # resistance. In run top-r6 it left six nets of the register tree over
 # 85 um (up to 232 um, each to 6 to 15 leaf buffers), and sign-off found
@@ -162,7 +163,15 @@ estimate_parasitics -placement
 # stitched database no leaf buffer's input was left over 110 ps at the
 # placement estimate (237 ps before), and the mean arrival and the port
 # registers' spread moved by under 1.1 ps.
-repair_clock_nets -max_wire_length 100
+# At 100 um, the limit left run top-r8 with a BUFx12 driving 18 leaf
+# buffers over 96.7 um (their inputs 115.3 ps at SS once extracted, over
+# B0's 110 ps), and a register behind a BUFx6f wire buffer on an 87 um leaf
+# wire (62.6 ps at TT, over sign-off's 60 ps). The limit is now 60 um:
+# in trial top-r8t (this stage on run top-r8's stitched database) the
+# worst clock-buffer input fell from 128.5 to 61.1 ps and the worst clock
+# pin from 70.0 to 44.0 ps at SS on placement estimates, and the stage's
+# setup slack rose from +1.6 to +7.9 ps.
+repair_clock_nets -max_wire_length $clock_wire_limit
 estimate_parasitics -placement
 
 # PARTITION CLOCK PINS
@@ -498,6 +507,46 @@ foreach bterm [$block getBTerms] {
     incr moved
 }
 puts "Port buffers moved beside their ports: $moved"
+detailed_placement
+estimate_parasitics -placement
+
+# CLOCK TRANSITIONS
+# The last moves above hang registers on other leaf nets, and the wire
+# repair's buffers are sized for wire length, not for load. Each clock
+# buffer whose loads read over the margins below at SS on placement
+# estimates is swapped for a BUFx24 of its flavour. The margins stand 10
+# and 20 ps under sign-off's 60 ps (clock pins, at TT) and B0's 110 ps
+# (buffer inputs, at SS). In run top-r8 the estimates at this stage read
+# above the extracted slews at SS: 70.0 against 68.1 ps at the worst clock
+# pin, and 128.5 against 115.3 ps at the worst buffer input.
+set clock_pin_margin 50.0
+set clock_buffer_margin 90.0
+estimate_parasitics -placement
+set weak_drivers [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match BUFx* $master] || [string match BUFx24_* $master]} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {$pin eq ""} continue
+        set margin [expr {[[$iterm getMTerm] getSigType] eq "CLOCK" && ![string match BUF* [[[$iterm getInst] getMaster] getName]]
+            ? $clock_pin_margin : $clock_buffer_margin}]
+        if {[get_property $pin slew_max] > $margin} {
+            dict set weak_drivers [$inst getName] [regsub {^BUFx[0-9a-z]+_ASAP7_75t_} $master BUFx24_ASAP7_75t_]
+            break
+        }
+    }
+}
+dict for {name master} $weak_drivers {
+    replace_cell [get_cells $name] [lindex [get_lib_cells $master] 0]
+}
+puts "Clock buffers swapped for BUFx24 over $clock_pin_margin ps at clock pins or $clock_buffer_margin ps at buffer inputs: [dict size $weak_drivers]"
+estimate_parasitics -placement
 detailed_placement
 estimate_parasitics -placement
 

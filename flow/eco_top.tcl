@@ -150,52 +150,65 @@ proc eco_through_slack {pin delay corner} {
     return [get_property [lindex $paths 0] slack]
 }
 
-proc eco_swap_hold_cells {new_instances margin} {
-    global eco_hold_cells
-    set paths [find_timing_paths -path_delay min -corner FF -group_path_count 1000 -endpoint_path_count 1 \
-        -slack_max $margin]
-    set tried [dict create]
-    foreach path $paths {
+# The cells' output pins on the paths that find_timing_paths returns, in
+# path order, read at once: the timer frees a query's paths at its next
+# query, and a path read after that stopped a trial of this stage with an
+# assertion in sta::Path::prevArc (run top-r8's B0 ECO database).
+proc eco_path_output_pins {args} {
+    set names {}
+    foreach path [find_timing_paths {*}$args] {
         foreach point [get_property $path points] {
             set pin [get_property $point pin]
             if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
-            set inst_name [get_full_name [$pin instance]]
-            if {[dict exists $tried $inst_name]} continue
-            if {![dict exists $new_instances $inst_name] && ![string match hold* $inst_name]} continue
-            set inst [get_cells $inst_name]
-            set original [get_property $inst ref_name]
-            if {$original ni $eco_hold_cells} continue
-            dict set tried $inst_name 1
-            set output [get_pins $inst_name/Y]
-            set hold [eco_through_slack $output min FF]
-            set setup [eco_through_slack $output max SS]
-            set best $original
-            set best_hold $hold
-            set best_setup $setup
-            set best_meets 0
-            foreach cell $eco_hold_cells {
-                if {$cell eq $original} continue
-                replace_cell $inst [lindex [get_lib_cells $cell] 0]
-                set try_hold [eco_through_slack $output min FF]
-                set try_setup [eco_through_slack $output max SS]
-                set meets [expr {$try_hold >= $margin && $try_setup >= $margin}]
-                if {$meets} {
-                    set better [expr {!$best_meets || $try_setup > $best_setup}]
-                } else {
-                    set better [expr {!$best_meets
-                        && min($try_hold, $try_setup) > min($best_hold, $best_setup) + 0.1}]
-                }
-                if {$better} {
-                    set best $cell
-                    set best_hold $try_hold
-                    set best_setup $try_setup
-                    set best_meets $meets
-                }
-            }
-            replace_cell $inst [lindex [get_lib_cells $best] 0]
-            puts [format "ECO hold cell: %s %s -> %s, hold at FF %.2f -> %.2f ps, setup at SS %.2f -> %.2f ps" \
-                $inst_name $original $best $hold $best_hold $setup $best_setup]
+            lappend names [get_full_name $pin]
         }
+    }
+    return $names
+}
+
+proc eco_swap_hold_cells {new_instances margin} {
+    global eco_hold_cells
+    set pins [eco_path_output_pins -path_delay min -corner FF -group_path_count 1000 -endpoint_path_count 1 \
+        -slack_max $margin]
+    set tried [dict create]
+    foreach pin_name $pins {
+        set pin [get_pins $pin_name]
+        set inst_name [get_full_name [$pin instance]]
+        if {[dict exists $tried $inst_name]} continue
+        if {![dict exists $new_instances $inst_name] && ![string match hold* $inst_name]} continue
+        set inst [get_cells $inst_name]
+        set original [get_property $inst ref_name]
+        if {$original ni $eco_hold_cells} continue
+        dict set tried $inst_name 1
+        set output [get_pins $inst_name/Y]
+        set hold [eco_through_slack $output min FF]
+        set setup [eco_through_slack $output max SS]
+        set best $original
+        set best_hold $hold
+        set best_setup $setup
+        set best_meets 0
+        foreach cell $eco_hold_cells {
+            if {$cell eq $original} continue
+            replace_cell $inst [lindex [get_lib_cells $cell] 0]
+            set try_hold [eco_through_slack $output min FF]
+            set try_setup [eco_through_slack $output max SS]
+            set meets [expr {$try_hold >= $margin && $try_setup >= $margin}]
+            if {$meets} {
+                set better [expr {!$best_meets || $try_setup > $best_setup}]
+            } else {
+                set better [expr {!$best_meets
+                    && min($try_hold, $try_setup) > min($best_hold, $best_setup) + 0.1}]
+            }
+            if {$better} {
+                set best $cell
+                set best_hold $try_hold
+                set best_setup $try_setup
+                set best_meets $meets
+            }
+        }
+        replace_cell $inst [lindex [get_lib_cells $best] 0]
+        puts [format "ECO hold cell: %s %s -> %s, hold at FF %.2f -> %.2f ps, setup at SS %.2f -> %.2f ps" \
+            $inst_name $original $best $hold $best_hold $setup $best_setup]
     }
 }
 
@@ -230,11 +243,22 @@ proc repair_timing {args} {
 # +2.87 ps of hold at FF at the estimate to -2.6 ps of setup after the
 # route. A cell of the same footprint in another threshold voltage needs
 # no new wiring, so after the extraction every top-level cell on a path
-# that still misses setup at SS is tried in the kit's other flavours
-# (LVT, RVT, SLVT) with the extracted parasitics, and keeps the flavour
-# that gives the larger of the two slacks' minimum (setup at SS, hold at
-# FF, over every path through its output), if that beats the present one
-# by 0.1 ps. Clock cells and the partitions are left alone.
+# that still misses setup at SS, or holds with less than the target below
+# at FF or SS, is tried in the kit's other flavours (LVT, RVT, SLVT) with
+# the extracted parasitics. It keeps the flavour that gives the larger
+# minimum of setup at SS and hold at FF or SS less the target (over every path
+# through its output), if that beats the present one by 0.1 ps and does
+# not turn met setup into a miss. Clock cells and the partitions are left
+# alone.
+# The hold target covers the step from the partitions' views to flat
+# timing: on run top-r8's B0 database sign-off read +0.1 ps of hold on
+# tx_ready into the NACK partition at FF and flat timing -2.4 ps: from the
+# partition's pin, flat timing needs 123.7 ps of hold where the view's
+# check arc gives 121.4 ps. On that database the stage itself read the
+# path at +1.63 ps of setup at SS and -1.76 ps of hold at FF, and the only
+# swap that added hold (port_buffer_6 from SLVT to LVT) took setup to -2.67 ps,
+# which the rule against a new setup miss refuses.
+set eco_extracted_hold_target 3.0
 proc eco_same_footprint {first second} {
     if {[$first getWidth] != [$second getWidth] || [$first getHeight] != [$second getHeight]} {
         return 0
@@ -254,53 +278,56 @@ proc eco_same_footprint {first second} {
 }
 
 proc eco_after_extraction {} {
+    global eco_extracted_hold_target
+    set target $eco_extracted_hold_target
     set db [ord::get_db]
     set block [ord::get_db_block]
-    set paths [find_timing_paths -path_delay max -corner SS -group_path_count 100 -endpoint_path_count 1 \
-        -slack_max 0]
+    set pins [concat \
+        [eco_path_output_pins -path_delay max -corner SS -group_path_count 100 -endpoint_path_count 1 -slack_max 0] \
+        [eco_path_output_pins -path_delay min -corner FF -group_path_count 100 -endpoint_path_count 1 -slack_max $target] \
+        [eco_path_output_pins -path_delay min -corner SS -group_path_count 100 -endpoint_path_count 1 -slack_max $target]]
+    puts "ECO flavour: [llength [lsort -unique $pins]] cell outputs on paths under 0 ps of setup at SS or $target ps of hold at FF or SS"
     set tried [dict create]
     set swapped 0
-    foreach path $paths {
-        foreach point [get_property $path points] {
-            set pin [get_property $point pin]
-            if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
-            set inst_name [get_full_name [$pin instance]]
-            if {[dict exists $tried $inst_name]} continue
-            dict set tried $inst_name 1
-            set inst [$block findInst $inst_name]
-            if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
-            set original [[$inst getMaster] getName]
-            if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $original -> base vt]} continue
-            set out_net [[$inst findITerm [lindex [split [get_full_name $pin] /] end]] getNet]
-            if {$out_net eq "NULL" || [$out_net getSigType] eq "CLOCK"} continue
-            set setup [eco_through_slack $pin max SS]
-            set hold [eco_through_slack $pin min FF]
-            set best $original
-            set best_min [expr {min($setup, $hold)}]
-            set best_setup $setup
-            set best_hold $hold
-            foreach flavour {L R SL} {
-                set cell $base$flavour
-                if {$cell eq $original} continue
-                set master [$db findMaster $cell]
-                if {$master eq "NULL" || ![eco_same_footprint [$inst getMaster] $master]} continue
-                replace_cell [get_cells $inst_name] [lindex [get_lib_cells $cell] 0]
-                set try_setup [eco_through_slack $pin max SS]
-                set try_hold [eco_through_slack $pin min FF]
-                if {min($try_setup, $try_hold) > $best_min + 0.1} {
-                    set best $cell
-                    set best_min [expr {min($try_setup, $try_hold)}]
-                    set best_setup $try_setup
-                    set best_hold $try_hold
-                }
+    foreach pin_name $pins {
+        set pin [get_pins $pin_name]
+        set inst_name [get_full_name [$pin instance]]
+        if {[dict exists $tried $inst_name]} continue
+        dict set tried $inst_name 1
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+        set original [[$inst getMaster] getName]
+        if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $original -> base vt]} continue
+        set out_net [[$inst findITerm [lindex [split [get_full_name $pin] /] end]] getNet]
+        if {$out_net eq "NULL" || [$out_net getSigType] eq "CLOCK"} continue
+        set setup [eco_through_slack $pin max SS]
+        set hold [expr {min([eco_through_slack $pin min FF], [eco_through_slack $pin min SS])}]
+        set best $original
+        set best_min [expr {min($setup, $hold - $target)}]
+        set best_setup $setup
+        set best_hold $hold
+        foreach flavour {L R SL} {
+            set cell $base$flavour
+            if {$cell eq $original} continue
+            set master [$db findMaster $cell]
+            if {$master eq "NULL" || ![eco_same_footprint [$inst getMaster] $master]} continue
+            replace_cell [get_cells $inst_name] [lindex [get_lib_cells $cell] 0]
+            set try_setup [eco_through_slack $pin max SS]
+            set try_hold [expr {min([eco_through_slack $pin min FF], [eco_through_slack $pin min SS])}]
+            if {$setup >= 0 && $try_setup < 0} continue
+            if {min($try_setup, $try_hold - $target) > $best_min + 0.1} {
+                set best $cell
+                set best_min [expr {min($try_setup, $try_hold - $target)}]
+                set best_setup $try_setup
+                set best_hold $try_hold
             }
-            replace_cell [get_cells $inst_name] [lindex [get_lib_cells $best] 0]
-            if {$best ne $original} {
-                incr swapped
-            }
-            puts [format "ECO flavour: %s %s -> %s, setup at SS %.2f -> %.2f ps, hold at FF %.2f -> %.2f ps" \
-                $inst_name $original $best $setup $best_setup $hold $best_hold]
         }
+        replace_cell [get_cells $inst_name] [lindex [get_lib_cells $best] 0]
+        if {$best ne $original} {
+            incr swapped
+        }
+        puts [format "ECO flavour: %s %s -> %s, setup at SS %.2f -> %.2f ps, hold at FF or SS %.2f -> %.2f ps" \
+            $inst_name $original $best $setup $best_setup $hold $best_hold]
     }
     puts "ECO flavour swaps on the extracted database: $swapped"
     return $swapped
