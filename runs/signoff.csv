@@ -8,7 +8,7 @@ rrt_nack,core_area_um2,7326.8
 rrt_nack,die_area_um2,7894.14
 rrt_nack,excepted_endpoints,0
 rrt_nack,exceptions,2
-rrt_nack,hold_slack_ns,0.010702
+rrt_nack,hold_slack_ns,0.010689
 rrt_nack,period_ns,1.1111
 rrt_nack,power_mw,25.8089
 rrt_nack,setup_slack_ns,0.008514
