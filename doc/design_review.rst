@@ -262,8 +262,11 @@ run that covers it; where that run has not yet passed, the row says so.
        took another budget reference (record Derated check arcs, the
        budgets' reference in flat timing, and tx_ready). With both fixed,
        run top-r8 passes A0 flat timing at SS and FF in both modes, and
-       sign-off's slack check passes on the derated views. B0 flat timing
-       still misses hold by 2.4 ps at FF on ``tx_ready`` (pending list).
+       sign-off's slack check passes on the derated views. Clean build
+       clean-r2 (run top-r9): A0 flat timing passes again (func SS setup
+       +1.6 ps, FF hold +1.7 ps); B0 flat timing misses hold by 3.1 ps at
+       FF on ``tx_ready``, where sign-off on the views misses it by 0.5 ps
+       (pending list, both rows).
    * - DR-23
      - The top's grid missed its IR share twice (4.0% in run top-r1, 2.46%
        in run top-r2), each time with a denser grid rather than a fix found

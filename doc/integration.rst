@@ -8,11 +8,12 @@ Gharial-RRT is delivered to chip integration as one hard block, ``rrt_top``,
 through its own bump array. Two revisions of every level are handed over,
 A0 and B0, built from the same RTL and floorplan.
 
-Neither revision is signed off yet. The figures below name the run that made
-them. The top's last sign-off run is top-r2, built on the partitions of runs
-slice-r2 and nack-r3; run top-r3 reached global route on the partitions of
-runs slice-r3 and nack-r5. The partitions' B0 revisions have been built and
-judged; the B0 top has not.
+These notes describe release 1.0. Its figures come from clean build
+clean-r2: runs slice-r7, nack-r10 and top-r9, with each level's B0 ECO on
+those databases. A0 is signed off at every level. B0 is signed off at both
+partitions; the B0 top is not, since it misses hold by 0.5 ps at FF on
+``tx_ready`` (see Known limitations). The figures below name the run that
+made them.
 
 Ports and budgets
 -----------------
@@ -102,8 +103,8 @@ Clocking and Partition port budgets). Minimum delays at the top's ports are
 The chain outputs carry no test data with ``scan_en`` low, so the functional
 mode cuts them with a false path. The descriptor port has 720 ps outside
 because the TX scheduler sits across the die and samples it in its own
-arbitration cycle. Inside the block it takes 307 ps from ``tx_ready`` and
-171 ps to the pins, against 400 ps (target check on run nack-r4).
+arbitration cycle. Inside the block it takes 247.6 ps from ``tx_ready`` and
+198.4 ps to the pins, against 400 ps (targets script on run nack-r10).
 
 The budgets assume that the chip clocks its registers on these ports at the
 reference, which is the pin arrival plus the block's insertion delay given
@@ -140,17 +141,17 @@ Clocks
    * - ``clk_core``
      - south edge, between the south slices
      - 1111.1 ps, 10 ns
-     - 682.9 / 508.9 / 411.1 ps
-     - 228.6 ps over the top's own registers, with the port registers
-       within 33.3 ps of the mean (window 55.6 ps)
+     - 541.7 / 404.6 / 327.0 ps
+     - 271.9 ps (sign-off's clock skew figure), with the port registers
+       within 35.2 ps of the mean at every corner (window 55.6 ps)
    * - ``clk_fabric``
      - south edge, under the west block
      - 2.5 ns, 10 ns
-     - 138.9 / 98.6 / 76.7 ps
-     - 81.1 ps at SS
+     - 156.3 / 118.1 / 96.2 ps
+     - port registers within 3.4 ps of the mean (window 125 ps)
 
-Arrivals and the ``clk_core`` skew are sign-off's figures of run top-r2, and
-the ``clk_fabric`` skew is from the flow's final report of the same run.
+Arrivals, skew and port-register spread are sign-off's figures of run
+top-r9. Its worst clock-pin transition is 23.6 ps at TT, against 60 ps.
 The two clocks are asynchronous. ``clk_fabric`` clocks only the AHB slave
 and its synchronizers, and every crossing is a two-flop synchronizer or is
 qualified by one (design plan, section Register transfer across domains).
@@ -170,16 +171,16 @@ the view's own session at each corner):
      - FF
      - Port registers
    * - ``rrt_slice``
-     - slice-r5
+     - slice-r7
      - 254.8 ps (243.3 to 293.2)
      - 194.7 ps
      - 160.4 ps
      - 313
    * - ``rrt_nack``
-     - nack-r8
-     - 249.4 ps (237.0 to 276.9)
-     - 189.6 ps
-     - 156.2 ps
+     - nack-r10
+     - 249.4 ps (229.6 to 270.1)
+     - 189.7 ps
+     - 156.3 ps
      - 397
 
 The partitions' clock pins therefore arrive earlier than the top's registers
@@ -188,17 +189,17 @@ the partitions' pins: each is fed by its own chain of clock buffers from
 the end of the clock trunk, and the top's register tree takes delay
 buffers at its root until its mean arrival meets the latest partition's
 port registers; the others take delay buffers beside their pins. At the
-final stage of run top-r7 the partitions' port registers were 2.2 to
-13.9 ps late at SS and 30.9 to 38.0 ps late at FF against the top's mean
-of 559.9 ps at SS and 297.1 ps at FF (the FF figures add the view's late
-latency to the pin's early arrival, so they read about 15 ps late). The
+final stage of run top-r9 the partitions' port registers were 7.8 to
+18.6 ps late at SS and 34.9 to 39.8 ps late at FF against the top's mean
+of 578.3 ps at SS and 305.8 ps at FF, in the flow's own report (the FF
+figures add the view's late latency to the pin's early arrival, so they
+read about 15 ps late). The
 partitions' latency falls less from SS to FF than the top's tree does, so
 a chain aligned at SS is late at FF. ``tx_ready``, from the top's pin
 into the NACK partition, had a window of about 11 ps between setup at SS
 and hold at FF at global route of run top-r5 (design plan, section The
-tx_ready window); in run top-r7 its hold at FF reads +6.9 ps at sign-off
-after the ECO stage's delay cell. The
-arrivals in the table above are run top-r2's, from before that tree.
+tx_ready window). In run top-r9 sign-off reads it at +2.1 ps of setup at
+SS and +4.3 ps of hold at FF in A0, and +1.8 and -0.5 ps in B0.
 
 Resets
 ------
@@ -259,14 +260,14 @@ and the top stitches its own flops into three chains.
      - the top's flops
      - 85
 
-The lengths are those of runs slice-r2, nack-r3 and top-r2. In shift mode
+The lengths are those of runs slice-r7, nack-r10 and top-r9. In shift mode
 ``scan_en`` and ``test_mode`` are high and both clocks run at 100 MHz. The
 longest chain therefore takes 24.9 us to load. The clock gates take their
 test enable from ``scan_en``. Every stage is an ``SDFHx1``, which has only
 an inverted output, so every stage inverts. The pattern generator takes each
 chain's polarity from the final netlist, counting the inverters on the chain
 nets too. The scan shift
-simulation of run top-r2 passes on all 13 chains.
+simulation of run top-r9 passes on all 13 chains.
 
 Only the functional and shift modes are timed. A capture cycle with
 ``test_mode`` high and ``scan_en`` low has no timing mode of its own.
@@ -347,27 +348,23 @@ drops add:
      - Run
    * - ``rrt_slice``
      - 0.9%
-     - 0.52%
-     - 0.53%
-     - slice-r2
+     - 0.54%
+     - 0.56%
+     - slice-r7
    * - ``rrt_nack``
      - 0.9%
-     - 0.47%
-     - 0.43%
-     - nack-r4
+     - 0.41%
+     - 0.40%
+     - nack-r10
    * - ``rrt_top``
-     - 2.0%
-     - 2.46%
-     - 2.21%
-     - top-r2
-   * - ``rrt_top``, grid rebuilt with M8 and M9 on 5.4 um
      - 2.0%
      - 1.45%
      - 1.33%
-     - top-r2g
+     - top-r9
 
-With the top-r2g grid and the worst partition, the sum is 1.98%. Run top-r2g
-rebuilt only the grid on the database of run top-r2 and is not a whole run.
+With the worst partition, the sum is 2.0% (targets script on the same
+runs). Each figure is sign-off's static analysis of its level, with
+the bumps as the top's sources and the partitions' M6 pins as theirs.
 
 Power at the top's workload run (2,000 headers per 1,000 cycles) is as
 follows:
@@ -379,15 +376,15 @@ follows:
      - Power
      - Run
    * - ``rrt_slice``, each of four
-     - 33.96 mW
-     - slice-r2
+     - 33.99 mW
+     - slice-r7
    * - ``rrt_nack``
-     - 25.78 mW
-     - nack-r3 and nack-r4
+     - 25.81 mW
+     - nack-r10
    * - ``rrt_top``, whole block
-     - 167.35 mW, of which 161.62 mW in the partitions and 5.73 mW in the
+     - 167.24 mW, of which 161.78 mW in the partitions and 5.46 mW in the
        top's own cells
-     - top-r2
+     - top-r9
 
 A0 and B0
 ---------
@@ -430,16 +427,18 @@ drops into the same chip floorplan.
      - ``rrt_<level>_func_b0.sdc``, ``rrt_<level>_shift_b0.sdc``, which
        source the A0 files
 
-The B0 ECO of the partitions (runs slice-r3 and nack-r5) changed no
-instance: with 10 ps of hold uncertainty both A0 databases still meet hold
-(+5.1 ps on the NACK partition), and no data net exceeds 110 ps. Sign-off
-holds the net from the ``clk_core`` port to the tree's root buffers to the
-110 ps limit as well, and those nets reached 128.6 ps (NACK partition) and
-129.9 ps (slice) in these runs. Since B0 keeps the tree, each partition's
-tree stage now puts a buffer beside the clock port in A0 already (runs
-slice-r4 and nack-r6). The B0 ECO of runs slice-r5, nack-r8 and top-r7
-added 7 cells at the slice, none at the NACK partition and one at the top,
-and all three B0 sign-off runs pass.
+The B0 ECO of clean build clean-r2 added 7 cells at the slice (run
+slice-r7), 1 at the NACK partition (run nack-r10), and 4 at the top (run
+top-r9), where it also gave 12 cells another threshold voltage of the same
+footprint; the project's count reads 0.02%, 0.01% and 0.07% of each level's
+instances against 3%, and every B0 configuration passes sign-off's
+``frozen`` check against its A0 database. Both partitions' B0 runs sign
+off; the B0 top misses hold by 0.5 ps on ``tx_ready`` (Known limitations).
+Sign-off holds the clock-buffer inputs of the frozen tree to the B0 limit
+of 110 ps as well. No pin of run top-r9's B0 layout exceeds it (the worst
+of all pins is a data pin at 108.5 ps at SS), where run top-r8's tree had
+seven clock-buffer inputs up to 115.3 ps; the tree stage now limits clock
+wires to 60 um for this reason.
 
 Estimates
 ---------
@@ -474,30 +473,20 @@ Function (design plan, sections Data formats and Protocol models):
 - With every header missing the context cache, throughput falls to 1,333
   headers per 1,000 cycles (bench run ``misses``).
 
-Implementation, as of the clean build clean-r1 (runs slice-r6, nack-r9,
-top-r8): the partitions sign off in A0 and B0; the top fails sign-off on
-one clock pin's slew at TT (62.6 ps against 60 ps), and B0 also on seven
-clock-buffer inputs over 110 ps at SS; B0 flat timing misses hold by
-2.4 ps at FF on ``tx_ready``. The notes below that quote earlier runs are
-kept as they were written.
+Implementation, release 1.0 (clean build clean-r2):
 
-Implementation, A0 as of run top-r2:
-
-- ``tx_ready`` misses setup by 55.4 ps at SS into the NACK partition
-  (3 endpoints).
-- The top's static drop is 2.46% against its 2.0% share. The rebuilt grid
-  reads 1.45% (run top-r2g) and has not yet been through a whole run.
-- The functional-mode chain nets to the NACK partition reach 374 ps of
-  transition against 160 ps.
-- The slice misses hold by 5.5 ps at one FF endpoint (run slice-r2).
-- The top is built on run nack-r3, not on the signed-off run nack-r4, so
-  ``make handoff`` refuses the A0 NACK partition and top sets until the top
-  is rebuilt and run through sign-off again.
-- Flat timing of run top-r2 misses setup by 47.9 ps at ``tx_ready``. Its
-  hold misses on the slices' verdict outputs came from boundary nets timed
-  with pin loads only. The flat timing script now joins both halves of each
-  boundary net, and on the database of run top-r2 the worst of them
-  (``u_slice_1`` ``vd_data[0]``) reads +9.9 ps at FF.
+- The B0 top is not signed off: hold at FF on ``tx_ready`` into the NACK
+  partition reads -0.5 ps against B0's 10 ps of hold uncertainty, with
+  +1.8 ps of setup at SS on the same path. A chip that takes the B0 top
+  must either accept that path's margin at 9.5 ps of hold uncertainty or
+  wait for a B0 top that closes it. Every other B0 check passes.
+- Flat timing of the B0 block reads hold -3.1 ps at FF on the same path,
+  2.6 ps below sign-off's reading on the views. A0 flat timing passes.
+- The slices' setup margin is small in A0: +1.65 ps at SS inside each
+  slice (run slice-r7), and the same paths read +1.6 ps in flat timing.
+- Hold into the top from a partition output is judged on the views'
+  single clock-to-output table, which reads better than flat timing does;
+  flat timing of run top-r9 passes, so no path is known to be affected.
 
 Hand-off views
 --------------
@@ -559,6 +548,11 @@ undriven, because ``write_timing_model`` counts a clock port's driver into
 every arc.
 
 Note the following about the views:
+
+- The top's views have no arcs on ``rst_core_n`` and ``rst_fabric_n``.
+  Both are asynchronous inputs; inside the block they are bounded to one
+  core period, which sign-off checks, and the chip needs no timing to
+  them.
 
 - The kit has one extraction rule set, so the three SPEF files of a level
   are one extraction.

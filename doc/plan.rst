@@ -964,6 +964,14 @@ The partition therefore takes, as the maximum input delay of
 The minimum input delay stays at 10 ps, because a lower one put hold
 buffers on the input's trunk in run nack-r7a.
 
+On the derated views of clean build clean-r2 (run top-r9), sign-off reads
+``tx_ready`` at +2.05 ps of setup at SS and +4.30 ps of hold at FF in A0,
+so A0 closes with a window of about 6 ps. B0 adds 5 ps of hold
+uncertainty, and the same layout then reads +1.82 and -0.50 ps: 1.3 ps
+of window, too narrow for the top's ECO stage, whose own reading of the
+path is 2 to 3 ps away from sign-off's. B0 stays open on this path
+(Gharial-RRT integration notes, section Known limitations).
+
 The scan chains run straight from the top's pins to the partitions. In
 shift mode the top gives the tester 3000 ps (30% of 10 ns). The longest top
 wire to a partition scan pin is about 450 um, which is 236 ps with the

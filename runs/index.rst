@@ -383,6 +383,46 @@ typical-only SRAM views, so all of them are estimates until sign-off.
      - 0
      - 0 (detailed route and ECO route)
      - ECO stage: 28 added; hold buffers 8.5%; flat A0 passes, flat B0 -2.4 ps hold
+   * - top-r8t
+     - 579dc61 (tree stage), trial on top-r8's stitched database
+     - top
+     - global route (scratch folder)
+     - +7.9 at the tree stage; +0.9 at global route
+     - 0
+     - -21.8 at global route (before the ECO stage)
+     - 0
+     -
+     - worst clock-buffer input 61.1 ps and clock pin 44.0 ps at SS (estimates), from 128.5 and 70.0
+   * - slice-r7
+     - 579dc61, clean build clean-r2
+     - slice
+     - GDS, sign-off A0 and B0: both pass, and both release runs
+     - +1.65 (sign-off); -1.5 at global route
+     - 0
+     - +9.13 (A0), +4.62 (B0)
+     - 0
+     - 0
+     - 74,365 cells with fill; B0 ECO 7 instances
+   * - nack-r10
+     - 579dc61, clean build clean-r2
+     - NACK
+     - GDS, sign-off A0 and B0: both pass, and both release runs
+     - +8.51 (sign-off); +7.3 at global route
+     - 0
+     - +10.69 (A0), +5.85 (B0)
+     - 0
+     - 0
+     - utilization 92.6% with fill; B0 ECO 1 instance
+   * - top-r9
+     - 579dc61, on slice-r7 and nack-r10, clean build clean-r2
+     - top
+     - GDS, sign-off A0 passes, and its release run passes; B0 fails on hold
+     - +2.05 (A0 sign-off), +1.82 (B0); +0.5 at the final stage; +2.8 at global route
+     - 0 (sign-off)
+     - +4.30 (A0), -0.50 (B0, ``tx_ready`` at FF); -21.6 at global route
+     - 0
+     - 0 (detailed route and ECO route)
+     - ECO stage: 126 added; hold buffers 8.6%; flat A0 passes, flat B0 -3.1 ps hold at FF
    * - nack-r4
      - e0f30b0 with the queue's straps
      - NACK
@@ -441,5 +481,8 @@ Records, by title:
 - Derated check arcs, the budgets' reference in flat timing, and tx_ready
   (trials on runs slice-r5, nack-r8 and top-r7)
 - Clean build clean-r1 (runs slice-r6, nack-r9, top-r8)
+- Clean build clean-r2 (runs slice-r7, nack-r10, top-r9, and trial
+  top-r8t)
+- Release 1.0
 
 The layout pictures are in the pictures folder.

@@ -22,6 +22,16 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 read_spef $::env(SPEF)
 
+# The top's reset pins are asynchronous, and its constraints bound them by
+# set_max_delay to one core period inside the block, which sign-off checks.
+# write_timing_model turns that bound into setup arcs that count no check,
+# so the derated-arc step below found no path for them and stopped the
+# hand-off of run top-r9. The top's views leave the reset pins without
+# arcs, as asynchronous inputs (integration notes, section Resets).
+if {$design eq "rrt_top"} {
+    set_false_path -from [get_ports {rst_core_n rst_fabric_n}]
+}
+
 # VIEWS
 set view_dir $::env(VIEW_DIR)
 file mkdir $view_dir

@@ -19,54 +19,59 @@ under `runs/`.
 
 ## Status
 
-**Not signed off.** The clean build clean-r1 (record Clean build clean-r1
-under `runs/`) built every level, A0 and B0, from an empty build folder
-with the flow of commit aefad1a, and ran the sign-off command on all six
-configurations:
+**Release 1.0: A0 signed off at every level; B0 signed off at the
+partitions, not at the top.** Release 1.0 is the commit that adds the
+record Release 1.0 under `runs/`. Its figures come from the clean build
+clean-r2 (record Clean build clean-r2 under `runs/`), which
+built every level, A0 and B0, from an empty build folder at commit 579dc61
+and ran the sign-off command on all six configurations and every own
+check. The commits after 579dc61 change only records, documents,
+`signoff/pending` and the hand-off script, which no build stage reads;
+every input of a build stage is as at 579dc61. The RTL
+is frozen at commit a705d8c.
 
-- `rrt_slice`, `rrt_slice_b0`, `rrt_nack`, `rrt_nack_b0`: **SIGNOFF PASS**
-  (runs slice-r6 and nack-r9), and **SIGNOFF PASS** again with
-  `signoff run --release` for all four.
-- `rrt_top` (run top-r8): **SIGNOFF FAIL** on `clocks` alone: one clock
-  pin of 3,934 at 62.6 ps of slew at TT against 60 ps. Its timing passes
-  (setup +1.24 ps, hold +6.01 ps).
-- `rrt_top_b0`: **SIGNOFF FAIL** on the same pin and on `electrical`:
-  seven leaf clock-buffer inputs up to 115.3 ps at SS against B0's 110 ps.
-  Its timing passes.
-- Own checks on that build: scan shift, reset simulation, A0 flat timing
-  (all four runs), the targets script, the B0 dry run and the B0 count
-  pass; B0 flat timing fails at FF by 2.4 ps of hold on `tx_ready`.
-
-The build did not run as one make command: it was resumed after a fix of
-the top's tree stage (EST-0104) and after the kernel killed the top's
-detailed route for want of memory; the record lists each step. Release 1.0
-is not named. The figures below come from the runs named in the last
-column; each run's commit is in the run table under `runs/`. The RTL is
-frozen at commit a705d8c. The head adds, after the build, a threshold
-voltage step to the top's ECO stage (tried on the build's database, not
-yet run in a build); every other build input at the head equals
-commit aefad1a's.
+- A0: **SIGNOFF PASS** for `rrt_slice` (run slice-r7), `rrt_nack` (run
+  nack-r10) and `rrt_top` (run top-r9), and **SIGNOFF PASS** again with
+  `signoff run --release` for all three.
+- B0: **SIGNOFF PASS** for `rrt_slice_b0` and `rrt_nack_b0`, and again with
+  `signoff run --release`. `rrt_top_b0` is **not signed off**: **SIGNOFF
+  FAIL** in the build's run on `slack` alone, hold -0.5 ps at FF on
+  `tx_ready` into the NACK partition (one endpoint in each mode). That
+  path has +1.8 ps of setup at SS, so B0's 10 ps of hold uncertainty
+  leaves it a window of 1.3 ps; the attempts on this window and its cause
+  are listed under Open. Release 1.0 adds it to `signoff/pending`, and
+  the command then lists `slack` as open (a `--only slack` run), which
+  is no sign-off.
+- Own checks on the build: scan shift through all 13 chains, four-state reset
+  simulation, A0 flat timing (4 runs), the targets script, the B0 dry run
+  and the B0 count pass. **B0 flat timing fails**: hold -3.1 ps at FF on
+  `tx_ready` into `u_nack/tx_desc[40]`, in both modes, the same window as
+  the B0 top's miss. `make signoff` therefore ended with "2 of 10 steps
+  failed" (`rrt_top_b0` and B0 flat timing).
 
 | Target | Limit | A0 | B0 | Run |
 |---|---|---|---|---|
-| Clock, routed and extracted, slice | setup and hold slack at least 0, both modes, SS and FF (B0: 10 ps hold uncertainty) | **SIGNOFF PASS**: setup +5.95 ps, hold +9.69 ps | **SIGNOFF PASS**: setup +6.73 ps, hold +4.69 ps | slice-r6 |
-| Clock, NACK partition | same | **SIGNOFF PASS**: setup +8.51 ps, hold +10.70 ps | **SIGNOFF PASS**: setup +8.51 ps, hold +5.86 ps | nack-r9 |
-| Clock, top | same, and the clock rules | slack passes (setup +1.24 ps, hold +6.01 ps); **SIGNOFF FAIL** on clock-pin slew (62.6 ps against 60 ps at TT, one pin) | slack passes; **SIGNOFF FAIL** on the same pin and on 7 clock-buffer inputs over 110 ps at SS | top-r8 |
+| Clock, routed and extracted, slice | setup and hold slack at least 0, both modes, SS and FF (B0: 10 ps hold uncertainty) | **SIGNOFF PASS**: setup +1.65 ps, hold +9.13 ps | **SIGNOFF PASS**: setup +2.49 ps, hold +4.62 ps | slice-r7 |
+| Clock, NACK partition | same | **SIGNOFF PASS**: setup +8.51 ps, hold +10.69 ps | **SIGNOFF PASS**: setup +8.51 ps, hold +5.85 ps | nack-r10 |
+| Clock, top | same, and the clock rules | **SIGNOFF PASS**: setup +2.05 ps, hold +4.30 ps; clock pins at most 23.6 ps at TT (limit 60 ps) | **SIGNOFF FAIL**: setup +1.82 ps, hold **-0.50 ps** at FF on `tx_ready`; every other check passes | top-r9 |
+| Flat timing of the whole block | setup and hold at least 0, SS and FF, both modes | pass in all 4 runs: func SS setup +1.6 ps (inside each slice, as the slice alone), FF hold +1.7 ps (`tx_ready` into the NACK partition) | **fail**: hold -3.1 ps at FF on `tx_ready` (func and shift); SS passes (setup +2.5 ps, hold +17.1 ps) | top-r9 on slice-r7 and nack-r10 |
 | Headers per 1,000 cycles, both ports | at least 1,900 | 2,000 | same RTL | bench `test=workload` |
 | Header to verdict latency | at most 12 cycles | 11 (miss), 10 (hit) | same RTL | bench `test=latency` |
 | All-miss headers per 1,000 cycles | record only | 1,333 | same RTL | bench `test=misses` |
-| Utilization at placement, slice | 52% | 52.07% | same database | slice-r2 (placement unchanged since) |
-| Utilization at placement, NACK partition | 54% | 53.99% | same database | nack-r3 |
-| Plain channels between partitions | at most 12 um | 6 um | same | top-r1 |
-| SLVT share of cells | at most 32% per level | 1.2% slice, 1.0% NACK, 1.2% top (targets script) | no change | slice-r6, nack-r9, top-r8 |
-| Hold buffers | under 10% of cell area per level | 7.2% slice, 5.6% NACK, 8.5% top (final databases, targets script) | B0 adds 1 cell at the slice and the NACK partition, resizes 1 at the top | slice-r6, nack-r9, top-r8 |
-| Static IR drop | under 3% (0.9% partition, 2.0% top) | 0.6% slice, 0.4% NACK, 1.5% top, 2.0% with the worst partition (targets script) | same grid | slice-r6, nack-r9, top-r8 |
-| TX path inside the block | under 400 ps | 247.6 ps from `tx_ready`, 198.4 ps to the pins (NACK partition) | not measured | targets script on nack-r9 |
-| Power | record only | 34.0 mW slice, 25.8 mW NACK partition, 167.1 mW whole block at the top | no change at the partitions | slice-r6, nack-r9, top-r8 |
-| B0 changes | at most 3% of instances per level | | `make b0-count`: 1 of 29,319 slice, 1 of 17,701 NACK, 1 of 23,805 top (0.00% to 0.01%); B0 dry run on the A0 databases: 0.00% at every level | slice-r6, nack-r9, top-r8 |
+| Utilization at placement, slice | 52% | 52.07% | same database | slice-r7 |
+| Utilization at placement, NACK partition | 54% | 54.01% | same database | nack-r10 |
+| Plain channels between partitions | at most 12 um | 6 um | same | top-r9 (targets script) |
+| SLVT share of cells | at most 32% per level | 1.2% slice, 1.0% NACK, 1.3% top (targets script) | B0 swaps 12 top-level cells to SLVT | slice-r7, nack-r10, top-r9 |
+| Hold buffers | under 10% of cell area per level | 7.2% slice, 5.6% NACK, 8.6% top (final databases, targets script) | B0 adds 7 cells at the slice, 1 at the NACK partition and 4 at the top | slice-r7, nack-r10, top-r9 |
+| Static IR drop | under 3% (0.9% partition, 2.0% top) | 0.56% slice, 0.41% NACK, 1.45% top (sign-off, worst rail); 2.0% with the worst partition (targets script) | same grid | slice-r7, nack-r10, top-r9 |
+| TX path inside the block | under 400 ps | 247.6 ps from `tx_ready`, 198.4 ps to the pins (NACK partition) | not measured | targets script on nack-r10 |
+| Power | record only | 33.99 mW slice, 25.81 mW NACK partition, 167.24 mW whole block at the top | 167.24 mW at the top | slice-r7, nack-r10, top-r9 |
+| B0 changes | at most 3% of instances per level | | `make b0-count`: 7 of 29,320 slice, 1 of 17,701 NACK, 16 of 23,908 top (0.02%, 0.01%, 0.07%); B0 dry run on the A0 databases: 0.00% at every level | slice-r7, nack-r10, top-r9 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | top 28/30 and 18/20; slice 90% and 90%; NACK 90% and 95% | same RTL | function run at 17d56d4, nack-r5 |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | same RTL | same |
-| Cell counts (synthesized) | estimates | slice 21,932, NACK 13,864, top 16,368 | same | slice-r3, nack-r5, top-r1 |
+| Cell counts (synthesized) | estimates | slice 21,932, NACK 13,864, top 16,363 | same | slice-r7, nack-r10, top-r9 |
+
+![Top level at the final stage of run top-r9](runs/pictures/rrt_top_final.png)
 
 Closed:
 
@@ -77,89 +82,87 @@ Closed:
 - Both Murphi models under `make model` (4 min 40 s on 4 threads).
 - Constraints for `func` and `shift` at every level, and the B0 constraints;
   `signoff run --early` passes at every level.
-- The ECO stage on the routed database at every level (`make LEVEL-eco`):
-  it took the slice's hold miss of run slice-r2 (-6.0 ps at FF in this
-  build) to +10.0 ps. The top's stage (`flow/eco_top.tcl`) also routes
-  again when the router stops on a pin without an access point
-  (DRT-1231), reading the pin from the router's output; the partitions'
-  stage reads it from the error's message, which holds only the code, so
-  it would stop there (it has not met the case).
-- The partitions sign off in A0 and B0 from the clean build clean-r1:
-  `SIGNOFF PASS` for `rrt_slice` and `rrt_slice_b0` (run slice-r6),
-  `rrt_nack` and `rrt_nack_b0` (run nack-r9), and again with
-  `signoff run --release`. Run top-r7 (commit 6ff1459) had also signed
-  off the top in A0 and B0, on views whose check arcs lacked the derates.
-- Hierarchical and flat timing agree (design plan, section Clocking;
-  record Derated check arcs, the budgets' reference in flat timing, and
-  tx_ready): each partition view's setup and hold arcs now carry the
-  block's derates, which `write_timing_model` sets aside (15 to 26 ps at
-  SS on the NACK partition), and flat timing counts the top's port
-  budgets from the register that sign-off chose. A0 flat timing of run
-  top-r8 passes at SS and FF in both modes (func SS setup +5.9 ps, FF
-  hold +3.4 ps), where run top-r7's failed by 26.3 ps. Both new checks
-  were seen to fail on bad inputs.
+- A0 at every level, and B0 at both partitions, from one clean build
+  (clean build clean-r2) and again in release runs.
+- The top's clock rules: the tree stage's wire repair on clock nets at
+  60 um and a last pass of stronger drivers took the worst clock pin from
+  62.6 to 23.6 ps at TT and every B0 clock-buffer input under 110 ps (runs
+  top-r8 and top-r9; record Clean build clean-r2, trial top-r8t).
+- The ECO stage on the routed database at every level (`make LEVEL-eco`).
+  The top's stage (`flow/eco_top.tcl`) also routes again when the router
+  stops on a pin without an access point (DRT-1231), and after its
+  extraction tries each top-level cell of a failing or tight path in the
+  other threshold voltages of its footprint, never turning met setup into
+  a miss.
+- Hierarchical and flat timing agree on the derated views (design plan,
+  section Clocking; record Derated check arcs, the budgets' reference in
+  flat timing, and tx_ready).
 - The NACK partition's `tx_ready` budget follows the top's real path
   (820 ps, design plan, section The tx_ready window).
-- Build time of clean build clean-r1 on this machine: slice about
-  52 min, NACK partition 35 min (beside it), top 75 min with its
-  detailed route alone (44 min), each top sign-off run about 50 min
-  (record Clean build clean-r1).
-- Own checks on the clean build: scan shift through every chain,
-  four-state reset simulation, A0 flat timing, the targets script (IR 1.5%
-  at the top, 2.0% with the worst partition), the B0 dry run (0.00% at
-  every level) and the B0 count (at most 0.01%) pass.
+- Build time of clean build clean-r2 on this machine (record Clean build
+  clean-r2): slice and NACK partition beside each other, about 55 minutes
+  to their views; top 73 minutes, of which its detailed route 45 minutes
+  alone; each top sign-off run 50 to 60 minutes; the whole make command
+  ran from 03:36 to 07:58 UTC (4 h 21 min, with an 11-minute stop after the command refused `--record` and `--release` together).
 - The B0 ECO as make stages (`make b0`), the B0 sign-off configurations
   with `[frozen]`, and the B0 change counter (`make b0-count`), seen to
-  fail on a bad input. Both partitions' B0 ECOs pass the `frozen` check.
+  fail on a bad input. Every B0 configuration passes `frozen`.
 - `make handoff` and the integration notes (`doc/integration.rst`).
 - `make signoff` has one target for each of the six configurations, each
   waiting only for its own database (and a top's for its partitions' runs),
   so that `make -j2 signoff` runs the partitions' sign-off beside the top's
-  build (two jobs, since a top's detailed route takes about 24 GB of the
-  machine's 47 GB); then the own checks, the B0 dry run, the B0 counter
-  and B0 flat timing. `SIGNOFF_FLAGS=--record` writes each run's figures
-  to `runs/signoff.csv`, which release runs compare with.
+  build; then the own checks, the B0 dry run, the B0 counter and B0 flat
+  timing. `SIGNOFF_FLAGS=--record` writes each run's figures to
+  `runs/signoff.csv`, which release runs compare with; the command refuses
+  `--record` and `--release` in one run, so release runs are a second
+  step (`signoff run signoff/NAME.toml --release`, from a checkout beside
+  the locked limits, after the record is committed).
 
 Open (each miss is in `signoff/pending`):
 
-- The top's clock tree (run top-r8): one clock pin at 62.6 ps of slew at
-  TT against 60 ps, behind an 87 um net from a wire buffer of the tree
-  stage's `repair_clock_nets -max_wire_length 100`; in B0, whose tree is
-  A0's, also seven leaf clock-buffer inputs up to 115.3 ps at SS against
-  the B0 limit of 110 ps, which the B0 constraints set with
-  `set_max_transition -data_path` and which sign-off's timer applies to
-  these clock pins. Run top-r7's tree, from the same stage, passed both.
-  Not yet fixed; the next step is a shorter wire length for clock nets.
-- B0 flat timing: -2.4 ps of hold at FF on `tx_ready` into
-  `u_nack/tx_desc[40]` (run top-r8's B0 databases). The `tx_ready`
-  window has had four attempts (partition budgets in runs nack-r7a and
-  nack-r7b, the top's tree in trial top-r5x, and the derated views with
-  the 820 ps budget and SLVT hold cells of this build); the head's
-  threshold voltage step in the top's ECO stage took A0's `tx_ready`
-  from -2.12 to +2.13 ps of setup on the build's database (+2.88 ps of
-  hold), and has not yet run in a build.
-- Release 1.0 is not named: the top's two configurations fail, so their
-  release runs were not made. The four partition configurations pass
-  `signoff run --release`.
-- The integration notes (`doc/integration.rst`) quote the alignment,
-  latencies, power and IR figures of earlier runs, not yet of the clean
-  build.
+- `rrt_top_b0` hold on `tx_ready`, -0.5 ps at FF (run top-r9), best
+  figure so far; run top-r8 had +0.1 ps and failed elsewhere. The path
+  runs from the top's pin through a hold cell and the port buffer into the
+  NACK partition. A0 has +2.1 ps of setup at SS and +4.3 ps of hold at FF
+  on it; B0's 5 ps more hold uncertainty leaves 1.3 ps between the two.
+  The top's ECO stage reads the path 2 to 3 ps away from sign-off (its
+  two-corner session takes another register as the port budgets'
+  reference than sign-off's one-corner sessions), so it cannot place a
+  fix inside that window, and in its own reading no other flavour of the
+  path's two cells improves it. Attempts: partition budgets (runs nack-r7a
+  and nack-r7b), the top's tree (trial top-r5x), derated views with the
+  820 ps budget (clean build clean-r1), and the flavour pass after
+  extraction (clean build clean-r2). Next step: choose the hold cell and
+  port buffer of the B0 top from single-corner timing with sign-off's
+  references, as a scripted stage with its own route.
+- B0 flat timing: hold -3.1 ps at FF on `tx_ready` into
+  `u_nack/tx_desc[40]`, in both modes (run top-r9's B0 databases; run
+  top-r8's read -2.4 ps). It is the window of the B0 top's miss above,
+  which flat timing reads 2.6 ps tighter than sign-off does on the views
+  (see Weaknesses). A0 flat timing passes.
 - Weaknesses: a partition view's clock-to-output arc is one table, the
   latest path, which the top times early with the 0.95 derate, so hold
   into the top from a partition reads better on the views than in flat
-  timing; the flat script checks it. The flow's ECO and final stages read
-  -2.6 and -2.1 ps on `tx_ready` where sign-off passes it; the cause was
-  not looked for. The slice's figures differ between runs slice-r5 and
-  slice-r6 on the same inputs (+1.65 and +5.95 ps of setup); the cause was
-  not looked for. The flat timing script reads a newer ASAP7 RVT fast
-  Liberty than the flow. The partitions' ECO stage reads the constraints
-  before the extracted parasitics, unlike sign-off and the top's stage,
-  and cannot read the pin of a DRT-1231 stop. The top's ECO stage takes
-  the clock nets' non-default spacing rule off for its route. A top's
-  detailed route takes about 24 GB and must run alone: beside four
-  release runs it was killed for want of memory. The layout pictures
-  under `runs/pictures` are the final stages' pictures, reduced in size
-  and colours for the repository.
+  timing; the flat script checks it. The views read the NACK partition's
+  `tx_ready` registers as clocked a few ps earlier than flat timing does
+  (setup 5.4 ps worse, hold 2.5 ps better from the partition's pin, on run
+  top-r8's B0 databases); the split between the pin's load, the boundary
+  net and the view's single latency was not measured. The flow's top ECO
+  stage picks another budget reference register than sign-off (A0 at SS:
+  603.9 against 600.5 ps on run top-r8); why was not looked for. The
+  flavour pass swaps every cell of a failing path while each swap
+  improves it, so B0 took 14 buffers of the `scan_in[7]` path to SLVT,
+  past the setup it needed (-5.4 to +69.0 ps). The slice's figures differ
+  between builds on the same inputs (+1.65 ps of setup in runs slice-r5
+  and slice-r7, +5.95 ps in run slice-r6); the cause was not looked for.
+  The flat timing script reads a newer ASAP7 RVT fast Liberty than the
+  flow. The partitions' ECO stage reads the constraints before the
+  extracted parasitics, unlike sign-off and the top's stage, and cannot
+  read the pin of a DRT-1231 stop. The top's ECO stage takes the clock
+  nets' non-default spacing rule off for its route. A top's detailed
+  route takes about 25 GB and must not run beside other large jobs. The
+  layout pictures under `runs/pictures` are the final stages' pictures,
+  reduced in size and colours for the repository.
 
 ## Building and testing
 
