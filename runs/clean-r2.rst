@@ -284,7 +284,8 @@ Release runs
 ------------
 
 See the record Release 1.0: ``rrt_slice``, ``rrt_nack``, ``rrt_top``,
-``rrt_slice_b0`` and ``rrt_nack_b0`` give SIGNOFF PASS with ``--release``.
+``rrt_slice_b0`` and ``rrt_nack_b0`` give SIGNOFF PASS with ``--release``;
+``rrt_top_b0`` gives SIGNOFF FAIL on ``slack``, its pending hold miss.
 
 Hand-off
 --------
@@ -302,4 +303,5 @@ arcs. A first fix measured those pins on their path-delay ends; it gave
 stopped it. The hand-off script now gives the top's views no arcs on the
 two reset pins (asynchronous inputs, bounded inside the block, which
 sign-off checks). With it, A0 wrote all three sets (14 files each, the
-top's views in 101, 91 and 100 s).
+top's views in 101, 91 and 100 s), and B0 all three (16 files each, 107,
+96 and 95 s); the B0 top's manifest records its verdict, FAIL.

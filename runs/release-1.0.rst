@@ -45,7 +45,7 @@ Verdicts
      - 29b5d10
    * - rrt_top_b0
      - SIGNOFF FAIL on ``slack`` (hold -0.5 ps at FF on ``tx_ready``)
-     - @TOP_B0_RELEASE_LINE@
+     - SIGNOFF FAIL, 30 passed; failed: ``slack`` (the pending row does not count under the release bars)
      - 1dacfcb
 
 Each release run was made from a clone beside the locked limits whose
@@ -59,9 +59,10 @@ refuses to write the record in the same run). The partitions' lines::
     SIGNOFF PASS rrt_slice_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS rrt_nack_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-and the top's::
+and the tops'::
 
     SIGNOFF PASS rrt_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF FAIL rrt_top_b0 (not signed off): 30 passed; failed: slack; not applicable: antenna, rebuilt, faults
 
 Own checks of the build: scan shift, four-state reset simulation, A0 flat
 timing, targets, B0 dry run and B0 count pass; B0 flat timing fails (hold
@@ -70,7 +71,12 @@ timing, targets, B0 dry run and B0 count pass; B0 flat timing fails (hold
 Hand-off
 --------
 
-@HANDOFF@
+``make handoff`` on the build, with the hand-off script of the release
+(the top's views without arcs on the reset pins; record Clean build
+clean-r2, section Hand-off): A0 and B0 each wrote all three sets, 14
+files a set in A0 and 16 in B0, with the top's views written in 92 to
+107 s a corner. Each manifest records its sign-off verdict: PASS for
+every set but the B0 top's, which records FAIL (not signed off).
 
 What is open
 ------------

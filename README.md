@@ -61,7 +61,7 @@ is frozen at commit a705d8c.
 | Utilization at placement, slice | 52% | 52.07% | same database | slice-r7 |
 | Utilization at placement, NACK partition | 54% | 54.01% | same database | nack-r10 |
 | Plain channels between partitions | at most 12 um | 6 um | same | top-r9 (targets script) |
-| SLVT share of cells | at most 32% per level | 1.2% slice, 1.0% NACK, 1.3% top (targets script) | B0 swaps 12 top-level cells to SLVT | slice-r7, nack-r10, top-r9 |
+| SLVT share of cells | at most 32% per level | 1.2% slice, 1.0% NACK, 1.3% top (targets script) | B0 resizes 12 top-level cells (threshold-voltage swaps to SLVT) | slice-r7, nack-r10, top-r9 |
 | Hold buffers | under 10% of cell area per level | 7.2% slice, 5.6% NACK, 8.6% top (final databases, targets script) | B0 adds 7 cells at the slice, 1 at the NACK partition and 4 at the top | slice-r7, nack-r10, top-r9 |
 | Static IR drop | under 3% (0.9% partition, 2.0% top) | 0.56% slice, 0.41% NACK, 1.45% top (sign-off, worst rail); 2.0% with the worst partition (targets script) | same grid | slice-r7, nack-r10, top-r9 |
 | TX path inside the block | under 400 ps | 247.6 ps from `tx_ready`, 198.4 ps to the pins (NACK partition) | not measured | targets script on nack-r10 |
@@ -152,7 +152,9 @@ Open (each miss is in `signoff/pending`):
   603.9 against 600.5 ps on run top-r8); why was not looked for. The
   flavour pass swaps every cell of a failing path while each swap
   improves it, so B0 took 14 buffers of the `scan_in[7]` path to SLVT,
-  past the setup it needed (-5.4 to +69.0 ps). The slice's figures differ
+  past the setup it needed (-5.4 to +69.0 ps), and the stage's summary
+  (`eco_resized`) is written before the pass and leaves its swaps out;
+  sign-off's `frozen` check and `make b0-count` count them. The slice's figures differ
   between builds on the same inputs (+1.65 ps of setup in runs slice-r5
   and slice-r7, +5.95 ps in run slice-r6); the cause was not looked for.
   The flat timing script reads a newer ASAP7 RVT fast Liberty than the
@@ -185,6 +187,7 @@ and `signoff run --early` on every level, and ends with a pass/fail count.
 | `make flat-timing-b0` | flat timing of the B0 databases with the B0 constraints |
 | `make b0-dry-run` | what B0 repair would change on each routed level, against the 3% budget |
 | `make -j2 signoff` | every level rebuilt to GDS, A0 and B0, the sign-off command on all six configurations (`make signoff-NAME` for one), the own checks, the B0 dry run and the B0 counter |
+| `signoff run signoff/NAME.toml --release` | a release run of one configuration, after `make signoff SIGNOFF_FLAGS=--record` has written `runs/signoff.csv` and the file is committed (the command refuses both flags in one run) |
 | `make top-bumps` | the top's bump feed points for sign-off, from its power grid |
 
 The project needs these tools on the machine:
