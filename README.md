@@ -20,8 +20,8 @@ under `runs/`.
 ## Status
 
 **Release 1.0: A0 signed off at every level; B0 signed off at the
-partitions, not at the top.** Release 1.0 is the commit that adds the
-record Release 1.0 under `runs/`. Its figures come from the clean build
+partitions, not at the top.** Release 1.0 is commit c4eb37e (record
+Release 1.0 under `runs/`). Its figures come from the clean build
 clean-r2 (record Clean build clean-r2 under `runs/`), which
 built every level, A0 and B0, from an empty build folder at commit 579dc61
 and ran the sign-off command on all six configurations and every own
