@@ -65,6 +65,14 @@ ci:
 top-bumps: top-pdn
 	$(call flow_env,top) STAGE=pdn OUTPUT=signoff/rrt_top_bumps.toml $(OPENROAD) scripts/bump_sources.tcl
 
+# BUILD FINGERPRINT
+# The machine, the tools and the hash of every stage's output, so that two
+# builds of one commit can be compared stage by stage
+# (scripts/compare_builds.sh).
+.PHONY: fingerprint
+fingerprint:
+	@scripts/build_fingerprint.sh $(BUILD_ROOT) $(BUILD_ROOT)/fingerprint.txt
+
 # SIGN-OFF
 # Each configuration has a target of its own that waits only for its own
 # database, so that under make -j the partitions' runs go on while the top
@@ -107,5 +115,6 @@ signoff: $(addprefix signoff-,$(SIGNOFF_LEVELS))
 	$(MAKE) --no-print-directory b0-count || failed=$$((failed + 1)); \
 	echo "=== b0 flat timing"; \
 	$(MAKE) --no-print-directory flat-timing-b0 || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory fingerprint; \
 	echo "signoff: $$failed of $(words $(SIGNOFF_LEVELS) own-checks b0-dry-run b0-count flat-timing-b0) steps failed"; \
 	test $$failed -eq 0

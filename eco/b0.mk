@@ -13,6 +13,16 @@ B0_SDC_INPUTS_slice := $(B0_SDC_slice) constraints/rrt_slice_func.sdc constraint
 B0_SDC_INPUTS_nack := $(B0_SDC_nack) constraints/rrt_nack_func.sdc constraints/rrt_nack.tcl constraints/common.tcl
 B0_SDC_INPUTS_top := $(B0_SDC_top) constraints/rrt_top_func.sdc constraints/rrt_top.tcl constraints/common.tcl
 
+# The NACK partition's B0 stage puts hold delay on tx_ready's short
+# branches before repair (eco/eco_nack_b0.tcl); the other levels run their
+# A0 stage's script.
+B0_ECO_slice := $(ECO_slice)
+B0_ECO_nack := eco/eco_nack_b0.tcl
+B0_ECO_top := $(ECO_top)
+B0_ECO_INPUTS_slice := $(ECO_INPUTS_slice)
+B0_ECO_INPUTS_nack := eco/eco_nack_b0.tcl $(ECO_INPUTS_nack)
+B0_ECO_INPUTS_top := $(ECO_INPUTS_top)
+
 # The B0 SDC already carries the 10 ps hold uncertainty. The margin on top
 # of it covers the step from placement estimates to extracted wires on the
 # rerouted nets, and hold inside a partition that reads worse in flat
@@ -41,10 +51,10 @@ $(1)-b0-start: $(1)-final
 
 $(1)-b0-eco: $(1)-b0-start
 	@$(STAGE) $(B0_DIR_$(1)) eco $(B0_DIR_$(1))/eco.odb \
-	    $(ECO_INPUTS_$(1)) $(FLOW_DIR)/extract.tcl $(TOP_TIMING_$(1)) $(FLOW_DIR)/config_$(1).tcl \
+	    $(B0_ECO_INPUTS_$(1)) $(FLOW_DIR)/extract.tcl $(TOP_TIMING_$(1)) $(FLOW_DIR)/config_$(1).tcl \
 	    $(BACKEND_COMMON) $(B0_SDC_INPUTS_$(1)) $(B0_PARTITION_KEYS_$(1)) $(B0_DIR_$(1))/a0.key -- \
 	    $(call b0_env,$(1)) ECO_INPUT=a0 ECO_OUTPUT=eco ECO_HOLD_MARGIN=$(B0_HOLD_MARGIN) \
-	    $(OPENROAD) $(ECO_$(1))
+	    $(OPENROAD) $(B0_ECO_$(1))
 
 $(1)-b0-finish: $(1)-b0-eco
 	@$(STAGE) $(B0_DIR_$(1)) final $(B0_DIR_$(1))/final.gds \

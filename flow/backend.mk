@@ -1,13 +1,13 @@
 BACKEND_COMMON := $(FLOW_COMMON) $(FLOW_DIR)/backend.tcl
 
-# The top's ECO stage reads the router's stop on a pin without an access
-# point in the form that this OpenROAD prints.
+# The top's ECO stage adds the clock rules' handling, the hold cells, the
+# flavour pass and sign-off's budget reference to the partitions' stage.
 ECO_slice := $(FLOW_DIR)/eco.tcl
 ECO_nack := $(FLOW_DIR)/eco.tcl
 ECO_top := $(FLOW_DIR)/eco_top.tcl
 ECO_INPUTS_slice := $(FLOW_DIR)/eco.tcl
 ECO_INPUTS_nack := $(FLOW_DIR)/eco.tcl
-ECO_INPUTS_top := $(FLOW_DIR)/eco_top.tcl $(FLOW_DIR)/eco.tcl
+ECO_INPUTS_top := $(FLOW_DIR)/eco_top.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/budget_reference.tcl
 
 # The top merges the partitions' routed layouts into its own.
 FINAL_GDS_top := $(BUILD_slice)/final.gds $(BUILD_nack)/final.gds

@@ -34,14 +34,17 @@ set ::clock_tree_built 1
 # The sign-off command reads its extracted parasitics before the
 # constraints, so at_mean_arrival picks the register nearest the mean on
 # the extracted clock network, and the port budgets count from it. Read
-# before the parasitics, as here by default, the constraints pick it on
-# the routed network without wire parasitics. The top's stage reads the
-# parasitics first (eco_parasitics_first in flow/eco_top.tcl); the
-# partitions keep the order under which they were signed off. The
-# parasitics are read again after the constraints, whose set_load would
-# otherwise be timed wrongly.
-if {[info exists eco_parasitics_first] && $eco_parasitics_first} {
-    read_routed_parasitics $build_dir/${output_stage}_input.spef
+# before the parasitics, the constraints pick it on the routed network
+# without wire parasitics: run top-r5's top stage read +8.6 ps of hold on
+# tx_ready into the NACK partition at FF where sign-off read -1.77 ps.
+# Every level's stage therefore reads the parasitics first, as sign-off
+# does, and again after the constraints, whose set_load would otherwise
+# be timed wrongly.
+read_routed_parasitics $build_dir/${output_stage}_input.spef
+# A level's stage may set up its constraints here, such as the port
+# budgets' reference register.
+if {[info commands eco_before_constraints] ne ""} {
+    eco_before_constraints
 }
 read_flow_constraints
 if {$level eq "top"} {
@@ -70,6 +73,10 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 global_route -start_incremental
+# A level's stage may edit the netlist here, ahead of repair.
+if {[info commands eco_before_repair] ne ""} {
+    eco_before_repair
+}
 repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
@@ -235,34 +242,95 @@ global_route -end_incremental -congestion_report_file $report_dir/${output_stage
 puts [format "ECO changes: %d added, %d resized (%d moved), %d removed, %d nets rerouted, %d of %d fill cells not restored, %d filler cells in the gaps" \
     [llength $added] [llength $resized] [llength $moved] $removed [dict size $rerouted] $not_restored [llength $old_fill] $gap_fill]
 
-# The router can stop on a pin without an access point on a net that the
-# ECO did not touch, next to a new cell (DRT-1231). Such a net's wires are
-# taken out as well and the route is run again, at most three times.
-proc eco_detailed_route {drc_report} {
+# ROUTE, WITH THE ROUTER'S STOPS ON A PIN WITHOUT AN ACCESS POINT
+# The router can stop on a pin without an access point (DRT-1231) on a net
+# that the ECO did not touch, next to a new cell: run top-r5's top stage
+# stopped so on the D pin of u_rx0.head[36], and a clean build of release
+# 1.0 stopped so in the NACK partition's stage, on a_conn[3]'s register,
+# after 12 added cells and 24 rerouted nets. The error that OpenROAD
+# returns holds only the code; the pin is in the router's log line ("Pin
+# INST/PIN does not have access point"). So each attempt keeps a copy of
+# the router's output, the pins are read from it, their nets' wires are
+# taken out, and the route runs again, at most three times. A stop of any
+# other kind, or on a pin that cannot be found or whose net has no wires
+# left, ends the stage.
+#
+# The route repeats at a fixed thread count, so a stop seen once comes
+# again at the same pin. A level's stage may list such pins in
+# eco_known_stops (instance and pin pairs); their nets' wires are taken
+# out before the first attempt, and a pin that the database lacks is
+# reported and skipped.
+if {![info exists eco_known_stops]} {
+    set eco_known_stops {}
+}
+
+proc eco_find_inst {name} {
     set block [ord::get_db_block]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    return $inst
+}
+
+proc eco_free_pin_nets {pins} {
+    set freed {}
+    foreach {inst_name pin_name} $pins {
+        set inst [eco_find_inst $inst_name]
+        if {$inst eq "NULL"} {
+            puts "ECO route: no instance $inst_name"
+            continue
+        }
+        set iterm [$inst findITerm $pin_name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            puts "ECO route: no net on $inst_name/$pin_name"
+            continue
+        }
+        set net [$iterm getNet]
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        odb::dbWire_destroy $wire
+        lappend freed [$net getName]
+    }
+    return $freed
+}
+
+# The pins of the router's DRT-1231 stops in a copy of its output.
+proc eco_route_stop_pins {output} {
+    set pins {}
+    foreach {match inst_name pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+)/([^\s/]+) does not have access point} $output] {
+        lappend pins $inst_name $pin_name
+    }
+    return $pins
+}
+
+proc eco_detailed_route {drc_report} {
+    global report_dir output_stage eco_known_stops
+    set freed [eco_free_pin_nets $eco_known_stops]
+    puts "ECO route: wires taken out before the route on the nets of earlier stops: [llength $freed] ([join $freed {, }])"
     for {set attempt 1} {$attempt <= 3} {incr attempt} {
-        if {![catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]} {
+        set copy $report_dir/${output_stage}_route_attempt_$attempt.log
+        utl::teeFileBegin $copy
+        set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]
+        utl::teeFileEnd
+        if {!$failed} {
             return
         }
-        if {![string match *DRT-1231* $message]} {
+        set handle [open $copy]
+        set output [read $handle]
+        close $handle
+        if {![string match *DRT-1231* $message] && ![string match *DRT-1231* $output]} {
             fail "detailed routing after the ECO stopped: $message"
         }
-        set freed 0
-        foreach {match inst_name pin_name} [regexp -all -inline {for (\S+)/([^\s/(]+)} $message] {
-            set inst [$block findInst $inst_name]
-            if {$inst eq "NULL"} continue
-            set iterm [$inst findITerm $pin_name]
-            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-            set wire [[$iterm getNet] getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-                incr freed
-            }
+        set pins [eco_route_stop_pins $output]
+        if {![llength $pins]} {
+            fail "detailed routing after the ECO stopped on DRT-1231, and its output names no pin: $message"
         }
-        if {!$freed} {
-            fail "detailed routing after the ECO stopped on a pin whose net could not be found: $message"
+        set freed [eco_free_pin_nets $pins]
+        if {![llength $freed]} {
+            fail "detailed routing after the ECO stopped on DRT-1231 at [join $pins /], and no wires of that net were left to take out"
         }
-        puts "ECO route attempt $attempt stopped on DRT-1231; $freed more nets are routed again"
+        puts "ECO route attempt $attempt stopped on DRT-1231 at [join $pins /]; routed again with the wires of [join $freed {, }] taken out"
     }
     fail "detailed routing after the ECO stopped three times on DRT-1231"
 }
@@ -289,10 +357,60 @@ if {[info commands eco_after_extraction] ne "" && [eco_after_extraction]} {
     save_stage $output_stage
 }
 write_backend_reports $output_stage
+
+# The stage's changes, counted on the saved database against the one it
+# started from, so that same-footprint swaps after the extraction count
+# as resized cells. Fill and decap are left out, as in the B0 count.
+set final_added 0
+set final_resized 0
+set final_moved 0
+set final_changed 0
+set seen [dict create]
+foreach inst [$block getInsts] {
+    if {[is_fill $inst]} continue
+    set name [$inst getName]
+    dict set seen $name 1
+    if {![dict exists $before $name]} {
+        incr final_added
+        incr final_changed
+        continue
+    }
+    lassign [dict get $before $name] master_name location
+    set changed 0
+    if {[[$inst getMaster] getName] ne $master_name} {
+        incr final_resized
+        set changed 1
+    }
+    if {[$inst getLocation] ne $location} {
+        incr final_moved
+        set changed 1
+    }
+    incr final_changed $changed
+}
+set final_removed 0
+dict for {name record} $before {
+    if {![dict exists $seen $name]} {
+        incr final_removed
+        incr final_changed
+    }
+}
+if {![info exists eco_flavour_swaps]} {
+    set eco_flavour_swaps 0
+}
 set summary [open $report_dir/${output_stage}_summary.txt a]
-puts $summary "eco_added [llength $added]"
-puts $summary "eco_resized [llength $resized]"
-puts $summary "eco_moved [llength $moved]"
-puts $summary "eco_removed $removed"
+puts $summary "eco_added $final_added"
+puts $summary "eco_resized $final_resized"
+puts $summary "eco_moved $final_moved"
+puts $summary "eco_removed $final_removed"
+puts $summary "eco_changed_instances $final_changed"
+puts $summary "eco_instances_before [dict size $before]"
+puts $summary "eco_flavour_swaps $eco_flavour_swaps"
 puts $summary "eco_rerouted_nets [dict size $rerouted]"
+if {[info exists eco_summary_extra]} {
+    foreach line $eco_summary_extra {
+        puts $summary $line
+    }
+}
 close $summary
+puts [format "ECO changes on the saved database: %d added, %d resized (flavour swaps included: %d), %d moved, %d removed; %d of %d instances changed" \
+    $final_added $final_resized $eco_flavour_swaps $final_moved $final_removed $final_changed [dict size $before]]

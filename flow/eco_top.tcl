@@ -1,49 +1,17 @@
-# The top's ECO stage: the partitions' stage, with the router's stop on a
-# pin without an access point (DRT-1231) handled. The stage's own retry
-# looks for the pin in the error's message, but OpenROAD returns only
-# "DRT-1231" there and prints the pin in its log line ("Pin INST/PIN does
-# not have access point"), so run top-r5's ECO stage stopped in its third
-# routing iteration, on the D pin of u_rx0.head[36], a register whose net
+# The top's ECO stage: the partitions' stage (flow/eco.tcl), with the
+# clock nets' spacing rule taken off for the route, hold delay cells tried
+# in each hold buffer's place, a flavour pass on the extracted database,
+# and the parasitics read before the constraints.
+#
+# The route's retries on the router's stops on a pin without an access
+# point (DRT-1231) are the partitions' stage's. The pins of the stops that
+# the top's route met are listed here, so that their nets' wires are taken
+# out before the first attempt: run top-r5's ECO stage stopped in its third
+# routing iteration on the D pin of u_rx0.head[36], a register whose net
 # the ECO had not touched.
-#
-# Here the route command keeps a copy of the router's output, reads the
-# pin from it, takes out the wires of that pin's net and routes again, at
-# most three times. A stop of any other kind, or on a pin that cannot be
-# found or whose net has no wires left, goes on to the stage as it came.
-# The partitions' stages, which met no such stop, keep the stage
-# unchanged, so that their routed databases still stand.
-#
-# The route is deterministic at a fixed thread count, so a stop seen once
-# comes again at the same pin after the same hour of routing. The pins of
-# such stops are listed here, and their nets' wires are taken out before
-# the first attempt; a pin that the database lacks is reported and
-# skipped.
 set eco_known_stops {
     {u_rx0.head\[36\]$_DFFE_PP_} D
     {u_completion1.entry_data\[335\]$_DFF_P_} SI
-}
-
-proc eco_free_pin_nets {pins} {
-    set block [ord::get_db_block]
-    set freed {}
-    foreach {inst_name pin_name} $pins {
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} {
-            puts "ECO route: no instance $inst_name"
-            continue
-        }
-        set iterm [$inst findITerm $pin_name]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-            puts "ECO route: no net on $inst_name/$pin_name"
-            continue
-        }
-        set net [$iterm getNet]
-        set wire [$net getWire]
-        if {$wire eq "NULL"} continue
-        odb::dbWire_destroy $wire
-        lappend freed [$net getName]
-    }
-    return $freed
 }
 
 # CLOCK NETS' SPACING RULE
@@ -77,46 +45,57 @@ proc eco_restore_clock_rules {cleared} {
     }
 }
 
+# Each route also writes which of those clock nets it rerouted, by the
+# length, shape count and bounding box of their wires before and after,
+# into REPORT/STAGE_clock_nets_rerouted.txt and the stage's summary, so
+# that the record shows any clock net that was routed without its rule.
+proc eco_wire_signature {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return none
+    }
+    set box [$wire getBBox]
+    if {$box eq "NULL" || $box eq ""} {
+        return [list [$wire length] [$wire count]]
+    }
+    return [list [$wire length] [$wire count] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+set eco_clock_touched [dict create]
+set eco_route_calls 0
 rename detailed_route detailed_route_once
 proc detailed_route {args} {
+    global report_dir output_stage
     set cleared [eco_clear_clock_rules]
+    set signatures [dict create]
+    foreach {net rule} $cleared {
+        dict set signatures [$net getName] [eco_wire_signature $net]
+    }
     puts "ECO route: non-default rule taken off [expr {[llength $cleared] / 2}] nets for the route"
-    set failed [catch {eco_route_attempts {*}$args} message options]
+    set failed [catch {detailed_route_once {*}$args} message options]
+    set touched {}
+    foreach {net rule} $cleared {
+        if {[dict get $signatures [$net getName]] ne [eco_wire_signature $net]} {
+            lappend touched [$net getName]
+        }
+    }
     eco_restore_clock_rules $cleared
-    puts "ECO route: non-default rule put back on [expr {[llength $cleared] / 2}] nets"
+    puts "ECO route: non-default rule put back on [expr {[llength $cleared] / 2}] nets; [llength $touched] of them rerouted: [join $touched {, }]"
+    incr ::eco_route_calls
+    set handle [open $report_dir/${output_stage}_clock_nets_rerouted.txt [expr {$::eco_route_calls == 1 ? "w" : "a"}]]
+    puts $handle "# Route $::eco_route_calls: clock nets with a non-default rule whose wires the route changed (the rule was off for it)"
+    foreach name $touched {
+        puts $handle $name
+    }
+    close $handle
+    foreach name $touched {
+        dict set ::eco_clock_touched $name 1
+    }
+    set ::eco_summary_extra [list "eco_clock_nets_with_rule [expr {[llength $cleared] / 2}]" \
+        "eco_clock_nets_rerouted [dict size $::eco_clock_touched]"]
     return -options $options $message
 }
 
-proc eco_route_attempts {args} {
-    global report_dir eco_known_stops
-    set freed [eco_free_pin_nets $eco_known_stops]
-    puts "ECO route: wires taken out before the route on the nets of earlier stops: [llength $freed] ([join $freed {, }])"
-    for {set attempt 1} {$attempt <= 3} {incr attempt} {
-        set copy $report_dir/eco_route_attempt_$attempt.log
-        utl::teeFileBegin $copy
-        set failed [catch {detailed_route_once {*}$args} message options]
-        utl::teeFileEnd
-        if {!$failed} {
-            return
-        }
-        set handle [open $copy]
-        set output [read $handle]
-        close $handle
-        set pins {}
-        foreach {match inst_name pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+)/([^\s/]+) does not have access point} $output] {
-            lappend pins $inst_name $pin_name
-        }
-        if {![llength $pins]} {
-            return -options $options $message
-        }
-        set freed [eco_free_pin_nets $pins]
-        if {![llength $freed]} {
-            return -options $options $message
-        }
-        puts "ECO route attempt $attempt stopped on DRT-1231; routed again with the wires of [join $freed {, }] taken out"
-    }
-    error "detailed routing after the ECO stopped three times on DRT-1231"
-}
 # HOLD DELAY CELLS
 # Hold repair puts one buffer on an endpoint and stops where the hold
 # buffer that it would add next costs more setup than the path has. On
@@ -258,7 +237,13 @@ proc repair_timing {args} {
 # path at +1.63 ps of setup at SS and -1.76 ps of hold at FF, and the only
 # swap that added hold (port_buffer_6 from SLVT to LVT) took setup to -2.67 ps,
 # which the rule against a new setup miss refuses.
+# The pass stops on a path once it meets both targets: run top-r9's B0
+# stage, which swapped every cell on a failing path whose swap gained
+# 0.1 ps, took 14 buffers of the scan_in[7] path to SLVT and that path from
+# -5.4 to +69.0 ps of setup. The setup target of 1 ps covers the step
+# from this stage's reading to sign-off's.
 set eco_extracted_hold_target 3.0
+set eco_extracted_setup_target 1.0
 proc eco_same_footprint {first second} {
     if {[$first getWidth] != [$second getWidth] || [$first getHeight] != [$second getHeight]} {
         return 0
@@ -278,15 +263,16 @@ proc eco_same_footprint {first second} {
 }
 
 proc eco_after_extraction {} {
-    global eco_extracted_hold_target
+    global eco_extracted_hold_target eco_extracted_setup_target
     set target $eco_extracted_hold_target
+    set setup_target $eco_extracted_setup_target
     set db [ord::get_db]
     set block [ord::get_db_block]
     set pins [concat \
-        [eco_path_output_pins -path_delay max -corner SS -group_path_count 100 -endpoint_path_count 1 -slack_max 0] \
+        [eco_path_output_pins -path_delay max -corner SS -group_path_count 100 -endpoint_path_count 1 -slack_max $setup_target] \
         [eco_path_output_pins -path_delay min -corner FF -group_path_count 100 -endpoint_path_count 1 -slack_max $target] \
         [eco_path_output_pins -path_delay min -corner SS -group_path_count 100 -endpoint_path_count 1 -slack_max $target]]
-    puts "ECO flavour: [llength [lsort -unique $pins]] cell outputs on paths under 0 ps of setup at SS or $target ps of hold at FF or SS"
+    puts "ECO flavour: [llength [lsort -unique $pins]] cell outputs on paths under $setup_target ps of setup at SS or $target ps of hold at FF or SS"
     set tried [dict create]
     set swapped 0
     foreach pin_name $pins {
@@ -302,6 +288,9 @@ proc eco_after_extraction {} {
         if {$out_net eq "NULL" || [$out_net getSigType] eq "CLOCK"} continue
         set setup [eco_through_slack $pin max SS]
         set hold [expr {min([eco_through_slack $pin min FF], [eco_through_slack $pin min SS])}]
+        # A path that already meets both targets, as an earlier swap on
+        # it may have made it, is left as it is.
+        if {$setup >= $setup_target && $hold >= $target} continue
         set best $original
         set best_min [expr {min($setup, $hold - $target)}]
         set best_setup $setup
@@ -330,16 +319,76 @@ proc eco_after_extraction {} {
             $inst_name $original $best $setup $best_setup $hold $best_hold]
     }
     puts "ECO flavour swaps on the extracted database: $swapped"
+    set ::eco_flavour_swaps $swapped
+    eco_signoff_view_reports
     return $swapped
 }
 
-# PARASITICS BEFORE CONSTRAINTS
-# The port budgets count from the register that at_mean_arrival picks as
-# nearest the mean clock arrival when the constraints are read. Run
-# top-r5's stage read the constraints before the extracted parasitics and
-# read +8.6 ps of hold on tx_ready into the NACK partition at FF, where
-# sign-off, which extracts first, read -1.77 ps (B0: +3.6 and -6.77 ps).
-# The top's stage therefore reads the extracted parasitics first.
-set eco_parasitics_first 1
+# PORT BUDGETS' REFERENCE
+# Sign-off picks the budgets' reference register in a session of each
+# corner (flow/budget_reference.tcl tells why the stage's two-corner
+# session picked another). Before the constraints are read, a session of
+# each corner on the extracted input database writes the register that
+# sign-off would pick there, and the stage names the SS one in
+# budget_reference(CLOCK), which the top's constraints take, as flat
+# timing does. Setup at SS is then timed against sign-off's reference. A
+# session holds one reference for both corners, so where the FF session
+# picks another register, the stage's hold at FF on port paths is off by
+# the difference between the two registers' arrivals at FF; the stage
+# writes both references to REPORT/STAGE_budget_reference.txt, and after
+# its extraction a session of each corner, set up as sign-off's, writes
+# the port paths of tx_ready (REPORT/STAGE_signoff_view_CORNER.rpt) for
+# the record to set beside sign-off's.
+proc eco_before_constraints {} {
+    global flow_dir build_dir report_dir output_stage input_stage
+    set references [dict create]
+    foreach corner {SS FF} {
+        set file $build_dir/${output_stage}_reference_[string tolower $corner].txt
+        file delete $file
+        set ::env(CORNER) $corner
+        set ::env(EXTRACT_STAGE) $input_stage
+        set ::env(SPEF_FILE) $build_dir/${output_stage}_input.spef
+        set ::env(REFERENCE_FILE) $file
+        if {[catch {exec openroad -no_init -exit $flow_dir/budget_reference.tcl >@ stdout 2>@ stderr} message]} {
+            fail "the budget reference session at $corner failed: $message"
+        }
+        set handle [open $file]
+        while {[gets $handle line] >= 0} {
+            if {[llength $line] != 2} {
+                fail "unparsed line in $file: $line"
+            }
+            dict set references $corner [lindex $line 0] [lindex $line 1]
+        }
+        close $handle
+    }
+    unset ::env(CORNER)
+    set handle [open $report_dir/${output_stage}_budget_reference.txt w]
+    dict for {clock pin} [dict get $references SS] {
+        set ::budget_reference($clock) $pin
+        set ff_pin [expr {[dict exists $references FF $clock] ? [dict get $references FF $clock] : "none"}]
+        puts $handle "$clock SS $pin FF $ff_pin"
+        puts "ECO budget reference of $clock: $pin (sign-off's pick at SS); at FF sign-off picks $ff_pin"
+    }
+    close $handle
+}
+
+# The port paths of tx_ready on the saved, extracted database, each corner
+# in a session set up as sign-off's (flow/budget_reference.tcl).
+proc eco_signoff_view_reports {} {
+    global flow_dir build_dir report_dir output_stage
+    save_stage $output_stage
+    foreach corner {SS FF} {
+        set ::env(CORNER) $corner
+        set ::env(EXTRACT_STAGE) $output_stage
+        set ::env(SPEF_FILE) $build_dir/$output_stage.spef
+        set ::env(REFERENCE_FILE) $report_dir/${output_stage}_signoff_view_reference_[string tolower $corner].txt
+        set ::env(PATH_REPORT) $report_dir/${output_stage}_signoff_view_[string tolower $corner].rpt
+        set ::env(PATH_PORTS) tx_ready
+        if {[catch {exec openroad -no_init -exit $flow_dir/budget_reference.tcl >@ stdout 2>@ stderr} message]} {
+            fail "the sign-off view session at $corner failed: $message"
+        }
+    }
+    unset ::env(CORNER) ::env(PATH_REPORT) ::env(PATH_PORTS)
+}
 
 source [file dirname [info script]]/eco.tcl

@@ -42,18 +42,21 @@ proc finish {} {
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
 # Where the kit ships a group in two releases (SIMPLE RVT at FF), the
-# newer one is read.
+# older one is read, as the flow (stdcell_libs in flow/common.tcl) and
+# sign-off read it: its cells match the other corners' release. Until
+# release 1.0 this script read the newer one (250407), so its FF figures
+# timed RVT cells of the SIMPLE group on other tables than sign-off.
 set libs {}
 foreach vt {LVT RVT SLVT} {
     foreach group {AO INVBUF OA SIMPLE} {
         set found [lsort [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]]
         if {[llength $found]} {
-            lappend libs [lindex $found end]
+            lappend libs [lindex $found 0]
         }
     }
     set found [lsort [glob -nocomplain $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib]]
     if {[llength $found]} {
-        lappend libs [lindex $found end]
+        lappend libs [lindex $found 0]
     }
 }
 if {[llength $libs] != 15} {
