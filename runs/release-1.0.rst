@@ -11,7 +11,8 @@ sign-off runs with ``--record``, and the own checks. The commits between
 579dc61 and the release change only ``runs/``, ``doc/``, the README,
 ``signoff/pending`` and the hand-off script (``scripts/handoff.tcl``,
 which no build stage reads); every input of a build stage is as at
-579dc61, so ``make`` at the release rebuilds the same databases.
+579dc61. That ``make`` at the release rebuilds the same databases was
+written here and does not hold (section A second build of the release).
 
 Verdicts
 --------
@@ -78,6 +79,39 @@ files a set in A0 and 16 in B0, with the top's views written in 92 to
 107 s a corner. Each manifest records its sign-off verdict: PASS for
 every set but the B0 top's, which records FAIL (not signed off).
 
+A second build of the release
+-----------------------------
+
+``make -j2 signoff`` was run once more from a clean clone of 03b93c6 (the
+release's build inputs) beside the locked limits, with an empty build
+folder, on another machine of the same kind, from 09:11 to 11:47 UTC:
+
+- It stopped at the NACK partition's A0 ECO stage. The stage had added 12
+  cells (9 slew buffers, 3 hold buffers) and taken out 24 nets' wires; the
+  router stopped in its second optimization pass, with 175 violations, on
+  a pin without an access point::
+
+      [ERROR DRT-1231] Pin a_conn\[3\]$_DFFE_PN_/D does not have access point
+      FLOW ERROR: detailed routing after the ECO stopped on a pin whose net could not be found: DRT-1231
+
+  The partitions' stage looked for the pin in the error's message, which
+  holds only the code. The top, every B0 level of the top and the NACK
+  partition, and the own checks never ran. The NACK partition had matched
+  run nack-r10 up to global route (setup +7.3 ps, hold +7.4 ps).
+- The slice went on, and differs from this release's: ``rrt_slice`` gave
+  SIGNOFF PASS with setup +5.95 ps and hold +9.69 ps at FF, 29,315 placed
+  cells and -2.7 ps at global route, run slice-r6's figures (clean build
+  clean-r1), not run slice-r7's (+1.65 and +9.13 ps, -1.5 ps at global
+  route). Its B0 ECO added 1 cell where this release's added 7, and
+  ``rrt_slice_b0`` gave SIGNOFF FAIL on ``record`` alone
+  (``eco_changed_pct`` 0.0034 against 0.0239 in ``runs/signoff.csv``);
+  ``frozen``, ``equiv`` and ``slack`` passed (setup +6.7 ps, hold
+  +4.7 ps).
+
+So A0 of this release is signed off on clean build clean-r2, and a rebuild
+of the release commit neither finishes nor gives the same slice. Release
+1.1 takes both up (record Release 1.1).
+
 What is open
 ------------
 
@@ -86,5 +120,7 @@ What is open
   B0 of the top is not signed off.
 - B0 flat timing: hold -3.1 ps at FF on the same path (pending list).
 - The weaknesses listed in the README.
+- A rebuild of the release stops at the NACK partition's ECO stage, and
+  gives another slice (section A second build of the release).
 
 A0 is signed off at every level; B0 at both partitions.

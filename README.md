@@ -27,8 +27,13 @@ built every level, A0 and B0, from an empty build folder at commit 579dc61
 and ran the sign-off command on all six configurations and every own
 check. The commits after 579dc61 change only records, documents,
 `signoff/pending` and the hand-off script, which no build stage reads;
-every input of a build stage is as at 579dc61. The RTL
-is frozen at commit a705d8c.
+every input of a build stage is as at 579dc61. A second clean build of
+the release's inputs, on another machine of the same kind, stopped at the
+NACK partition's A0 ECO stage (the router's DRT-1231, which that stage
+could not handle) and gave another slice (setup +5.95 ps, run slice-r6's
+figures), whose B0 run gives SIGNOFF FAIL on `record` (record Release
+1.0, section A second build of the release): release 1.0 does not rebuild
+to its own figures. The RTL is frozen at commit a705d8c.
 
 - A0: **SIGNOFF PASS** for `rrt_slice` (run slice-r7), `rrt_nack` (run
   nack-r10) and `rrt_top` (run top-r9), and **SIGNOFF PASS** again with
