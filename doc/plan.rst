@@ -969,8 +969,40 @@ On the derated views of clean build clean-r2 (run top-r9), sign-off reads
 so A0 closes with a window of about 6 ps. B0 adds 5 ps of hold
 uncertainty, and the same layout then reads +1.82 and -0.50 ps: 1.3 ps
 of window, too narrow for the top's ECO stage, whose own reading of the
-path is 2 to 3 ps away from sign-off's. B0 stays open on this path
-(Gharial-RRT integration notes, section Known limitations).
+path is 2 to 3 ps away from sign-off's.
+
+Every fix tried until then put delay where the setup and hold paths share
+it: the top's hold cell and port buffer, or the partition's input trunk
+(run nack-r7a). Delay there moves both checks alike, so the window stays
+what the clock derates leave. B0 widens it inside the partition, where the
+paths part. The setup path runs from ``tx_ready`` through seven gates to
+``u_tx_buffer.loaded[4]``; the hold paths leave it early: to the
+``tx_desc`` load enables through an inverter and a buffer whose net also
+feeds ``tx_valid``'s logic, to ``loaded[0]``, ``loaded[1]`` and
+``loaded[5]`` after one or two gates. The NACK partition's B0 ECO stage
+puts a delay cell on each such branch before repair (the stage's script
+tells how the places and cells are chosen), and no cell where a path
+through it would fall under the port's worst setup. On the A0 database of
+release 1.1's build, under the B0 budgets below, a trial of the insertion
+before repair took the port's worst hold at FF from -3.79 to +5.42 ps
+with six cells, and its worst setup at SS from +1.23 to +8.39 ps: one cell
+takes the ``tx_desc`` enables' branch off the port buffer's net, which
+speeds the long path too.
+
+The partition's B0 budgets on ``tx_ready`` follow the top's real arrival
+at the pin, so that the partition's own B0 sign-off holds the branches to
+what the top will see:
+
+- Maximum, 827 ps: in clean build clean-r2 the B0 top's sign-off read
+  +1.82 ps of setup at SS where the partition, whose long path is the same
+  in release 1.1's build, reads +8.51 ps under 820 ps; 820 + 8.51 - 1.82 =
+  826.7 ps.
+- Minimum, -5 ps: in the same build B0 flat timing read -3.1 ps of hold at
+  FF into ``tx_desc[40]``, where the partition reads +10.92 ps under
+  10 ps; 10 - 14.0 = -4.0 ps, rounded down.
+
+The top's hold cell on the port stays in B0; what removing it would give
+is read from the B0 top's figures (record Release 1.1).
 
 The scan chains run straight from the top's pins to the partitions. In
 shift mode the top gives the tester 3000 ps (30% of 10 ns). The longest top

@@ -26,7 +26,8 @@
 # with the least delay at SS; if none covers it, the slowest that fits,
 # and the endpoint is taken again. The stage's own hold repair then sees
 # these endpoints met and leaves the trunk alone. The inserted cells are
-# set dont_touch so that the stage's repair keeps them.
+# set dont_touch so that the stage's repair keeps them, and their supply
+# pins are tied at once.
 set tx_ready_port tx_ready
 set tx_ready_hold_cells {}
 foreach name {BUFx2 HB1xp67 HB2xp67 HB3xp67 HB4xp67} {
@@ -221,6 +222,17 @@ proc eco_before_repair {} {
             continue
         }
         replace_cell [get_cells $name] [lindex [get_lib_cells $best] 0]
+        # The supply pins are tied here: global_connect leaves a
+        # dont_touch cell's pins alone, and the first build of this stage
+        # left all twelve unconnected (sign-off's grid check failed).
+        set cell_inst [$block findInst $name]
+        foreach supply {VDD VSS} {
+            set supply_net [$block findNet $supply]
+            if {$supply_net eq "NULL"} {
+                fail "tx_ready hold branch: no $supply net"
+            }
+            [$cell_inst findITerm $supply] connect $supply_net
+        }
         set_dont_touch [get_cells $name]
         incr inserted
         puts $log [format "endpoint %s: hold %.2f ps at FF; %s (%s) on net %s before %d loads (%s), setup at SS through it %.2f ps; hold through it now %.2f ps, setup %.2f ps" \
