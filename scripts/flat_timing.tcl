@@ -626,4 +626,18 @@ set paths $report_dir/paths_$tag.rpt
 report_checks -path_delay max -group_path_count 10 -fields {slew cap} -digits 1 > $paths
 report_checks -path_delay min -group_path_count 10 -digits 1 >> $paths
 puts "paths in $paths"
+
+# TX_READY'S CLOCK PATHS
+# The worst setup and hold paths from the top's tx_ready into the NACK
+# partition, with both clock paths expanded cell by cell: the top's tree
+# to the partition's clock pin, the boundary net behind it and the
+# partition's own tree, for setting beside the view's single latency.
+if {[llength [get_ports -quiet tx_ready]] && [llength $partition_instances]} {
+    set tx_paths $report_dir/tx_ready_$tag.rpt
+    report_checks -from [get_ports tx_ready] -path_delay max -format full_clock_expanded \
+        -fields {cap slew input_pins} -digits 2 > $tx_paths
+    report_checks -from [get_ports tx_ready] -path_delay min -format full_clock_expanded \
+        -fields {cap slew input_pins} -digits 2 >> $tx_paths
+    puts "tx_ready paths in $tx_paths"
+}
 finish
