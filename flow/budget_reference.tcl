@@ -27,6 +27,9 @@ set count 0
 foreach key [lsort [array names ::clock_arrival::chosen]] {
     set clock [lindex [split $key ,] 0]
     set pin [get_full_name $::clock_arrival::chosen($key)]
+    if {[llength [get_pins -quiet $pin]] != 1} {
+        fail "budget reference $pin of $clock does not name one pin"
+    }
     puts $handle "$clock $pin"
     puts "budget reference at $corner: $clock $pin"
     incr count
