@@ -52,19 +52,19 @@ rrt_slice_b0,bench_cycles,7216
 rrt_slice_b0,bench_headers_per_kcycle,2000
 rrt_slice_b0,bench_miss_headers_per_kcycle,1333
 rrt_slice_b0,bench_verdict_latency_cycles,11
-rrt_slice_b0,cell_area_um2,4274.64
+rrt_slice_b0,cell_area_um2,4274.13
 rrt_slice_b0,core_area_um2,14156
 rrt_slice_b0,die_area_um2,14681.8
-rrt_slice_b0,eco_changed_pct,0.023872
+rrt_slice_b0,eco_changed_pct,0.00341111
 rrt_slice_b0,excepted_endpoints,0
 rrt_slice_b0,exceptions,2
-rrt_slice_b0,hold_slack_ns,0.004615
+rrt_slice_b0,hold_slack_ns,0.004685
 rrt_slice_b0,period_ns,1.1111
 rrt_slice_b0,power_mw,33.9917
-rrt_slice_b0,setup_slack_ns,0.002486
+rrt_slice_b0,setup_slack_ns,0.006725
 rrt_slice_b0,synth_cells,21932
 rrt_slice_b0,timed_endpoints,20872
-rrt_slice_b0,wire_length_um,182638
+rrt_slice_b0,wire_length_um,182653
 rrt_top,bench_cycles,7216
 rrt_top,bench_headers_per_kcycle,2000
 rrt_top,bench_miss_headers_per_kcycle,1333
