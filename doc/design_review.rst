@@ -2,7 +2,8 @@ Gharial-RRT design review
 =========================
 
 The plan was reviewed against the requirements before design work started,
-and a second reading of the plan added cases DR-15 to DR-19. Each finding
+and a second reading of the plan added cases DR-15 to DR-19. The findings
+on release 1.0 are DR-25 to DR-30. Each finding
 below was shown with a concrete failing case. The table gives the fix that
 went into the design plan and the test or run that covers it. Bench runs are
 named by their ``+test`` argument. Every bench run and model named here
@@ -288,3 +289,75 @@ run that covers it; where that run has not yet passed, the row says so.
        what the free area holds: decap, and no spare cells.
      - Design plan, section Floorplan; the ``size`` check of the top's
        sign-off run.
+   * - DR-25
+     - Release 1.0's B0 top misses hold by 0.5 ps at FF on ``tx_ready``
+       (run top-r9). Every fix tried put delay where the port's setup and
+       hold paths share it (the top's hold cell and port buffer, the
+       partition's input trunk), which moves both checks alike.
+     - serious
+     - The NACK partition's B0 ECO stage puts hold delay on the branches
+       of ``tx_ready`` where its short paths have left the long one, never
+       where a path would fall under the port's worst setup, and its B0
+       budgets on ``tx_ready`` follow the top's real arrival (827 ps and
+       -5 ps; design plan, section The tx_ready window).
+     - Clean build clean-r3: run nack-r11's B0 stage inserted six cells;
+       ``tx_ready`` reads +2.97 ps of setup at SS and +8.04 ps of hold at
+       FF in the partition's one-corner sessions, where the A0 database
+       under the same budgets reads +1.51 and -4.08 ps. TBD_TOP_B0
+   * - DR-26
+     - The top's ECO stage times the port budgets against another
+       reference register than sign-off: its session holds two corners
+       and at_mean_arrival picks the register nearest both means, where
+       sign-off picks one for each corner (603.9 against 600.5 ps at SS,
+       run top-r8).
+     - serious
+     - The stage runs a session of each corner, set up as sign-off's, to
+       find sign-off's pick, times its repair against the SS pick (as flat
+       timing takes sign-off's), and writes ``tx_ready``'s paths from
+       one-corner sessions on its output for comparison with sign-off's.
+     - TBD_TOP_REF
+   * - DR-27
+     - A clean build of release 1.0 stopped at the NACK partition's ECO
+       stage on DRT-1231, since the partitions' stage looked for the pin
+       in the error's message, and two builds of the same inputs gave the
+       slice different figures (+1.65 and +5.95 ps).
+     - serious
+     - The route's retries read the pin from the router's output at every
+       level. Every build writes a fingerprint of its machine, tools and
+       stage outputs, and ``scripts/compare_builds.sh`` names the first
+       stage where two builds part.
+     - Record Clean build clean-r3: build repro-r1 equals this build's
+       slice at all ten stages through detailed routing; the retry
+       procedures read the reported pin and took out its net's wires on
+       this build's NACK database. The DRT-1231 stop itself did not recur,
+       and the machine behind the other slice outcome is not known
+       (section Repeatability of that record).
+   * - DR-28
+     - The top's flavour pass swaps every cell of a failing path while
+       each swap gains 0.1 ps (14 SLVT swaps on ``scan_in[7]``, -5.4 to
+       +69.0 ps, run top-r9), and the stage's summary is written before it
+       and leaves those swaps out.
+     - minor
+     - The pass leaves a path alone once it meets 1 ps of setup and the
+       hold target; the summary counts every change on the saved database,
+       swaps included.
+     - TBD_TOP_FLAVOUR
+   * - DR-29
+     - Flat timing read a newer release of the kit's RVT fast Liberty than
+       the flow and sign-off; the partitions' ECO stage read the
+       constraints before the extracted parasitics; the top's ECO route
+       takes the clock nets' spacing rule off without showing which clock
+       nets it rerouted.
+     - minor
+     - Flat timing reads the release that the flow and sign-off read;
+       every level's ECO stage reads the parasitics first; the top's stage
+       writes the clock nets that its route changed.
+     - TBD_TOP_CLOCKNETS
+   * - DR-30
+     - The block holds no spare cells, so a fix after tapeout cannot be
+       made in metal alone.
+     - minor
+     - No change for A0 and B0: both are made by ECOs on the routed
+       database before tapeout. The integration notes state it under
+       Known limitations.
+     - Integration notes, section Known limitations.

@@ -46,7 +46,8 @@ proc eco_restore_clock_rules {cleared} {
 }
 
 # Each route also writes which of those clock nets it rerouted, by the
-# length, shape count and bounding box of their wires before and after,
+# length and shape count of their wires before and after (dbWire's
+# getBBox returns an object that Tcl cannot read),
 # into REPORT/STAGE_clock_nets_rerouted.txt and the stage's summary, so
 # that the record shows any clock net that was routed without its rule.
 proc eco_wire_signature {net} {
@@ -54,11 +55,7 @@ proc eco_wire_signature {net} {
     if {$wire eq "NULL"} {
         return none
     }
-    set box [$wire getBBox]
-    if {$box eq "NULL" || $box eq ""} {
-        return [list [$wire length] [$wire count]]
-    }
-    return [list [$wire length] [$wire count] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    return [list [$wire length] [$wire count]]
 }
 
 set eco_clock_touched [dict create]
