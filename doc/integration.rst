@@ -121,7 +121,9 @@ under Clocks.
      - 300 ps
      - 250 ps
    * - ``tx_valid``, ``tx_ready``, ``tx_desc`` of ``rrt_nack``
-     - 820 ps (``tx_ready``; 10 ps minimum)
+     - 820 ps (``tx_ready``; 10 ps minimum); B0: 827 ps and -5 ps
+       minimum on ``tx_ready``, the top's real arrival (design plan,
+       section The tx_ready window)
      - 750 ps
    * - ``scan_in``, ``scan_out``, shift mode
      - 3.25 ns
@@ -425,7 +427,13 @@ drops into the same chip floorplan.
    * - Constraints
      - ``rrt_<level>_func.sdc``, ``rrt_<level>_shift.sdc``
      - ``rrt_<level>_func_b0.sdc``, ``rrt_<level>_shift_b0.sdc``, which
-       source the A0 files
+       source the A0 files; the NACK partition's also move ``tx_ready``'s
+       budgets to 827 ps and -5 ps
+   * - ``tx_ready`` inside the NACK partition
+     - the port buffer feeds every branch
+     - delay cells on the branches where the hold paths leave the setup
+       path (six in release 1.1's build), so the top's hold margin on the
+       port grows without taking its setup
 
 The B0 ECO of clean build clean-r2 added 7 cells at the slice (run
 slice-r7), 1 at the NACK partition (run nack-r10), and 4 at the top (run

@@ -50,10 +50,10 @@ $(1)-b0-start: $(1)-final
 	    cp $(BUILD_$(1))/final.odb $(B0_DIR_$(1))/a0.odb
 
 $(1)-b0-eco: $(1)-b0-start
-	@$(STAGE) $(B0_DIR_$(1)) eco $(B0_DIR_$(1))/eco.odb \
+	@$(STAGE) $(B0_DIR_$(1)) $(B0_FIRST_$(1)) $(B0_DIR_$(1))/$(B0_FIRST_$(1)).odb \
 	    $(B0_ECO_INPUTS_$(1)) $(FLOW_DIR)/extract.tcl $(TOP_TIMING_$(1)) $(FLOW_DIR)/config_$(1).tcl \
 	    $(BACKEND_COMMON) $(B0_SDC_INPUTS_$(1)) $(B0_PARTITION_KEYS_$(1)) $(B0_DIR_$(1))/a0.key -- \
-	    $(call b0_env,$(1)) ECO_INPUT=a0 ECO_OUTPUT=eco ECO_HOLD_MARGIN=$(B0_HOLD_MARGIN) \
+	    $(call b0_env,$(1)) ECO_INPUT=a0 ECO_OUTPUT=$(B0_FIRST_$(1)) ECO_HOLD_MARGIN=$(B0_HOLD_MARGIN) \
 	    $(OPENROAD) $(B0_ECO_$(1))
 
 $(1)-b0-finish: $(1)-b0-eco
@@ -63,7 +63,33 @@ $(1)-b0-finish: $(1)-b0-eco
 	    $(call b0_env,$(1)) $(OPENROAD) $(FLOW_DIR)/finish.tcl
 endef
 
+# The output of each level's first B0 round (see The top's second B0 round).
+B0_FIRST_slice := eco
+B0_FIRST_nack := eco
+B0_FIRST_top := eco_round1
+
 $(foreach level,slice nack top,$(eval $(call b0_rules,$(level))))
+
+# THE TOP'S SECOND B0 ROUND
+# Repair buffers on new nets are placed and legalized on estimates, with no
+# wire parasitics until the stage's extraction. In clean build clean-r3
+# the top's B0 stage buffered the scan_in[7] path along the bottom edge,
+# and the legalizer left three of its buffers 40 to 146 um from their
+# drivers: sign-off read 145, 142 and 131 ps of slew at SS against B0's
+# 110 ps (run top-r10). The top's B0 ECO therefore runs twice: the first
+# round writes eco_round1, and a second round of the same stage on it,
+# with every net extracted, repairs what the first left and writes eco,
+# which the final stage opens.
+
+.PHONY: top-b0-eco2
+top-b0-eco2: top-b0-eco
+	@$(STAGE) $(B0_DIR_top) eco $(B0_DIR_top)/eco.odb \
+	    $(B0_ECO_INPUTS_top) $(FLOW_DIR)/extract.tcl $(TOP_TIMING_top) $(FLOW_DIR)/config_top.tcl \
+	    $(BACKEND_COMMON) $(B0_SDC_INPUTS_top) $(B0_DIR_top)/eco_round1.key -- \
+	    $(call b0_env,top) ECO_INPUT=eco_round1 ECO_OUTPUT=eco ECO_HOLD_MARGIN=$(B0_HOLD_MARGIN) \
+	    $(OPENROAD) $(B0_ECO_top)
+
+top-b0-finish: top-b0-eco2
 
 # PARTITION VIEWS
 # One corner per session, as in the A0 flow.
