@@ -8,12 +8,13 @@ Gharial-RRT is delivered to chip integration as one hard block, ``rrt_top``,
 through its own bump array. Two revisions of every level are handed over,
 A0 and B0, built from the same RTL and floorplan.
 
-These notes describe release 1.0. Its figures come from clean build
-clean-r2: runs slice-r7, nack-r10 and top-r9, with each level's B0 ECO on
-those databases. A0 is signed off at every level. B0 is signed off at both
-partitions; the B0 top is not, since it misses hold by 0.5 ps at FF on
-``tx_ready`` (see Known limitations). The figures below name the run that
-made them.
+These notes describe release 1.1, built by clean build clean-r3 (runs
+slice-r8, nack-r11 and top-r10, with each level's B0 ECO on those
+databases). A0 is signed off at every level. B0 is signed off at both
+partitions; the B0 top is not (see Known limitations). Each figure below
+names the run that made it; figures of runs slice-r7, nack-r10 and top-r9
+come from release 1.0's build and stand where this release did not
+measure them again.
 
 Ports and budgets
 -----------------
@@ -201,7 +202,10 @@ a chain aligned at SS is late at FF. ``tx_ready``, from the top's pin
 into the NACK partition, had a window of about 11 ps between setup at SS
 and hold at FF at global route of run top-r5 (design plan, section The
 tx_ready window). In run top-r9 sign-off reads it at +2.1 ps of setup at
-SS and +4.3 ps of hold at FF in A0, and +1.8 and -0.5 ps in B0.
+SS and +4.3 ps of hold at FF in A0, and +1.8 and -0.5 ps in B0. In run
+top-r10 it reads +2.03 and +0.57 ps in A0, and TBD_B0TOP_TXINT in B0,
+where the NACK partition's B0 ECO has put hold delay on the port's short
+branches (see A0 and B0).
 
 Resets
 ------
@@ -435,18 +439,19 @@ drops into the same chip floorplan.
        path (six in release 1.1's build), so the top's hold margin on the
        port grows without taking its setup
 
-The B0 ECO of clean build clean-r2 added 7 cells at the slice (run
-slice-r7), 1 at the NACK partition (run nack-r10), and 4 at the top (run
-top-r9), where it also gave 12 cells another threshold voltage of the same
-footprint; the project's count reads 0.02%, 0.01% and 0.07% of each level's
-instances against 3%, and every B0 configuration passes sign-off's
-``frozen`` check against its A0 database. Both partitions' B0 runs sign
-off; the B0 top misses hold by 0.5 ps on ``tx_ready`` (Known limitations).
-Sign-off holds the clock-buffer inputs of the frozen tree to the B0 limit
-of 110 ps as well. No pin of run top-r9's B0 layout exceeds it (the worst
-of all pins is a data pin at 108.5 ps at SS), where run top-r8's tree had
-seven clock-buffer inputs up to 115.3 ps; the tree stage now limits clock
-wires to 60 um for this reason.
+The B0 ECO of clean build clean-r3 added 1 cell at the slice (run
+slice-r8), 6 at the NACK partition (run nack-r11), and 18 at the top (run
+top-r10), where it also gave 10 cells another size or threshold voltage
+of the same footprint; the project's count reads 0.00%, 0.03% and 0.12%
+of each level's instances against 3%, and every B0 configuration passes
+sign-off's ``frozen`` check against its A0 database. The NACK partition's
+six cells are hold delay on the branches of ``tx_ready`` where its hold
+paths leave its setup path, so the top's hold margin on that port grows
+without taking its setup; the partition's B0 constraints move the port's
+budgets to 827 ps and -5 ps to follow the top's real arrival. Both
+partitions' B0 runs sign off. The top's B0 ECO runs in two rounds, the
+second on the extracted first; it leaves two repair buffers' inputs on
+the ``scan_in[7]`` path over B0's 110 ps slew limit (Known limitations).
 
 Estimates
 ---------
@@ -481,20 +486,27 @@ Function (design plan, sections Data formats and Protocol models):
 - With every header missing the context cache, throughput falls to 1,333
   headers per 1,000 cycles (bench run ``misses``).
 
-Implementation, release 1.0 (clean build clean-r2):
+Implementation, release 1.1 (clean build clean-r3):
 
-- The B0 top is not signed off: hold at FF on ``tx_ready`` into the NACK
-  partition reads -0.5 ps against B0's 10 ps of hold uncertainty, with
-  +1.8 ps of setup at SS on the same path. A chip that takes the B0 top
-  must either accept that path's margin at 9.5 ps of hold uncertainty or
-  wait for a B0 top that closes it. Every other B0 check passes.
-- Flat timing of the B0 block reads hold -3.1 ps at FF on the same path,
-  2.6 ps below sign-off's reading on the views. A0 flat timing passes.
-- The slices' setup margin is small in A0: +1.65 ps at SS inside each
-  slice (run slice-r7), and the same paths read +1.6 ps in flat timing.
+- The B0 top is not signed off: TBD_B0TOP_LIMIT. ``tx_ready``, release
+  1.0's miss, passes in B0 (TBD_B0TOP_TXINT). A chip that takes the B0
+  top must accept those two slews or wait for a B0 top that mends them.
+- A0 flat timing reads hold -2.2 ps at FF on ``tx_ready`` into the NACK
+  partition, where sign-off on the views reads +0.57 ps: from the
+  partition's pin inward, flat timing needs 2.6 ps more hold than the
+  view's check arc gives. A0 is signed off; flat timing is the project's
+  own check, and it leaves this path 2.2 ps short of A0's 5 ps of hold
+  uncertainty.
+- TBD_FLATB0_LIMIT
 - Hold into the top from a partition output is judged on the views'
-  single clock-to-output table, which reads better than flat timing does;
-  flat timing of run top-r9 passes, so no path is known to be affected.
+  single clock-to-output table, which reads better than flat timing does.
+- The block holds no spare cells, so a fix after tapeout cannot be made in
+  metal layers alone; A0 and B0 are both made before tapeout, B0 by ECOs
+  on the routed database that add and resize cells.
+- The flow repeats to the byte on one machine, but two machines of the
+  same kind have given the slice two different results from the same
+  inputs (+1.65 and +5.95 ps of setup); a rebuild elsewhere may not give
+  these databases. Each build records its machine (``make fingerprint``).
 
 Hand-off views
 --------------

@@ -63,33 +63,23 @@ $(1)-b0-finish: $(1)-b0-eco
 	    $(call b0_env,$(1)) $(OPENROAD) $(FLOW_DIR)/finish.tcl
 endef
 
-# The output of each level's first B0 round (see The top's second B0 round).
+# The output of each level's B0 ECO stage, which the final stage opens.
 B0_FIRST_slice := eco
 B0_FIRST_nack := eco
-B0_FIRST_top := eco_round1
+B0_FIRST_top := eco
 
 $(foreach level,slice nack top,$(eval $(call b0_rules,$(level))))
 
-# THE TOP'S SECOND B0 ROUND
+# A SECOND B0 ROUND, TRIED AND TAKEN OUT
 # Repair buffers on new nets are placed and legalized on estimates, with no
 # wire parasitics until the stage's extraction. In clean build clean-r3
-# the top's B0 stage buffered the scan_in[7] path along the bottom edge,
-# and the legalizer left three of its buffers 40 to 146 um from their
-# drivers: sign-off read 145, 142 and 131 ps of slew at SS against B0's
-# 110 ps (run top-r10). The top's B0 ECO therefore runs twice: the first
-# round writes eco_round1, and a second round of the same stage on it,
-# with every net extracted, repairs what the first left and writes eco,
-# which the final stage opens.
-
-.PHONY: top-b0-eco2
-top-b0-eco2: top-b0-eco
-	@$(STAGE) $(B0_DIR_top) eco $(B0_DIR_top)/eco.odb \
-	    $(B0_ECO_INPUTS_top) $(FLOW_DIR)/extract.tcl $(TOP_TIMING_top) $(FLOW_DIR)/config_top.tcl \
-	    $(BACKEND_COMMON) $(B0_SDC_INPUTS_top) $(B0_DIR_top)/eco_round1.key -- \
-	    $(call b0_env,top) ECO_INPUT=eco_round1 ECO_OUTPUT=eco ECO_HOLD_MARGIN=$(B0_HOLD_MARGIN) \
-	    $(OPENROAD) $(B0_ECO_top)
-
-top-b0-finish: top-b0-eco2
+# the top's B0 stage buffered three nets of the scan_in[7] path along the
+# bottom edge, and the legalizer left three of the buffers 40 to 146 um
+# from their drivers: sign-off read 131 to 145 ps of slew at SS against
+# B0's 110 ps (run top-r10). A second round of the same stage on the
+# extracted first round (commit af9c546) did the same with nine more
+# buffers, left two inputs at 142 and 146 ps, and took the path's setup
+# to -7.9 ps at SS; the top's B0 ECO is one round again.
 
 # PARTITION VIEWS
 # One corner per session, as in the A0 flow.

@@ -423,6 +423,36 @@ typical-only SRAM views, so all of them are estimates until sign-off.
      - 0
      - 0 (detailed route and ECO route)
      - ECO stage: 126 added; hold buffers 8.6%; flat A0 passes, flat B0 -3.1 ps hold at FF
+   * - slice-r8
+     - 6651adc and later, clean build clean-r3
+     - slice
+     - GDS, sign-off A0 and B0: both pass, and both release runs
+     - +5.95 (sign-off); -2.7 at global route
+     - 0
+     - +9.69 (A0), +4.69 (B0)
+     - 0
+     - 0
+     - 29,315 placed cells; B0 ECO 1 instance; equals build repro-r1 through detailed route
+   * - nack-r11
+     - 6651adc and later, clean build clean-r3
+     - NACK
+     - GDS, sign-off A0 and B0: both pass, and both release runs
+     - +8.51 (A0 sign-off), +2.97 (B0, ``tx_ready`` under 827 ps); +7.3 at global route
+     - 0
+     - +10.69 (A0), +5.85 (B0)
+     - 0
+     - 0
+     - B0 ECO 6 instances, hold delay on ``tx_ready``'s short branches
+   * - top-r10
+     - 14e1cba and later, on slice-r8 and nack-r11, clean build clean-r3
+     - top
+     - GDS, sign-off A0 passes (release run: TBD_A0TOP_RELSHORT); B0 TBD_B0TOP_INDEX
+     - +2.03 (A0 sign-off), TBD_B0TOP_SETUP (B0); -21.1 at global route
+     - 0 (sign-off)
+     - +0.57 (A0, ``tx_ready`` at FF), TBD_B0TOP_HOLD (B0); -22.0 at global route
+     - 0
+     - 0 (detailed route and ECO route)
+     - ECO stage: 40 added; hold buffers 8.8%; flat A0 -2.2 ps hold at FF, flat B0 TBD_FLATB0_SHORT
    * - nack-r4
      - e0f30b0 with the queue's straps
      - NACK
@@ -484,5 +514,8 @@ Records, by title:
 - Clean build clean-r2 (runs slice-r7, nack-r10, top-r9, and trial
   top-r8t)
 - Release 1.0
+- Clean build clean-r3 (runs slice-r8, nack-r11, top-r10) and the repeat
+  build repro-r1
+- Release 1.1
 
 The layout pictures are in the pictures folder.

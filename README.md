@@ -19,64 +19,66 @@ under `runs/`.
 
 ## Status
 
-**Release 1.0: A0 signed off at every level; B0 signed off at the
-partitions, not at the top.** Release 1.0 is commit c4eb37e (record
-Release 1.0 under `runs/`). Its figures come from the clean build
-clean-r2 (record Clean build clean-r2 under `runs/`), which
-built every level, A0 and B0, from an empty build folder at commit 579dc61
-and ran the sign-off command on all six configurations and every own
-check. The commits after 579dc61 change only records, documents,
-`signoff/pending` and the hand-off script, which no build stage reads;
-every input of a build stage is as at 579dc61. A second clean build of
-the release's inputs, on another machine of the same kind, stopped at the
-NACK partition's A0 ECO stage (the router's DRT-1231, which that stage
-could not handle) and gave another slice (setup +5.95 ps, run slice-r6's
-figures), whose B0 run gives SIGNOFF FAIL on `record` (record Release
-1.0, section A second build of the release): release 1.0 does not rebuild
-to its own figures. The RTL is frozen at commit a705d8c.
+**Release 1.1: A0 signed off at every level; B0 signed off at both
+partitions. The B0 top's `tx_ready` hold, release 1.0's miss, now
+passes, but the B0 top is not signed off: TBD_B0TOP_SHORT. A0 flat
+timing fails by 2.2 ps of hold.** Release 1.1 is commit TBD_COMMIT
+(record Release 1.1 under `runs/`). Its figures come from clean build
+clean-r3 (record Clean build clean-r3 under `runs/`): every level, A0
+and B0, built into an empty build folder on this session's machine (runs
+slice-r8, nack-r11, top-r10), the six sign-off runs with `--record`, the
+own checks, and release runs. The build ran in steps while the ECO
+scripts changed; each stage ran on the inputs that the record names, all
+of them committed (the last, the B0 top's second ECO round, at commit
+TBD_INPUTS). The RTL is frozen at commit a705d8c.
 
-- A0: **SIGNOFF PASS** for `rrt_slice` (run slice-r7), `rrt_nack` (run
-  nack-r10) and `rrt_top` (run top-r9), and **SIGNOFF PASS** again with
-  `signoff run --release` for all three.
+Release 1.0 (commit c4eb37e, clean build clean-r2) did not rebuild: a
+second clean build of its inputs on another machine stopped at the NACK
+partition's A0 ECO stage (DRT-1231, which that stage could not handle)
+and gave another slice (record Release 1.0, section A second build of the
+release). This build's slice equals that second build's, not release
+1.0's (see Open).
+
+- A0: **SIGNOFF PASS** for `rrt_slice` (run slice-r8), `rrt_nack` (run
+  nack-r11) and `rrt_top` (run top-r10); `signoff run --release` gives
+  SIGNOFF PASS for `rrt_slice` and `rrt_nack`, and TBD_A0TOP_REL for
+  `rrt_top`.
 - B0: **SIGNOFF PASS** for `rrt_slice_b0` and `rrt_nack_b0`, and again with
-  `signoff run --release`. `rrt_top_b0` is **not signed off**: **SIGNOFF
-  FAIL** in the build's run on `slack` alone, hold -0.5 ps at FF on
-  `tx_ready` into the NACK partition (one endpoint in each mode). That
-  path has +1.8 ps of setup at SS, so B0's 10 ps of hold uncertainty
-  leaves it a window of 1.3 ps; the attempts on this window and its cause
-  are listed under Open. Release 1.0 adds it to `signoff/pending`, and
-  the command then lists `slack` as open (a `--only slack` run), which
-  is no sign-off.
-- Own checks on the build: scan shift through all 13 chains, four-state reset
-  simulation, A0 flat timing (4 runs), the targets script, the B0 dry run
-  and the B0 count pass. **B0 flat timing fails**: hold -3.1 ps at FF on
-  `tx_ready` into `u_nack/tx_desc[40]`, in both modes, the same window as
-  the B0 top's miss. `make signoff` therefore ended with "2 of 10 steps
-  failed" (`rrt_top_b0` and B0 flat timing).
+  `--release`. The NACK partition's B0 stage puts six delay cells on the
+  branches of `tx_ready` where its hold paths leave its setup path, under
+  B0 budgets that follow the top's real arrival (827 ps, -5 ps; design
+  plan, section The tx_ready window). `rrt_top_b0`: **SIGNOFF FAIL** on
+  TBD_B0TOP_LONG `tx_ready` reads TBD_B0TOP_TX (release 1.0: -0.5 ps of
+  hold). No release run of `rrt_top_b0` was made (see Open).
+- Own checks on the build: scan shift through all 13 chains, four-state
+  reset simulation, the targets script, the B0 dry run and the B0 count
+  pass. **A0 flat timing fails**: hold -2.2 ps at FF on `tx_ready` into
+  `u_nack/tx_desc[40]`, func and shift, where sign-off on the views reads
+  +0.57 ps (see Open). B0 flat timing: TBD_FLATB0.
 
 | Target | Limit | A0 | B0 | Run |
 |---|---|---|---|---|
-| Clock, routed and extracted, slice | setup and hold slack at least 0, both modes, SS and FF (B0: 10 ps hold uncertainty) | **SIGNOFF PASS**: setup +1.65 ps, hold +9.13 ps | **SIGNOFF PASS**: setup +2.49 ps, hold +4.62 ps | slice-r7 |
-| Clock, NACK partition | same | **SIGNOFF PASS**: setup +8.51 ps, hold +10.69 ps | **SIGNOFF PASS**: setup +8.51 ps, hold +5.85 ps | nack-r10 |
-| Clock, top | same, and the clock rules | **SIGNOFF PASS**: setup +2.05 ps, hold +4.30 ps; clock pins at most 23.6 ps at TT (limit 60 ps) | **SIGNOFF FAIL**: setup +1.82 ps, hold **-0.50 ps** at FF on `tx_ready`; every other check passes | top-r9 |
-| Flat timing of the whole block | setup and hold at least 0, SS and FF, both modes | pass in all 4 runs: func SS setup +1.6 ps (inside each slice, as the slice alone), FF hold +1.7 ps (`tx_ready` into the NACK partition) | **fail**: hold -3.1 ps at FF on `tx_ready` (func and shift); SS passes (setup +2.5 ps, hold +17.1 ps) | top-r9 on slice-r7 and nack-r10 |
+| Clock, routed and extracted, slice | setup and hold slack at least 0, both modes, SS and FF (B0: 10 ps hold uncertainty) | **SIGNOFF PASS**: setup +5.95 ps, hold +9.69 ps | **SIGNOFF PASS**: setup +6.73 ps, hold +4.69 ps | slice-r8 |
+| Clock, NACK partition | same | **SIGNOFF PASS**: setup +8.51 ps, hold +10.69 ps | **SIGNOFF PASS**: setup +2.97 ps (`tx_ready` under 827 ps), hold +5.85 ps | nack-r11 |
+| Clock, top | same, and the clock rules | **SIGNOFF PASS**: setup +2.03 ps, hold +0.57 ps (`tx_ready` at FF); clock pins at most 39.1 ps at TT (limit 60 ps) | TBD_B0TOP_ROW | top-r10 |
+| Flat timing of the whole block | setup and hold at least 0, SS and FF, both modes | **fail**: hold -2.2 ps at FF on `tx_ready` (func and shift); SS passes (setup +5.9 ps, hold +24.7 ps) | TBD_FLATB0_ROW | top-r10 on slice-r8 and nack-r11 |
 | Headers per 1,000 cycles, both ports | at least 1,900 | 2,000 | same RTL | bench `test=workload` |
 | Header to verdict latency | at most 12 cycles | 11 (miss), 10 (hit) | same RTL | bench `test=latency` |
 | All-miss headers per 1,000 cycles | record only | 1,333 | same RTL | bench `test=misses` |
-| Utilization at placement, slice | 52% | 52.07% | same database | slice-r7 |
-| Utilization at placement, NACK partition | 54% | 54.01% | same database | nack-r10 |
-| Plain channels between partitions | at most 12 um | 6 um | same | top-r9 (targets script) |
-| SLVT share of cells | at most 32% per level | 1.2% slice, 1.0% NACK, 1.3% top (targets script) | B0 resizes 12 top-level cells (threshold-voltage swaps to SLVT) | slice-r7, nack-r10, top-r9 |
-| Hold buffers | under 10% of cell area per level | 7.2% slice, 5.6% NACK, 8.6% top (final databases, targets script) | B0 adds 7 cells at the slice, 1 at the NACK partition and 4 at the top | slice-r7, nack-r10, top-r9 |
-| Static IR drop | under 3% (0.9% partition, 2.0% top) | 0.56% slice, 0.41% NACK, 1.45% top (sign-off, worst rail); 2.0% with the worst partition (targets script) | same grid | slice-r7, nack-r10, top-r9 |
-| TX path inside the block | under 400 ps | 247.6 ps from `tx_ready`, 198.4 ps to the pins (NACK partition) | not measured | targets script on nack-r10 |
-| Power | record only | 33.99 mW slice, 25.81 mW NACK partition, 167.24 mW whole block at the top | 167.24 mW at the top | slice-r7, nack-r10, top-r9 |
-| B0 changes | at most 3% of instances per level | | `make b0-count`: 7 of 29,320 slice, 1 of 17,701 NACK, 16 of 23,908 top (0.02%, 0.01%, 0.07%); B0 dry run on the A0 databases: 0.00% at every level | slice-r7, nack-r10, top-r9 |
+| Utilization at placement, slice | 52% | 52.1% | same database | slice-r8 (targets script) |
+| Utilization at placement, NACK partition | 54% | 54.0% | same database | nack-r11 (targets script) |
+| Plain channels between partitions | at most 12 um | 6 um | same | top-r10 (targets script) |
+| SLVT share of cells | at most 32% per level | 1.2% slice, 1.0% NACK, 1.3% top (targets script) | the top's B0 ECO gives 10 cells another flavour | slice-r8, nack-r11, top-r10 |
+| Hold buffers | under 10% of cell area per level | 7.2% slice, 5.6% NACK, 8.8% top (final databases, targets script) | B0 adds 1 cell at the slice, 6 at the NACK partition and 18 at the top | slice-r8, nack-r11, top-r10 |
+| Static IR drop | under 3% (0.9% partition, 2.0% top) | 0.56% slice, 0.41% NACK, 1.45% top (sign-off, worst rail); 2.0% with the worst partition (targets script) | same grid | slice-r8, nack-r11, top-r10 |
+| TX path inside the block | under 400 ps | 247.6 ps from `tx_ready`, 198.4 ps to the pins (NACK partition) | not measured | targets script on nack-r10 (release 1.0) |
+| Power | record only | 33.99 mW slice, 25.81 mW NACK partition, 167.24 mW whole block at the top | TBD_B0POWER | slice-r8, nack-r11, top-r10 |
+| B0 changes | at most 3% of instances per level | | `make b0-count`: 1 of 29,319 slice, 6 of 17,700 NACK, 28 of 24,036 top (0.00%, 0.03%, 0.12%); B0 dry run on the A0 databases: at most 0.02% | slice-r8, nack-r11, top-r10 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | top 28/30 and 18/20; slice 90% and 90%; NACK 90% and 95% | same RTL | function run at 17d56d4, nack-r5 |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | same RTL | same |
-| Cell counts (synthesized) | estimates | slice 21,932, NACK 13,864, top 16,363 | same | slice-r7, nack-r10, top-r9 |
+| Cell counts (synthesized) | estimates | slice 21,932, NACK 13,864, top 16,363 | same | slice-r8, nack-r11, top-r10 |
 
-![Top level at the final stage of run top-r9](runs/pictures/rrt_top_final.png)
+![Top level at the final stage of run top-r10](runs/pictures/rrt_top_final.png)
 
 Closed:
 
@@ -87,87 +89,87 @@ Closed:
 - Both Murphi models under `make model` (4 min 40 s on 4 threads).
 - Constraints for `func` and `shift` at every level, and the B0 constraints;
   `signoff run --early` passes at every level.
-- A0 at every level, and B0 at both partitions, from one clean build
-  (clean build clean-r2) and again in release runs.
-- The top's clock rules: the tree stage's wire repair on clock nets at
-  60 um and a last pass of stronger drivers took the worst clock pin from
-  62.6 to 23.6 ps at TT and every B0 clock-buffer input under 110 ps (runs
-  top-r8 and top-r9; record Clean build clean-r2, trial top-r8t).
-- The ECO stage on the routed database at every level (`make LEVEL-eco`).
-  The top's stage (`flow/eco_top.tcl`) also routes again when the router
-  stops on a pin without an access point (DRT-1231), and after its
-  extraction tries each top-level cell of a failing or tight path in the
-  other threshold voltages of its footprint, never turning met setup into
-  a miss.
-- Hierarchical and flat timing agree on the derated views (design plan,
-  section Clocking; record Derated check arcs, the budgets' reference in
-  flat timing, and tx_ready).
-- The NACK partition's `tx_ready` budget follows the top's real path
-  (820 ps, design plan, section The tx_ready window).
-- Build time of clean build clean-r2 on this machine (record Clean build
-  clean-r2): slice and NACK partition beside each other, about 55 minutes
-  to their views; top 73 minutes, of which its detailed route 45 minutes
-  alone; each top sign-off run 50 to 60 minutes; the whole make command
-  ran from 03:36 to 07:58 UTC (4 h 21 min, with an 11-minute stop after the command refused `--record` and `--release` together).
-- The B0 ECO as make stages (`make b0`), the B0 sign-off configurations
-  with `[frozen]`, and the B0 change counter (`make b0-count`), seen to
-  fail on a bad input. Every B0 configuration passes `frozen`.
+- A0 at every level and B0 at both partitions, from one clean build (clean
+  build clean-r3), with release runs of four configurations (TBD_RELCOUNT).
+- The B0 top's hold on `tx_ready` (release 1.0's miss): the NACK
+  partition's B0 stage inserts hold delay on the port's short branches
+  (`eco/eco_nack_b0.tcl`), which took the partition's reading from
+  -4.08 to +8.04 ps of hold at FF and from +1.51 to +2.97 ps of setup at
+  SS under the B0 budgets; the top's B0 reads TBD_B0TOP_TX.
+- The top's ECO stage times the port budgets against sign-off's SS
+  reference register and writes `tx_ready`'s paths from one-corner
+  sessions on its output: A0 +2.03 ps of setup at SS and +0.57 ps of hold
+  at FF, equal to sign-off's to 0.01 ps (run top-r10).
+- The ECO stages: DRT-1231 retries read the pin from the router's output
+  at every level; every level reads the extracted parasitics before the
+  constraints; the stage's summary counts every change on the saved
+  database, flavour swaps included, and agrees with `make b0-count`; the
+  top's flavour pass leaves a path once it meets its targets (B0: 6 and 4
+  swaps in the two rounds where release 1.0 took 14 buffers of one path
+  to SLVT); the top's route lists the clock nets whose wires it changed.
+- Flat timing reads the kit's Liberty release that the flow and sign-off
+  read, and writes `tx_ready`'s paths with both clock paths expanded.
+- A build repeats on one machine: build repro-r1, a second build of the
+  slice beside this one, equals it at all ten stages through detailed
+  routing (`scripts/build_fingerprint.sh`, `scripts/compare_builds.sh`,
+  `make fingerprint`).
+- The B0 ECO as make stages (`make b0`; the top in two rounds), the B0
+  sign-off configurations with `[frozen]`, and the B0 change counter
+  (`make b0-count`), seen to fail on a bad input. Every B0 configuration
+  passes `frozen`.
 - `make handoff` and the integration notes (`doc/integration.rst`).
-- `make signoff` has one target for each of the six configurations, each
-  waiting only for its own database (and a top's for its partitions' runs),
-  so that `make -j2 signoff` runs the partitions' sign-off beside the top's
-  build; then the own checks, the B0 dry run, the B0 counter and B0 flat
-  timing. `SIGNOFF_FLAGS=--record` writes each run's figures to
-  `runs/signoff.csv`, which release runs compare with; the command refuses
-  `--record` and `--release` in one run, so release runs are a second
-  step (`signoff run signoff/NAME.toml --release`, from a checkout beside
-  the locked limits, after the record is committed).
+- `make signoff` has one target for each of the six configurations, then
+  the own checks, the B0 dry run, the B0 counter, B0 flat timing and the
+  build's fingerprint. `SIGNOFF_FLAGS=--record` writes each run's figures
+  to `runs/signoff.csv`, which release runs compare with; the command
+  refuses `--record` and `--release` in one run, so release runs are a
+  second step (`signoff run signoff/NAME.toml --release`, from a checkout
+  beside the locked limits, after the record is committed).
 
 Open (each miss is in `signoff/pending`):
 
-- `rrt_top_b0` hold on `tx_ready`, -0.5 ps at FF (run top-r9), best
-  figure so far; run top-r8 had +0.1 ps and failed elsewhere. The path
-  runs from the top's pin through a hold cell and the port buffer into the
-  NACK partition. A0 has +2.1 ps of setup at SS and +4.3 ps of hold at FF
-  on it; B0's 5 ps more hold uncertainty leaves 1.3 ps between the two.
-  The top's ECO stage reads the path 2 to 3 ps away from sign-off (its
-  two-corner session takes another register as the port budgets'
-  reference than sign-off's one-corner sessions), so it cannot place a
-  fix inside that window, and in its own reading no other flavour of the
-  path's two cells improves it. Attempts: partition budgets (runs nack-r7a
-  and nack-r7b), the top's tree (trial top-r5x), derated views with the
-  820 ps budget (clean build clean-r1), and the flavour pass after
-  extraction (clean build clean-r2). Next step: choose the hold cell and
-  port buffer of the B0 top from single-corner timing with sign-off's
-  references, as a scripted stage with its own route.
-- B0 flat timing: hold -3.1 ps at FF on `tx_ready` into
-  `u_nack/tx_desc[40]`, in both modes (run top-r9's B0 databases; run
-  top-r8's read -2.4 ps). It is the window of the B0 top's miss above,
-  which flat timing reads 2.6 ps tighter than sign-off does on the views
-  (see Weaknesses). A0 flat timing passes.
+- `rrt_top_b0`, slew: TBD_B0TOP_OPEN The top's B0 ECO buffers three nets
+  of the `scan_in[7]` path along the die's bottom edge that A0 leaves
+  between 110 and 160 ps (B0's limit is 110 ps), and the legalizer, with
+  every other cell locked, moves the new buffers up to 71 um along the
+  crowded bottom rows, leaving hops of up to 146 um; a second ECO round
+  on the extracted first round repeated it. Next step: size those nets'
+  drivers on the extracted database and keep the legalizer within a few
+  um. Release 1.0's build did not show it (its B0 top's electrical check
+  passed); this build's slice differs from that build's.
+- A0 flat timing: hold -2.2 ps at FF on `tx_ready` into
+  `u_nack/tx_desc[40]`. The top's ECO stage now times against sign-off's
+  SS reference; sign-off's FF reference is another register, so the
+  stage read its hold cell's choice at +5.36 ps where sign-off reads
+  +0.57 ps, and flat timing needs 2.6 ps more hold from the partition's
+  pin than the view's check arc (124.2 against 121.6 ps; the top's tree
+  to the pin agrees within 0.1 ps, the boundary net adds 0.5 ps). A0 is
+  signed off; release 1.0's A0 (+4.30 ps) passed flat timing. Next step:
+  time the stage's hold decisions at FF against sign-off's FF reference.
+- TBD_FLATB0_OPEN
+- Repeatability across machines: this build, build repro-r1 and release
+  1.0's second build give one slice (+5.95 ps); clean builds clean-r2 and
+  of run slice-r5 gave another (+1.65 ps) on the same inputs. On one
+  machine the flow repeats to the byte; what differs between the machines
+  was not recorded then, and every build now writes it (`make
+  fingerprint`). So release 1.0's figures cannot be rebuilt here.
+- The route of the top's ECO changes the wires of 383 of the 389 clock
+  nets that carry the double-spacing rule, with the rule off (same shape
+  count, other wire data; whether the geometry moved was not decoded);
+  they are held to the kit's spacing, which sign-off's `drc` checks, and
+  not to their rule.
+- Not run in this release: the B0 top's release run, `make handoff` for
+  the B0 views of this build, and the slice's ECO stage in the repeat
+  build.
 - Weaknesses: a partition view's clock-to-output arc is one table, the
   latest path, which the top times early with the 0.95 derate, so hold
   into the top from a partition reads better on the views than in flat
-  timing; the flat script checks it. The views read the NACK partition's
-  `tx_ready` registers as clocked a few ps earlier than flat timing does
-  (setup 5.4 ps worse, hold 2.5 ps better from the partition's pin, on run
-  top-r8's B0 databases); the split between the pin's load, the boundary
-  net and the view's single latency was not measured. The flow's top ECO
-  stage picks another budget reference register than sign-off (A0 at SS:
-  603.9 against 600.5 ps on run top-r8); why was not looked for. The
-  flavour pass swaps every cell of a failing path while each swap
-  improves it, so B0 took 14 buffers of the `scan_in[7]` path to SLVT,
-  past the setup it needed (-5.4 to +69.0 ps), and the stage's summary
-  (`eco_resized`) is written before the pass and leaves its swaps out;
-  sign-off's `frozen` check and `make b0-count` count them. The slice's figures differ
-  between builds on the same inputs (+1.65 ps of setup in runs slice-r5
-  and slice-r7, +5.95 ps in run slice-r6); the cause was not looked for.
-  The flat timing script reads a newer ASAP7 RVT fast Liberty than the
-  flow. The partitions' ECO stage reads the constraints before the
-  extracted parasitics, unlike sign-off and the top's stage, and cannot
-  read the pin of a DRT-1231 stop. The top's ECO stage takes the clock
-  nets' non-default spacing rule off for its route. A top's detailed
-  route takes about 25 GB and must not run beside other large jobs. The
+  timing; the flat script checks it. The view's check arc on `tx_ready`
+  reads 2.6 ps less hold than flat timing from the pin inward; the split
+  inside the partition was not measured. The NACK partition's B0 budgets
+  on `tx_ready` rest on clean build clean-r2's top figures. A top's
+  detailed route takes about 25 GB and must not run beside other large
+  jobs (run top-r10's first route was killed for want of memory). The
   layout pictures under `runs/pictures` are the final stages' pictures,
   reduced in size and colours for the repository.
 
