@@ -266,8 +266,11 @@ run that covers it; where that run has not yet passed, the row says so.
        sign-off's slack check passes on the derated views. Clean build
        clean-r2 (run top-r9): A0 flat timing passes again (func SS setup
        +1.6 ps, FF hold +1.7 ps); B0 flat timing misses hold by 3.1 ps at
-       FF on ``tx_ready``, where sign-off on the views misses it by 0.5 ps
-       (pending list, both rows).
+       FF on ``tx_ready``, where sign-off on the views misses it by 0.5 ps.
+       Clean build clean-r3 (run top-r10): B0 flat timing passes
+       (``tx_ready`` +4.84 ps of hold at FF); A0 flat timing fails by
+       2.2 ps at FF on ``tx_ready``, where sign-off reads +0.57 ps
+       (pending list).
    * - DR-23
      - The top's grid missed its IR share twice (4.0% in run top-r1, 2.46%
        in run top-r2), each time with a denser grid rather than a fix found
@@ -303,7 +306,7 @@ run that covers it; where that run has not yet passed, the row says so.
      - Clean build clean-r3: run nack-r11's B0 stage inserted six cells;
        ``tx_ready`` reads +2.97 ps of setup at SS and +8.04 ps of hold at
        FF in the partition's one-corner sessions, where the A0 database
-       under the same budgets reads +1.51 and -4.08 ps. TBD_TOP_B0
+       under the same budgets reads +1.51 and -4.08 ps. Run top-r10's B0 sign-off: ``slack`` passes, ``tx_ready`` at +2.87 ps of setup at SS, and +7.63 ps of hold at FF in the ECO stage's one-corner session (release 1.0: -0.50 ps); the pending row of this finding is gone. The B0 top is held open on slew elsewhere (pending list).
    * - DR-26
      - The top's ECO stage times the port budgets against another
        reference register than sign-off: its session holds two corners
@@ -315,7 +318,15 @@ run that covers it; where that run has not yet passed, the row says so.
        find sign-off's pick, times its repair against the SS pick (as flat
        timing takes sign-off's), and writes ``tx_ready``'s paths from
        one-corner sessions on its output for comparison with sign-off's.
-     - TBD_TOP_REF
+     - Run top-r10 (clean build clean-r3): A0's one-corner sessions on
+       the stage's output read ``tx_ready`` at +2.03 ps of setup at SS
+       and +0.57 ps of hold at FF, and sign-off +2.03 and +0.567 ps. The
+       stage's own two-corner session still holds one reference, and
+       sign-off's FF session takes another register
+       (``u_completion1.entry_data[140]`` against ``time_now[10]`` at SS),
+       so the stage read its hold cell's choice at +5.36 ps of hold; A0
+       flat timing then fails by 2.2 ps at FF on ``tx_ready`` (pending
+       list). Open: hold decisions at FF against sign-off's FF reference.
    * - DR-27
      - A clean build of release 1.0 stopped at the NACK partition's ECO
        stage on DRT-1231, since the partitions' stage looked for the pin
@@ -341,7 +352,11 @@ run that covers it; where that run has not yet passed, the row says so.
      - The pass leaves a path alone once it meets 1 ps of setup and the
        hold target; the summary counts every change on the saved database,
        swaps included.
-     - TBD_TOP_FLAVOUR
+     - Run top-r10: the B0 pass swapped 6 cells (4 of them on cells it had not added) and
+       stopped the ``scan_in[7]`` path at +6.46 ps where release 1.0 took
+       it to +69.0 ps; the stage's summary (``eco_resized``,
+       ``eco_flavour_swaps``, ``eco_changed_instances``) agrees with
+       ``make b0-count`` at every level (record Clean build clean-r3).
    * - DR-29
      - Flat timing read a newer release of the kit's RVT fast Liberty than
        the flow and sign-off; the partitions' ECO stage read the
@@ -352,7 +367,12 @@ run that covers it; where that run has not yet passed, the row says so.
      - Flat timing reads the release that the flow and sign-off read;
        every level's ECO stage reads the parasitics first; the top's stage
        writes the clock nets that its route changed.
-     - TBD_TOP_CLOCKNETS
+     - Clean build clean-r3: flat timing and the flow read the same
+       Liberty files; run nack-r11's and run slice-r8's ECO stages read
+       the parasitics first and their partitions sign off; run top-r10's
+       A0 route changed the wire records of 383 of the 389 ruled clock
+       nets (same shape counts; their geometry was not decoded), which
+       are held to the kit's spacing and not to their rule (open).
    * - DR-30
      - The block holds no spare cells, so a fix after tapeout cannot be
        made in metal alone.

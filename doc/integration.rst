@@ -203,7 +203,7 @@ into the NACK partition, had a window of about 11 ps between setup at SS
 and hold at FF at global route of run top-r5 (design plan, section The
 tx_ready window). In run top-r9 sign-off reads it at +2.1 ps of setup at
 SS and +4.3 ps of hold at FF in A0, and +1.8 and -0.5 ps in B0. In run
-top-r10 it reads +2.03 and +0.57 ps in A0, and TBD_B0TOP_TXINT in B0,
+top-r10 it reads +2.03 and +0.57 ps in A0, and +2.87 ps of setup at SS (sign-off) and +7.63 ps of hold at FF (the stage's one-corner session)INT in B0,
 where the NACK partition's B0 ECO has put hold delay on the port's short
 branches (see A0 and B0).
 
@@ -440,18 +440,19 @@ drops into the same chip floorplan.
        port grows without taking its setup
 
 The B0 ECO of clean build clean-r3 added 1 cell at the slice (run
-slice-r8), 6 at the NACK partition (run nack-r11), and 18 at the top (run
-top-r10), where it also gave 10 cells another size or threshold voltage
-of the same footprint; the project's count reads 0.00%, 0.03% and 0.12%
+slice-r8), 6 at the NACK partition (run nack-r11), and 9 at the
+top (run top-r10), where it also gave 4 cells another
+threshold voltage of the same footprint; the project's count reads 0.00%,
+0.03% and 0.05%
 of each level's instances against 3%, and every B0 configuration passes
 sign-off's ``frozen`` check against its A0 database. The NACK partition's
 six cells are hold delay on the branches of ``tx_ready`` where its hold
 paths leave its setup path, so the top's hold margin on that port grows
 without taking its setup; the partition's B0 constraints move the port's
 budgets to 827 ps and -5 ps to follow the top's real arrival. Both
-partitions' B0 runs sign off. The top's B0 ECO runs in two rounds, the
-second on the extracted first; it leaves two repair buffers' inputs on
-the ``scan_in[7]`` path over B0's 110 ps slew limit (Known limitations).
+partitions' B0 runs sign off. The top's B0 ECO leaves three repair
+buffers' inputs on the ``scan_in[7]`` path over B0's 110 ps slew limit
+(Known limitations).
 
 Estimates
 ---------
@@ -488,8 +489,8 @@ Function (design plan, sections Data formats and Protocol models):
 
 Implementation, release 1.1 (clean build clean-r3):
 
-- The B0 top is not signed off: TBD_B0TOP_LIMIT. ``tx_ready``, release
-  1.0's miss, passes in B0 (TBD_B0TOP_TXINT). A chip that takes the B0
+- The B0 top is not signed off: sign-off holds open three inputs of repair buffers that the B0 ECO added on the ``scan_in[7]`` path, at 144.9, 141.7 and 130.9 ps of slew at SS against B0's 110 ps (run top-r10); slack passes. ``tx_ready``, release
+  1.0's miss, passes in B0 (+2.87 ps of setup at SS (sign-off) and +7.63 ps of hold at FF (the stage's one-corner session)INT). A chip that takes the B0
   top must accept those two slews or wait for a B0 top that mends them.
 - A0 flat timing reads hold -2.2 ps at FF on ``tx_ready`` into the NACK
   partition, where sign-off on the views reads +0.57 ps: from the
@@ -497,7 +498,7 @@ Implementation, release 1.1 (clean build clean-r3):
   view's check arc gives. A0 is signed off; flat timing is the project's
   own check, and it leaves this path 2.2 ps short of A0's 5 ps of hold
   uncertainty.
-- TBD_FLATB0_LIMIT
+- B0 flat timing passes in both modes at SS and FF (``tx_ready``: +8.39 ps of setup at SS, +4.84 ps of hold at FF).
 - Hold into the top from a partition output is judged on the views'
   single clock-to-output table, which reads better than flat timing does.
 - The block holds no spare cells, so a fix after tapeout cannot be made in

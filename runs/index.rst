@@ -446,13 +446,13 @@ typical-only SRAM views, so all of them are estimates until sign-off.
    * - top-r10
      - 14e1cba and later, on slice-r8 and nack-r11, clean build clean-r3
      - top
-     - GDS, sign-off A0 passes (release run: TBD_A0TOP_RELSHORT); B0 TBD_B0TOP_INDEX
-     - +2.03 (A0 sign-off), TBD_B0TOP_SETUP (B0); -21.1 at global route
+     - GDS, sign-off A0 passes (release run: SIGNOFF PASS); B0 SIGNOFF OPEN on slew (three repair-buffer inputs, pending list); slack passes
+     - +2.03 (A0 sign-off), +2.87 (B0); -21.1 at global route
      - 0 (sign-off)
-     - +0.57 (A0, ``tx_ready`` at FF), TBD_B0TOP_HOLD (B0); -22.0 at global route
+     - +0.57 (A0, ``tx_ready`` at FF), +5.48 (B0); -22.0 at global route
      - 0
      - 0 (detailed route and ECO route)
-     - ECO stage: 40 added; hold buffers 8.8%; flat A0 -2.2 ps hold at FF, flat B0 TBD_FLATB0_SHORT
+     - ECO stage: 40 added; hold buffers 8.8%; flat A0 -2.2 ps hold at FF, flat B0 passes (``tx_ready`` +4.84 ps hold at FF)
    * - nack-r4
      - e0f30b0 with the queue's straps
      - NACK

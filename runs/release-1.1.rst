@@ -10,8 +10,8 @@ top-r10, each level's B0 ECO on those databases (the top's in two
 rounds), the six sign-off runs with ``--record``, and the own checks. The
 build ran in steps while the ECO scripts changed, not as one ``make
 signoff`` from a clean checkout; the record lists each step, and every
-stage's inputs are committed (the last stage, the B0 top's second ECO
-round, ran at commit TBD_INPUTS). A0's RTL and constraints are those of
+stage's inputs are committed (the last stage, the B0 top's ECO stage,
+back to one round, ran at commit 8b46392). A0's RTL and constraints are those of
 release 1.0; B0 changes the NACK partition's ``tx_ready`` budgets.
 
 Verdicts
@@ -34,7 +34,7 @@ Verdicts
      - 3a2a57c
    * - rrt_top
      - SIGNOFF PASS
-     - TBD_A0TOP_REL
+     - SIGNOFF PASS, 30 passed
      - db12ac5
    * - rrt_slice_b0
      - SIGNOFF PASS
@@ -45,7 +45,7 @@ Verdicts
      - SIGNOFF PASS, 30 passed
      - a7c595f
    * - rrt_top_b0
-     - TBD_B0TOP_VERDICT
+     - SIGNOFF OPEN on ``electrical`` (pending row), 29 passed
      - not run
      -
 
@@ -59,7 +59,9 @@ The partitions' lines::
     SIGNOFF PASS rrt_slice_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS rrt_nack_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-TBD_TOPLINES
+and the top's::
+
+    SIGNOFF PASS rrt_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The B0 top's release run was not made: its record run already fails
 (below), and a top's run takes about an hour, which this release's time
@@ -69,7 +71,7 @@ Against release 1.0
 -------------------
 
 - ``tx_ready`` at the B0 top: release 1.0 missed hold by 0.5 ps at FF;
-  here TBD_B0TOP_TXCMP. The window was widened inside the NACK partition,
+  here +2.87 ps of setup at SS (sign-off) and +7.63 ps of hold at FF (the stage's one-corner session)CMP. The window was widened inside the NACK partition,
   where the port's hold paths leave its setup path (design plan, section
   The tx_ready window).
 - A0 top: hold +0.57 ps at FF on ``tx_ready`` (release 1.0: +4.30 ps),
@@ -83,6 +85,10 @@ Against release 1.0
 - New in B0: the top's B0 ECO leaves two repair buffers' inputs over B0's
   110 ps slew limit on the ``scan_in[7]`` path (pending list).
 
+The B0 top at its final stage (run top-r10):
+
+.. image:: pictures/rrt_top_b0_final.png
+
 Hand-off
 --------
 
@@ -93,9 +99,9 @@ wrote all three sets of each revision.
 What is open
 ------------
 
-- ``rrt_top_b0``: TBD_B0TOP_OPENREC (pending list).
+- ``rrt_top_b0``: three inputs of repair buffers that the top's B0 ECO added read 144.9, 141.7 and 130.9 ps of slew at SS against B0's 110 ps (run top-r10), so `rrt_top_b0` gives SIGNOFF OPEN, no sign-off; slack passes.REC (pending list).
 - A0 flat timing: hold -2.2 ps at FF on ``tx_ready`` (pending list).
-- TBD_FLATB0_OPENREC
+- B0 flat timing passes (release 1.0's miss on `tx_ready`, -3.1 ps, is +4.84 ps of hold at FF), and its pending row is gone.REC
 - The B0 top's release run and ``make handoff``, not run.
 - The weaknesses listed in the README.
 

@@ -21,7 +21,7 @@ under `runs/`.
 
 **Release 1.1: A0 signed off at every level; B0 signed off at both
 partitions. The B0 top's `tx_ready` hold, release 1.0's miss, now
-passes, but the B0 top is not signed off: TBD_B0TOP_SHORT. A0 flat
+passes, but the B0 top is not signed off: it gives SIGNOFF OPEN on `electrical` alone, B0's 110 ps slew limit on three repair buffers' inputs on the `scan_in[7]` path (145, 142 and 131 ps at SS). A0 flat
 timing fails by 2.2 ps of hold.** Release 1.1 is commit TBD_COMMIT
 (record Release 1.1 under `runs/`). Its figures come from clean build
 clean-r3 (record Clean build clean-r3 under `runs/`): every level, A0
@@ -29,8 +29,8 @@ and B0, built into an empty build folder on this session's machine (runs
 slice-r8, nack-r11, top-r10), the six sign-off runs with `--record`, the
 own checks, and release runs. The build ran in steps while the ECO
 scripts changed; each stage ran on the inputs that the record names, all
-of them committed (the last, the B0 top's second ECO round, at commit
-TBD_INPUTS). The RTL is frozen at commit a705d8c.
+of them committed (the last, the B0 top's ECO stage, back to one round, at commit
+8b46392). The RTL is frozen at commit a705d8c.
 
 Release 1.0 (commit c4eb37e, clean build clean-r2) did not rebuild: a
 second clean build of its inputs on another machine stopped at the NACK
@@ -41,39 +41,38 @@ release). This build's slice equals that second build's, not release
 
 - A0: **SIGNOFF PASS** for `rrt_slice` (run slice-r8), `rrt_nack` (run
   nack-r11) and `rrt_top` (run top-r10); `signoff run --release` gives
-  SIGNOFF PASS for `rrt_slice` and `rrt_nack`, and TBD_A0TOP_REL for
-  `rrt_top`.
+  SIGNOFF PASS for all three.
 - B0: **SIGNOFF PASS** for `rrt_slice_b0` and `rrt_nack_b0`, and again with
   `--release`. The NACK partition's B0 stage puts six delay cells on the
   branches of `tx_ready` where its hold paths leave its setup path, under
   B0 budgets that follow the top's real arrival (827 ps, -5 ps; design
-  plan, section The tx_ready window). `rrt_top_b0`: **SIGNOFF FAIL** on
-  TBD_B0TOP_LONG `tx_ready` reads TBD_B0TOP_TX (release 1.0: -0.5 ps of
+  plan, section The tx_ready window). `rrt_top_b0`: **SIGNOFF OPEN** (not
+  signed off) on `electrical` alone, held open by its pending row: three inputs of repair buffers that its ECO added on the `scan_in[7]` path read 144.9, 141.7 and 130.9 ps of slew at SS against B0's 110 ps. `slack` passes (setup +2.87 ps at SS, on `tx_ready`; hold +5.48 ps at FF, on `rx0_hdr[73]`), and `tx_ready` reads +2.87 ps of setup at SS (sign-off) and +7.63 ps of hold at FF (the stage's one-corner session) (release 1.0: -0.5 ps of
   hold). No release run of `rrt_top_b0` was made (see Open).
 - Own checks on the build: scan shift through all 13 chains, four-state
   reset simulation, the targets script, the B0 dry run and the B0 count
   pass. **A0 flat timing fails**: hold -2.2 ps at FF on `tx_ready` into
   `u_nack/tx_desc[40]`, func and shift, where sign-off on the views reads
-  +0.57 ps (see Open). B0 flat timing: TBD_FLATB0.
+  +0.57 ps (see Open). B0 flat timing: **pass** in all 4 runs (func SS setup +6.7 ps, FF hold +4.7 ps; `tx_ready` +8.39 ps of setup at SS and +4.84 ps of hold at FF).
 
 | Target | Limit | A0 | B0 | Run |
 |---|---|---|---|---|
 | Clock, routed and extracted, slice | setup and hold slack at least 0, both modes, SS and FF (B0: 10 ps hold uncertainty) | **SIGNOFF PASS**: setup +5.95 ps, hold +9.69 ps | **SIGNOFF PASS**: setup +6.73 ps, hold +4.69 ps | slice-r8 |
 | Clock, NACK partition | same | **SIGNOFF PASS**: setup +8.51 ps, hold +10.69 ps | **SIGNOFF PASS**: setup +2.97 ps (`tx_ready` under 827 ps), hold +5.85 ps | nack-r11 |
-| Clock, top | same, and the clock rules | **SIGNOFF PASS**: setup +2.03 ps, hold +0.57 ps (`tx_ready` at FF); clock pins at most 39.1 ps at TT (limit 60 ps) | TBD_B0TOP_ROW | top-r10 |
-| Flat timing of the whole block | setup and hold at least 0, SS and FF, both modes | **fail**: hold -2.2 ps at FF on `tx_ready` (func and shift); SS passes (setup +5.9 ps, hold +24.7 ps) | TBD_FLATB0_ROW | top-r10 on slice-r8 and nack-r11 |
+| Clock, top | same, and the clock rules | **SIGNOFF PASS**: setup +2.03 ps, hold +0.57 ps (`tx_ready` at FF); clock pins at most 39.1 ps at TT (limit 60 ps) | **SIGNOFF OPEN** on `electrical` alone: slew 144.9, 141.7 and 130.9 ps at SS on three repair buffers' inputs (limit 110 ps); slack passes: setup +2.87 ps (`tx_ready`), hold +5.48 ps; `tx_ready` hold +7.63 ps at FF (stage's one-corner session) | top-r10 |
+| Flat timing of the whole block | setup and hold at least 0, SS and FF, both modes | **fail**: hold -2.2 ps at FF on `tx_ready` (func and shift); SS passes (setup +5.9 ps, hold +24.7 ps) | pass in all 4 runs: func SS setup +6.7 ps, hold +18.7 ps; FF hold +4.7 ps; `tx_ready` +8.39 ps of setup at SS and +4.84 ps of hold at FF (release 1.0: -3.1 ps) | top-r10 on slice-r8 and nack-r11 |
 | Headers per 1,000 cycles, both ports | at least 1,900 | 2,000 | same RTL | bench `test=workload` |
 | Header to verdict latency | at most 12 cycles | 11 (miss), 10 (hit) | same RTL | bench `test=latency` |
 | All-miss headers per 1,000 cycles | record only | 1,333 | same RTL | bench `test=misses` |
 | Utilization at placement, slice | 52% | 52.1% | same database | slice-r8 (targets script) |
 | Utilization at placement, NACK partition | 54% | 54.0% | same database | nack-r11 (targets script) |
 | Plain channels between partitions | at most 12 um | 6 um | same | top-r10 (targets script) |
-| SLVT share of cells | at most 32% per level | 1.2% slice, 1.0% NACK, 1.3% top (targets script) | the top's B0 ECO gives 10 cells another flavour | slice-r8, nack-r11, top-r10 |
-| Hold buffers | under 10% of cell area per level | 7.2% slice, 5.6% NACK, 8.8% top (final databases, targets script) | B0 adds 1 cell at the slice, 6 at the NACK partition and 18 at the top | slice-r8, nack-r11, top-r10 |
+| SLVT share of cells | at most 32% per level | 1.2% slice, 1.0% NACK, 1.3% top (targets script) | the top's B0 ECO gives 4 cells another flavour (6 swaps, 2 of them on cells it added) | slice-r8, nack-r11, top-r10 |
+| Hold buffers | under 10% of cell area per level | 7.2% slice, 5.6% NACK, 8.8% top (final databases, targets script) | B0 adds 1 cell at the slice, 6 at the NACK partition and 9 at the top | slice-r8, nack-r11, top-r10 |
 | Static IR drop | under 3% (0.9% partition, 2.0% top) | 0.56% slice, 0.41% NACK, 1.45% top (sign-off, worst rail); 2.0% with the worst partition (targets script) | same grid | slice-r8, nack-r11, top-r10 |
 | TX path inside the block | under 400 ps | 247.6 ps from `tx_ready`, 198.4 ps to the pins (NACK partition) | not measured | targets script on nack-r10 (release 1.0) |
-| Power | record only | 33.99 mW slice, 25.81 mW NACK partition, 167.24 mW whole block at the top | TBD_B0POWER | slice-r8, nack-r11, top-r10 |
-| B0 changes | at most 3% of instances per level | | `make b0-count`: 1 of 29,319 slice, 6 of 17,700 NACK, 28 of 24,036 top (0.00%, 0.03%, 0.12%); B0 dry run on the A0 databases: at most 0.02% | slice-r8, nack-r11, top-r10 |
+| Power | record only | 33.99 mW slice, 25.81 mW NACK partition, 167.24 mW whole block at the top | 167.24 mW at the top | slice-r8, nack-r11, top-r10 |
+| B0 changes | at most 3% of instances per level | | `make b0-count`: 1 of 29,319 slice, 6 of 17,700 NACK, 13 of 24,036 top (0.00%, 0.03%, 0.05%); B0 dry run on the A0 databases: at most 0.02% | slice-r8, nack-r11, top-r10 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | top 28/30 and 18/20; slice 90% and 90%; NACK 90% and 95% | same RTL | function run at 17d56d4, nack-r5 |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | same RTL | same |
 | Cell counts (synthesized) | estimates | slice 21,932, NACK 13,864, top 16,363 | same | slice-r8, nack-r11, top-r10 |
@@ -90,12 +89,15 @@ Closed:
 - Constraints for `func` and `shift` at every level, and the B0 constraints;
   `signoff run --early` passes at every level.
 - A0 at every level and B0 at both partitions, from one clean build (clean
-  build clean-r3), with release runs of four configurations (TBD_RELCOUNT).
+  build clean-r3), with SIGNOFF PASS in the release runs of all five configurations that pass
+  (`rrt_top_b0`'s release run was not made).
+- B0 flat timing: all 4 runs pass; release 1.0's miss on `tx_ready`
+  (-3.1 ps) reads +4.84 ps of hold at FF.
 - The B0 top's hold on `tx_ready` (release 1.0's miss): the NACK
   partition's B0 stage inserts hold delay on the port's short branches
   (`eco/eco_nack_b0.tcl`), which took the partition's reading from
   -4.08 to +8.04 ps of hold at FF and from +1.51 to +2.97 ps of setup at
-  SS under the B0 budgets; the top's B0 reads TBD_B0TOP_TX.
+  SS under the B0 budgets; the top's B0 reads +2.87 ps of setup at SS in sign-off and +7.63 ps of hold at FF in the ECO stage's one-corner session set up as sign-off's (sign-off's hold report, whose worst is +5.48 ps elsewhere, does not list it).
 - The top's ECO stage times the port budgets against sign-off's SS
   reference register and writes `tx_ready`'s paths from one-corner
   sessions on its output: A0 +2.03 ps of setup at SS and +0.57 ps of hold
@@ -104,16 +106,15 @@ Closed:
   at every level; every level reads the extracted parasitics before the
   constraints; the stage's summary counts every change on the saved
   database, flavour swaps included, and agrees with `make b0-count`; the
-  top's flavour pass leaves a path once it meets its targets (B0: 6 and 4
-  swaps in the two rounds where release 1.0 took 14 buffers of one path
-  to SLVT); the top's route lists the clock nets whose wires it changed.
+  top's flavour pass leaves a path once it meets its targets (B0: 6
+  swaps, where release 1.0 took 14 buffers of one path to SLVT); the top's route lists the clock nets whose wires it changed.
 - Flat timing reads the kit's Liberty release that the flow and sign-off
   read, and writes `tx_ready`'s paths with both clock paths expanded.
 - A build repeats on one machine: build repro-r1, a second build of the
   slice beside this one, equals it at all ten stages through detailed
   routing (`scripts/build_fingerprint.sh`, `scripts/compare_builds.sh`,
   `make fingerprint`).
-- The B0 ECO as make stages (`make b0`; the top in two rounds), the B0
+- The B0 ECO as make stages (`make b0`), the B0
   sign-off configurations with `[frozen]`, and the B0 change counter
   (`make b0-count`), seen to fail on a bad input. Every B0 configuration
   passes `frozen`.
@@ -128,12 +129,13 @@ Closed:
 
 Open (each miss is in `signoff/pending`):
 
-- `rrt_top_b0`, slew: TBD_B0TOP_OPEN The top's B0 ECO buffers three nets
+- `rrt_top_b0`, slew: three inputs of repair buffers that the top's B0 ECO added read 144.9, 141.7 and 130.9 ps of slew at SS against B0's 110 ps (run top-r10), so `rrt_top_b0` gives SIGNOFF OPEN, no sign-off; slack passes. The top's B0 ECO buffers three nets
   of the `scan_in[7]` path along the die's bottom edge that A0 leaves
   between 110 and 160 ps (B0's limit is 110 ps), and the legalizer, with
   every other cell locked, moves the new buffers up to 71 um along the
-  crowded bottom rows, leaving hops of up to 146 um; a second ECO round
-  on the extracted first round repeated it. Next step: size those nets'
+  crowded bottom rows, leaving hops of up to 146 um. A second ECO round
+  on the extracted first round was tried in this build and repeated it,
+  with a setup miss besides, so the stage is one round. Next step: size those nets'
   drivers on the extracted database and keep the legalizer within a few
   um. Release 1.0's build did not show it (its B0 top's electrical check
   passed); this build's slice differs from that build's.
@@ -146,7 +148,6 @@ Open (each miss is in `signoff/pending`):
   to the pin agrees within 0.1 ps, the boundary net adds 0.5 ps). A0 is
   signed off; release 1.0's A0 (+4.30 ps) passed flat timing. Next step:
   time the stage's hold decisions at FF against sign-off's FF reference.
-- TBD_FLATB0_OPEN
 - Repeatability across machines: this build, build repro-r1 and release
   1.0's second build give one slice (+5.95 ps); clean builds clean-r2 and
   of run slice-r5 gave another (+1.65 ps) on the same inputs. On one
@@ -193,8 +194,9 @@ and `signoff run --early` on every level, and ends with a pass/fail count.
 | `make own-checks` | scan shift, four-state reset simulation, flat timing and target checks |
 | `make flat-timing-b0` | flat timing of the B0 databases with the B0 constraints |
 | `make b0-dry-run` | what B0 repair would change on each routed level, against the 3% budget |
-| `make -j2 signoff` | every level rebuilt to GDS, A0 and B0, the sign-off command on all six configurations (`make signoff-NAME` for one), the own checks, the B0 dry run and the B0 counter |
+| `make -j2 signoff` | every level rebuilt to GDS, A0 and B0, the sign-off command on all six configurations (`make signoff-NAME` for one), the own checks, the B0 dry run, the B0 counter, B0 flat timing and the fingerprint |
 | `signoff run signoff/NAME.toml --release` | a release run of one configuration, after `make signoff SIGNOFF_FLAGS=--record` has written `runs/signoff.csv` and the file is committed (the command refuses both flags in one run) |
+| `make fingerprint` | the machine, the tools and each stage output's hash into `build/fingerprint.txt`; `scripts/compare_builds.sh A B` names the first stage where two builds part |
 | `make top-bumps` | the top's bump feed points for sign-off, from its power grid |
 
 The project needs these tools on the machine:
