@@ -1,6 +1,8 @@
 Release 1.1
 ===========
 
+Release 1.1 is commit 0fbe3ec.
+
 What was built
 --------------
 

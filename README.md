@@ -22,7 +22,7 @@ under `runs/`.
 **Release 1.1: A0 signed off at every level; B0 signed off at both
 partitions. The B0 top's `tx_ready` hold, release 1.0's miss, now
 passes, but the B0 top is not signed off: it gives SIGNOFF OPEN on `electrical` alone, B0's 110 ps slew limit on three repair buffers' inputs on the `scan_in[7]` path (145, 142 and 131 ps at SS). A0 flat
-timing fails by 2.2 ps of hold.** Release 1.1 is commit TBD_COMMIT
+timing fails by 2.2 ps of hold.** Release 1.1 is commit 0fbe3ec
 (record Release 1.1 under `runs/`). Its figures come from clean build
 clean-r3 (record Clean build clean-r3 under `runs/`): every level, A0
 and B0, built into an empty build folder on this session's machine (runs
