@@ -223,9 +223,10 @@ points are:
   partitions clear their stores. The first header is accepted once
   ``rx0_ready`` or ``rx1_ready`` rises, after every partition has finished.
 - AHB accesses get an ERROR response while the core is in reset and until
-  its ready flag has crossed into ``clk_fabric``, 11 to 12 fabric cycles
-  after ``rst_core_n`` rises. ``STATUS.init_done`` rises about 256 core
-  cycles later.
+  its ready flag has crossed into ``clk_fabric``: an access whose address
+  phase is at the 10th ``clk_fabric`` edge after ``rst_core_n`` rises or
+  earlier gets ERROR, and one at the 12th or later gets OKAY.
+  ``STATUS.init_done`` rises about 256 core cycles later.
 - A fabric reset alone leaves the core and all traffic running. An access
   that waits for the core at that moment is lost on the bus, and a write in
   it still takes effect.

@@ -168,13 +168,14 @@ header is accepted when ``rx*_valid`` and ``rx*_ready`` are both high at an
 edge. Each accepted header gets exactly one verdict on the ``vd`` port of
 the same number, in acceptance order. ``vd*_valid`` and ``tx_valid`` are
 low during a core reset and until the first verdict or descriptor after it.
+Each reset pin is held low for at least two cycles of its own clock.
 
 AHB-Lite transfers
 ~~~~~~~~~~~~~~~~~~
 
 Every access is a single 32-bit transfer. The slave inserts wait states
 (``ahb_hreadyout`` low) while the access crosses into ``clk_core`` and
-back, typically 10 to 14 fabric cycles. An access gets a two-cycle ERROR
+back, 5 wait states at the rated clocks. An access gets a two-cycle ERROR
 response and has no effect when its size is not 32 bits, when it writes
 ``CMD`` while ``STATUS.cmd_busy`` is set, or when the core is in reset (see
 Reset outcomes). Addresses not listed below read 0 and ignore writes, with
@@ -199,7 +200,7 @@ read 0. Ticks are 128 ns.
      - RW
      - 0x1
      - [0] ``rx_enable``; [1] ``clear_counters`` (write 1 clears every
-       counter, reads 0)
+       counter, reads 0). An event in the cycle of the clear is not counted.
    * - 0x04
      - ``STATUS``
      - RO
@@ -216,22 +217,28 @@ read 0. Ticks are 128 ns.
      - ``CMD_PSN``
      - RW
      - 0x0
-     - [23:0] initial expected PSN for open
+     - [23:0] initial expected PSN for open. An open takes ``CMD_PSN`` as
+       it stands at the ``CMD`` write and ``REORDER_INIT`` as it stands when
+       the slice executes it.
    * - 0x10
      - ``REORDER_INIT``
      - RW
      - 78
-     - [12:0] reorder time written by open, in ticks
+     - [12:0] reorder time written by open, in ticks. An open takes
+       ``CMD_PSN`` as it stands at the ``CMD`` write and ``REORDER_INIT`` as
+       it stands when the slice executes it.
    * - 0x14
      - ``REORDER_MIN``
      - RW
      - 8
-     - [12:0] lower bound of the reorder time
+     - [12:0] lower bound of the reorder time. ``REORDER_MIN`` must not
+       exceed ``REORDER_MAX``.
    * - 0x18
      - ``REORDER_MAX``
      - RW
      - 800
-     - [12:0] upper bound of the reorder time
+     - [12:0] upper bound of the reorder time. ``REORDER_MIN`` must not
+       exceed ``REORDER_MAX``.
    * - 0x1C
      - ``NAK_RETRY``
      - RW
@@ -248,7 +255,9 @@ read 0. Ticks are 128 ns.
      - ``ACK_COUNT``
      - RW
      - 4
-     - [3:0] coalesced ACK events that flush an entry (0 acts as 1)
+     - [3:0] coalesced ACK events that flush an entry (0 acts as 1). An
+       entry whose count already meets a lowered ``ACK_COUNT`` is flushed
+       with its next ACK event.
    * - 0x28
      - ``ACK_AGE``
      - RW
@@ -354,9 +363,14 @@ Where requests meet
        marker leave before ``cmd_busy`` clears.
    * - ``CMD`` written while ``cmd_busy``
      - ERROR response, no effect.
+   * - Open of a connection that is already open
+     - Open is for a closed connection; software closes an open connection
+       before opening it again.
 
 Reset outcomes
 ~~~~~~~~~~~~~~
+
+Both clocks must run while either reset pin is low, power-up included.
 
 .. list-table::
    :header-rows: 1
@@ -377,13 +391,18 @@ Reset outcomes
        crossed back into ``clk_fabric``.
    * - First AHB access after ``rst_core_n`` rises
      - ERROR, because the reset stretch is still running. Accesses get OKAY
-       once the core's ready flag has crossed, 11 to 12 fabric cycles after
-       the rise. ``STATUS.init_done`` rises about 256 core cycles later.
+       once the core's ready flag has crossed. Counting the first
+       ``clk_fabric`` edge after the rise as edge 1, an access whose address
+       phase is at edge 10 or earlier gets ERROR, and one at edge 12 or
+       later gets OKAY; edge 11 depends on the clocks' phase.
+       ``STATUS.init_done`` rises about 256 core cycles later.
    * - First header after ``rst_core_n`` rises
      - Not accepted until every partition has cleared its stores;
        ``rx*_ready`` then rises.
    * - Fabric reset alone, no access in flight
-     - ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY during the reset.
+     - The slave enters reset at the second ``clk_fabric`` edge after the
+       pin falls, and ``ahb_hreadyout`` is high from the third.
+       ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY during the reset.
        The core and all traffic are unaffected.
    * - Fabric reset alone while an access waits for the core
      - The access is lost on the bus. Its handshake with the core runs to
@@ -434,7 +453,8 @@ active low, driven by a top-level flop.
    * - ``hdr_credit``
      - out
      - 2
-     - one pulse for each ingress queue entry freed, per port
+     - one pulse for each ingress queue entry freed, per port, loaded at
+       the edge at which the header leaves its queue
    * - ``vd_valid``
      - out
      - 1
@@ -492,7 +512,11 @@ active low, driven by a top-level flop.
    * - ``stat_cmd_done``
      - out
      - 1
-     - pulse when a command has finished in the slice
+     - pulse when a command has finished in the slice. A command takes an
+       E cycle of its own. A query's first beat comes in that cycle and the
+       other four in the next four, beside later verdicts.
+       ``stat_cmd_done`` comes in the E cycle of an open or a close, with a
+       close's marker, and with a query's last beat.
    * - ``stat_query_valid``
      - out
      - 1

@@ -574,11 +574,12 @@ Queue depths
 ~~~~~~~~~~~~
 
 A header credit leaves the top's steer stage at edge 1 after acceptance,
-the header reaches the slice's input register at edge 3, leaves the queue
-at edge 4 at the earliest, and its credit returns through the slice's output
-flop, the return repeater and the top's input flop, so it is counted again at
-edge 7. One port can stream one connection at full rate only if the credits
-cover that round trip of 6 cycles, so each ingress queue holds 8 headers.
+and the header reaches the slice's input register at edge 3 and leaves the
+queue at edge 4 at the earliest. The slice loads ``hdr_credit`` at that
+edge, the top's input flop takes it at edge 5, and the credit is counted
+again at edge 6. One port can stream one connection at full rate only if
+the credits cover that round trip of 5 cycles, which the 8 headers of each
+ingress queue do.
 Events return their credits over the same distance, and the event queues in
 the NACK partition also hold 8. Event traffic is lighter than header
 traffic, and ``ack_owed`` absorbs bursts.
