@@ -295,22 +295,21 @@ Floorplan, pins and keep-outs
      - ``tx_valid``, ``tx_ready``, ``tx_desc``
    * - South, between the south slices
      - ``clk_core``
+   * - South, beneath the NACK partition
+     - ``scan_in[9:8]``, ``scan_out[9:8]`` (the NACK partition's chains)
    * - South, under the west block
-     - ``ahb_*``, ``scan_*``, ``test_mode``, ``rst_core_n``, ``rst_fabric_n``,
-       ``clk_fabric``
+     - ``ahb_*``, the other ``scan_*`` ports, ``test_mode``, ``rst_core_n``,
+       ``rst_fabric_n``, ``clk_fabric``
 
 Signal pins are on M4 on the west and east edges and on M5 on the north and
-south edges, at least two tracks apart. In run top-r2 the NACK partition's
-chain ports (``scan_in[8]``, ``scan_in[9]``, ``scan_out[8]`` and
-``scan_out[9]``) stood under the west block, about 450 um from the partition.
-The top's floorplan script now places them on the south edge beneath the
-NACK partition, and the NACK partition's own chain pins move to its south
-edge. The builds after runs nack-r4 and top-r2 are the first with that
-placement.
+south edges, at least two tracks apart. From the west block the NACK
+partition's chain ports would run about 450 um to the partition.
 
 Every slice pin is on the slice's spine edge, and the south row is mirrored
 so that its pins face the spine. The NACK partition has its event and
-configuration pins on its west edge and ``tx_*`` on its east edge.
+configuration pins on its west edge, ``tx_*`` on its east edge and its scan
+ports on its south edge. ``make floorplans`` holds each level's placed
+database to these sides.
 
 Inside the block:
 

@@ -630,12 +630,14 @@ The outlines follow from the placed cell area at the utilization targets
    * - ``rrt_nack``
      - 33.5 x 225.7
      - 54%
-     - events and configuration on the west edge, ``tx_*`` on the east
+     - events and configuration on the west edge, ``tx_*`` on the east,
+       scan ports on the south
    * - ``rrt_top``
      - 448.2 x 240.3
      - none
      - RX west, verdicts north, AHB, test, resets and ``clk_fabric`` south,
-       ``clk_core`` south between the south slices, ``tx_*`` east
+       ``clk_core`` south between the south slices, the NACK partition's
+       chain ports south beneath it, ``tx_*`` east
 
 In the slice, interval bank 0 is flush with the north-west corner (MY) and
 bank 1 with the north-east corner (R0), so the macros' pins, which sit on

@@ -98,15 +98,18 @@ proc side_rules {} {
             return {{* south {}}}
         }
         nack {
-            return {{ev_* west {}} {tx_* east {}} {* west {}}}
+            return {{ev_* west {}} {tx_* east {}} {scan_in* south {}} {scan_out* south {}} {* west {}}}
         }
         top {
             lassign [box_of [instance u_slice_0]] slice_left
             lassign [box_of [instance u_slice_2]] - - south_gap_left
             lassign [box_of [instance u_slice_3]] south_gap_right
+            lassign [box_of [instance u_nack]] nack_left - nack_right
+            set nack_span [list $nack_left $nack_right]
             return [list {rx* west {}} [list vd* north [list 0 $slice_left]] \
                 [list clk_core south [list $south_gap_left $south_gap_right]] \
-                {tx_* east {}} [list * south [list 0 $slice_left]]]
+                {tx_* east {}} [list {scan_in\[[89]\]} south $nack_span] \
+                [list {scan_out\[[89]\]} south $nack_span] [list * south [list 0 $slice_left]]]
         }
     }
 }

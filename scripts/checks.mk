@@ -1,7 +1,7 @@
 # OWN CHECKS
 # Checks that the sign-off command does not make. Each target runs every
 # level, mode or corner before it fails, and a check that cannot run fails.
-.PHONY: scan-shift xcheck flat-timing flat-timing-b0 targets b0-dry-run b0-count own-checks
+.PHONY: scan-shift xcheck flat-timing flat-timing-b0 targets floorplans b0-dry-run b0-count own-checks
 
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
@@ -91,6 +91,15 @@ targets:
 	echo "targets: $$failed of $(words $(CHECK_LEVELS)) levels failed"; \
 	test $$failed -eq 0
 
+# Each level's placed database against its floorplan and scan targets.
+floorplans:
+	@failed=0; \
+	for level in $(CHECK_LEVELS); do \
+	    $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$level-check CHECK_STAGE=place || failed=$$((failed + 1)); \
+	done; \
+	echo "floorplans: $$failed of $(words $(CHECK_LEVELS)) levels failed"; \
+	test $$failed -eq 0
+
 # B0 DRY RUN
 # The B0 repair of each mode runs in a session of its own on the routed A0
 # database. Instances changed in either mode are added up, so one changed
@@ -155,9 +164,9 @@ b0-count:
 
 own-checks:
 	@failed=0; \
-	for check in scan-shift xcheck flat-timing targets; do \
+	for check in scan-shift xcheck flat-timing targets floorplans; do \
 	    echo "=== $$check"; \
 	    $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$check || { failed=$$((failed + 1)); echo "=== $$check: FAIL"; }; \
 	done; \
-	echo "own-checks: $$failed of 4 failed"; \
+	echo "own-checks: $$failed of 5 failed"; \
 	test $$failed -eq 0

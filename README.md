@@ -242,7 +242,7 @@ and `signoff run --early` on every level, and ends with a pass/fail count.
 | `make b0-count` | instances the B0 ECO added, resized or moved at each level, against 3% |
 | `make handoff` | each level's A0 and B0 views from the files their sign-off runs judged, into `build/handoff/` |
 | `make model` | the two Murphi models (outside CI, about 5 minutes) |
-| `make own-checks` | scan shift, four-state reset simulation, flat timing and target checks |
+| `make own-checks` | scan shift, four-state reset simulation, flat timing, target checks and the floorplan check of every placed level |
 | `make flat-timing-b0` | flat timing of the B0 databases with the B0 constraints |
 | `make b0-dry-run` | what B0 repair would change on each routed level, against the 3% budget |
 | `make -j2 signoff` | every level rebuilt to GDS, A0 and B0, the sign-off command on all six configurations (`make signoff-NAME` for one), the own checks, the B0 dry run, the B0 counter, B0 flat timing and the fingerprint |
