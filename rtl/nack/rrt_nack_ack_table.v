@@ -195,6 +195,8 @@ module rrt_nack_ack_table (
     // is marked aged until it is allocated again, and an age event in stage C
     // flushes only an aged entry. The request itself is only a hint, so an
     // entry that was flushed and allocated again meanwhile is left alone.
+    // The entry read while a request waits may change before the grant, so
+    // the grant drops that read and the scan reads the entry again.
     reg  [3:0]  scan_index;
     reg  [3:0]  scanned_index;
     reg         scanned_valid;
@@ -216,6 +218,8 @@ module rrt_nack_ack_table (
             scanned_valid <= |(scan_select & entry_valid & ~allocate);
         end else if (age_grant) begin
             age_request <= 1'b0;
+            scan_index <= scanned_index;
+            scanned_valid <= 1'b0;
         end
     end
 
