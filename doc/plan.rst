@@ -64,7 +64,12 @@ a tick. Gap start times and the current time (``time_now``) are ticks and
 wrap at 65,536 ticks (8.4 ms). Durations are compared as
 ``(later - earlier) mod 65536``. Every stored duration limit is below
 8,192 ticks (1.05 ms), and the store scanner visits every word well inside
-a microsecond, so a wrapped comparison never arises in operation.
+a microsecond, so a comparison of ``time_now`` with a gap start never wraps
+in operation. A header's arrival tick, however, can lie before
+``gap_start``: the order between the two ports is free, and ``gap_start``
+may come from the other port's header or from a NAK. Where an arrival is
+compared with ``gap_start``, a difference of 32,768 or more means that the
+arrival came first.
 
 ``rx_time`` is registered at the west edge and delivered to every partition
 as ``time_now`` after exactly two register stages, so all partitions see
@@ -292,13 +297,16 @@ The timer word follows these rules, in the same M cycle as the merge.
   ranges remain keeps ``gap_start`` and ``nak_sent`` unchanged, so the
   timer still measures the hole from its first opening.
 - Advance to the next hole. An in-order header that absorbs the first range
-  while other ranges remain restarts the timer: ``gap_start = arrival`` and
-  ``nak_sent`` is cleared.
+  while other ranges remain restarts the timer: ``nak_sent`` is cleared and
+  ``gap_start = arrival``, unless the arrival came before ``gap_start``,
+  which then stays as it is.
 - Closing. An in-order header that leaves no range while a gap is open
   closes it (``gap_open`` and ``nak_sent`` clear). If ``nak_sent`` was clear,
-  the fill time ``f = min((arrival - gap_start) mod 65536, 8191)`` updates
-  the reorder time: ``reorder + ((f - reorder) >>> 3)`` in signed
-  arithmetic, then clamped to ``[REORDER_MIN, REORDER_MAX]``. A fill time
+  the fill time ``f`` updates the reorder time:
+  ``reorder + ((f - reorder) >>> 3)`` in signed arithmetic, then clamped to
+  ``[REORDER_MIN, REORDER_MAX]``. With ``d = (arrival - gap_start) mod
+  65536``, ``f = 0`` when ``d >= 32768`` (the arrival came before
+  ``gap_start``) and ``f = min(d, 8191)`` otherwise. A fill time
   after a NAK measures a retransmission and is not used.
 - Expiry. A gap expires when ``(time_now - gap_start) mod 65536 >= limit``,
   where ``limit`` is ``reorder`` while ``nak_sent`` is clear and

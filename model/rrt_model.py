@@ -246,10 +246,14 @@ def open_gap(timer, arrival):
     return replace(timer, gap_open=True, nak_sent=False, gap_start=arrival)
 
 
+def arrival_before(timer, arrival):
+    return (arrival - timer.gap_start) % TICK_MOD >= TICK_MOD // 2
+
+
 def close_gap(timer, arrival, cfg):
     reorder = timer.reorder
     if not timer.nak_sent:
-        fill = min((arrival - timer.gap_start) % TICK_MOD, FILL_LIMIT)
+        fill = 0 if arrival_before(timer, arrival) else min((arrival - timer.gap_start) % TICK_MOD, FILL_LIMIT)
         # Python >> floors, which is the arithmetic shift of the signed difference
         reorder = clamp(reorder + ((fill - reorder) >> 3), cfg.reorder_min, cfg.reorder_max)
     return replace(timer, gap_open=False, nak_sent=False, reorder=reorder)
@@ -265,7 +269,8 @@ def advance(context, ack_req, arrival, cfg):
     interval = replace(interval, epsn=(interval.epsn + step) % PSN_MOD, ranges=remaining)
 
     if remaining and absorbed:
-        timer = replace(timer, gap_start=arrival, nak_sent=False)
+        start = timer.gap_start if arrival_before(timer, arrival) else arrival
+        timer = replace(timer, gap_start=start, nak_sent=False)
     elif not remaining and timer.gap_open:
         timer = close_gap(timer, arrival, cfg)
 

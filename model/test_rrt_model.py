@@ -310,10 +310,19 @@ def test_absorb_closes_gap():
     (10, 0, 0, 8),
     (8, 0, 0, 8),
     (790, 0, 8191, 800),
+    (400, 100, 98, 350),
+    (78, 100, 100 + 32767, 800),
+    (78, 100, 100 + 32768, 68),
 ])
 def test_reorder_average(reorder, gap_start, arrival, expected):
     start = context(0, [(1, 1)], reorder=reorder, gap_start=gap_start)
     assert merge(start, 0, arrival=arrival).context.timer.reorder == expected
+
+
+def test_restart_keeps_later_gap_start():
+    start = context(100, [(1, 2), (5, 5)], gap_start=60)
+    assert merge(start, 100, arrival=58).context.timer.gap_start == 60
+    assert merge(start, 100, arrival=61).context.timer.gap_start == 61
 
 
 def test_no_update_after_nak():

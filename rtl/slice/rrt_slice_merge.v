@@ -223,14 +223,19 @@ module rrt_slice_merge (
 
     // FILL TIME AVERAGE
     // reorder + ((f - reorder) >>> 3) is (7 * reorder + f) >> 3, so one
-    // adder forms it for both the raw and the saturated fill time. The raw
-    // sum is exact whenever the fill time is below 8192.
-    wire        fill_saturates = (arrival - gap_start) > 16'd8191;
+    // adder forms it for the raw fill time and constant ones for a fill time
+    // of 0 or 8191. The raw sum is exact whenever the fill time is below 8192.
+    // A header from the other port can carry an arrival tick before
+    // gap_start, and the difference then has bit 15 set.
+    wire [15:0] since_start    = arrival - gap_start;
+    wire        arrival_before = since_start[15];
+    wire        fill_saturates = |since_start[14:13];
     /* verilator lint_off UNUSEDSIGNAL */
     wire [15:0] weighted_raw   = {reorder, 3'd0} + {3'b111, ~reorder} + arrival - gap_start + 16'd1;
+    wire [15:0] weighted_zero  = {reorder, 3'd0} - {3'd0, reorder};
     wire [15:0] weighted_full  = {reorder, 3'd0} + {3'd0, ~reorder};
     /* verilator lint_on UNUSEDSIGNAL */
-    wire [12:0] smoothed       = fill_saturates ? weighted_full[15:3] : weighted_raw[15:3];
+    wire [12:0] smoothed       = arrival_before ? weighted_zero[15:3] : fill_saturates ? weighted_full[15:3] : weighted_raw[15:3];
     wire [12:0] smoothed_low   = (smoothed > reorder_max) ? reorder_max : smoothed;
     wire [12:0] reorder_fill   = (smoothed < reorder_min) ? reorder_min : smoothed_low;
 
@@ -244,7 +249,8 @@ module rrt_slice_merge (
     wire timeout_nak = op_timeout & expired;
 
     // NEW TIMER
-    wire gap_start_arrival = op_header & (gap_opens | gap_restarts);
+    // A restart never moves gap_start back to an arrival before it.
+    wire gap_start_arrival = op_header & (gap_opens | (gap_restarts & ~arrival_before));
     wire gap_start_keep    = ~fixed & ~gap_start_arrival & ~timeout_nak;
     wire reorder_from_fill = op_header & gap_closes & ~nak_sent;
     wire reorder_from_nak  = timeout_nak & ~nak_sent;
