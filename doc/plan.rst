@@ -322,8 +322,10 @@ Events are raised as follows.
 - An in-order header raises a coalescable ACK event when it carries AckReq
   or when it absorbs a range. The second case covers an AckReq header that
   arrived out of order and was absorbed later.
-- An expired gap raises a NAK event. A NAK also acknowledges everything
-  before ``epsn``, so it clears ``ack_owed``.
+- An expired gap raises a NAK event. The NAK leaves ``ack_owed`` set,
+  because pacing in the NACK partition may drop it, so an owed ACK follows
+  as a timeout op of its own once the gap is no longer expired.
+  An ACK event sent from a header leaves ack_owed set; only a timeout op clears it.
 - A close command raises a close marker.
 
 ACK events need a free event slot. If no unreserved slot is free in M, the

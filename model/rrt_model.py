@@ -353,7 +353,7 @@ def timeout(context, time_now, cfg=Config()):
     timer = context.timer
     if gap_expired(timer, time_now, cfg):
         reorder = timer.reorder if timer.nak_sent else min(2 * timer.reorder, cfg.reorder_max)
-        timer = replace(timer, nak_sent=True, ack_owed=False, gap_start=time_now, reorder=reorder)
+        timer = replace(timer, nak_sent=True, gap_start=time_now, reorder=reorder)
         return Context(context.interval, timer), EV_NAK
     if timer.ack_owed:
         return Context(context.interval, replace(timer, ack_owed=False)), EV_ACK

@@ -370,9 +370,13 @@ def test_owed_ack_timeout():
     assert event_type == EV_ACK
     assert not state.timer.ack_owed
 
+    # Pacing may drop the NAK, so the owed ACK follows it
     gap = context(40, [(2, 2)], ack_owed=True, gap_start=0)
     state, event_type = timeout(gap, 78)
     assert event_type == EV_NAK
+    assert state.timer.ack_owed
+    state, event_type = timeout(state, 79)
+    assert event_type == EV_ACK
     assert not state.timer.ack_owed
 
 

@@ -323,7 +323,10 @@ begin
     push_event(EV_NAK, context.epsn);
     context.nak_sent := true;
     context.expired := false;
-    context.ack_owed := false;
+    -- Pacing may drop the NAK, so the owed ACK still follows.
+    if context.ack_owed then
+      timeout_op := true;
+    end;
   elsif context.open & context.ack_owed then
     push_event(EV_ACK, context.epsn);
     context.ack_owed := false;

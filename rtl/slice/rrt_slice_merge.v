@@ -258,7 +258,8 @@ module rrt_slice_merge (
 
     wire        gap_open_next  = ~fixed & ((gap_open | gap_start_arrival) & ~(op_header & gap_closes));
     wire        nak_sent_next  = ~fixed & ((nak_sent & ~(op_header & (gap_opens | gap_restarts | gap_closes))) | timeout_nak);
-    wire        ack_owed_next  = ~fixed & ((ack_owed & ~(op_timeout & (expired | owed_ack_sent))) | (op_header & ack_owed_h));
+    // Pacing may drop the NAK, so only the owed ACK itself clears ack_owed
+    wire        ack_owed_next  = ~fixed & ((ack_owed & ~(op_timeout & owed_ack_sent)) | (op_header & ack_owed_h));
     wire [12:0] reorder_next   = ({13{reorder_keep}} & reorder)
                                | ({13{op_open}} & reorder_init)
                                | ({13{reorder_from_fill}} & reorder_fill)
