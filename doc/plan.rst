@@ -328,8 +328,9 @@ Events are raised as follows.
   An ACK event sent from a header leaves ack_owed set; only a timeout op clears it.
 - A close command raises a close marker.
 
-ACK events need a free event slot. If no unreserved slot is free in M, the
-ACK event is not sent and ``ack_owed`` is set instead; the scanners turn an
+ACK events need a free event slot. If M finds no unreserved slot that it
+may claim (see Event slots), the ACK event is not sent and ``ack_owed`` is
+set instead; the scanners turn an
 owed ACK into a timeout op later, which sends a coalescable ACK with the
 live ``epsn - 1``. No ACK is dropped and no NAK is lost.
 
@@ -347,14 +348,14 @@ the head of each model lists what it leaves out.
   received, that no event of a closed connection reaches the reopened one,
   and that the tracker alone makes progress except where the requester's
   own timeout is the only remedy. It finished with 13.2 million states in
-  123 s.
+  82 s.
 - The slice pipeline model runs Q, L, F, M and E cycle by cycle with two
   cache entries, three connections in two banks, the eviction buffer, both
   scanners and two event slots. It checks that every context has exactly
   one live copy, that a fill sees the last write of its connection, issue
   order, that a timeout op never finds the event queue full at E, that ACK
   events never take a reserved slot, and that no miss waits for a buffer
-  that cannot drain. It finished with 4.2 million states in 145 s.
+  that cannot drain. It finished with 4.4 million states in 108 s.
 
 What the models found and what was decided:
 
@@ -366,8 +367,8 @@ What the models found and what was decided:
   The merge vectors replay this case.
 - The plan did not say which of a reservation in Q and a claim in M gets
   the last free event slot in one cycle. The rule is now stated under Event
-  slots; both orders pass the model as long as only one of them can take the
-  slot.
+  slots, and the pipeline model follows it; any order passes the model as
+  long as only one of them can take the slot.
 - The eviction buffer bypass and the miss stall protect against the same
   stale fill; the model passes with either one removed and fails with both
   removed. The RTL keeps both, and its unit bench reaches the bypass, so
@@ -440,9 +441,13 @@ pipeline slot and nothing else.
 
 The store scanner visits each word at least once in every 512 cycles while
 headers leave the banks idle at least half the time, and the cache scanner
-visits each entry once every ``CACHE_ENTRIES`` cycles. An expired gap on a
-lightly loaded slice therefore raises its NAK within about 600 cycles
-(0.7 us, six ticks) of its expiry.
+visits each entry once every ``CACHE_ENTRIES`` cycles. A found op leaves Q
+at most 16 cycles after it was found, plus its wait for an event slot,
+which is bounded under Event slots at any header load. An expired gap that
+the scanners reach with the timeout slot empty therefore raises its NAK
+within about 600 cycles (0.7 us, six ticks) of its expiry while the NACK
+partition returns event credits. Every op that takes the timeout slot ahead
+of it adds at most 16 cycles and its own wait for a slot.
 
 Event slots
 ~~~~~~~~~~~
@@ -452,8 +457,22 @@ partition (8 after reset), returned one at a time on ``ev_credit``. Timeout
 ops and close commands reserve a slot when they leave Q and wait in Q while
 no unreserved slot is free. ACK events of headers claim an unreserved slot
 in M, or set ``ack_owed``. A reservation in Q and a claim in M can meet on
-the last free slot in one cycle, so while M holds a header a reservation
-needs two free slots, and the claim in M always wins.
+the last free slot in one cycle, and the rule is:
+
+- While a timeout op that has waited 16 cycles, or a close, waits in Q, a
+  header in M never claims the last free slot. Its ACK event sets
+  ``ack_owed`` and counts in ``CNT_ACK_OWED``.
+- Otherwise the claim in M wins, so while M holds a header a reservation
+  needs two free slots.
+
+Headers never wait for a slot, so intake goes on at full rate while the
+event queue stays full during a long TX stall, and their ACKs are owed.
+Headers claim no slot that a waiting op needs, so the op takes the first
+slot that is free or comes back, whatever the header load. It leaves Q at
+most 8 cycles after the ``ev_credit`` pulse that returns the slot, or after
+it became urgent if a slot was already free, and 2 cycles after the pulse
+when L accepts an op and no command goes first. A close is urgent as soon
+as it waits in the command slot.
 
 Commands
 ~~~~~~~~

@@ -18,7 +18,6 @@ const
   CONNECTIONS   : 3;      -- local 0 and 2 in bank 0, local 1 in bank 1
   EVENT_SLOTS   : 2;
   COMMANDS      : 0;      -- 1 adds close commands on local 0
-  RESERVE_FIRST : true;   -- a reservation in Q is counted before a claim in M of the same cycle
 
 type
   entry_t  : 0..ENTRIES-1;
@@ -127,7 +126,7 @@ ruleset arrival : 0..2*CONNECTIONS+COMMANDS; drain : boolean; waited : boolean; 
     (drain -> occupancy > 0)
     & (arrival > 0 & arrival <= 2*CONNECTIONS -> !port_queue[(arrival - 1) / CONNECTIONS].valid)
     & (arrival > 2*CONNECTIONS -> !command_busy)
-    & (waited -> timeout_slot.valid & (port_queue[0].valid | port_queue[1].valid))
+    & (waited -> timeout_slot.valid)
     & (scan > 0 -> !timeout_slot.valid & scan_sees_owed(scan - 1))
   ==>
   var l_hit      : 0..ENTRIES;
@@ -138,6 +137,8 @@ ruleset arrival : 0..2*CONNECTIONS+COMMANDS; drain : boolean; waited : boolean; 
   var writeback  : boolean;
   var wb_bank    : 0..2;          -- 2 when no write-back in this cycle
   var base_free  : slots_t;
+  var yield      : boolean;
+  var reserve_ok : boolean;
   var pick       : 0..4;          -- command, timeout op, port 0, port 1
   var claim_free : boolean;
   var bypass     : boolean;
@@ -179,11 +180,19 @@ ruleset arrival : 0..2*CONNECTIONS+COMMANDS; drain : boolean; waited : boolean; 
 
     -- ARBITER
     base_free := occupancy + taken >= EVENT_SLOTS ? 0 : EVENT_SLOTS - occupancy - taken;
+
+    -- A header in M leaves the last slot to an urgent timeout op or a close,
+    -- and otherwise a reservation needs two slots while M holds a header.
+    yield := timeout_slot.valid & waited | command_slot.valid;
+    claim_free := base_free > 1 | base_free = 1 & !yield;
+    reserve_ok := base_free > 1
+                | base_free = 1 & !(m_op.valid & (m_op.source = SRC_PORT0 | m_op.source = SRC_PORT1) & claim_free);
+
     pick := 0;
     if !l_op.valid | l_hit != ENTRIES then
-      if command_slot.valid & base_free > 0 then
+      if command_slot.valid & reserve_ok then
         pick := 1;
-      elsif timeout_slot.valid & base_free > 0
+      elsif timeout_slot.valid & reserve_ok
             & (waited | !port_queue[0].valid & !port_queue[1].valid) then
         pick := 2;
       elsif port_queue[round_robin].valid then
@@ -212,13 +221,6 @@ ruleset arrival : 0..2*CONNECTIONS+COMMANDS; drain : boolean; waited : boolean; 
       if m_op.source = SRC_PORT0 then
         assert m_op.seq = m_seq "header out of issue order";
         m_seq := 1 - m_seq;
-      end;
-
-      -- Q counts its reservation before M looks for a free slot.
-      if RESERVE_FIRST & (pick = 1 | pick = 2) then
-        claim_free := base_free > 1;
-      else
-        claim_free := base_free > 0;
       end;
 
       switch m_op.source

@@ -245,10 +245,17 @@ module rrt_slice #(
     wire m_header_claims = m_valid & m_op[OP_HEADER] & slot_claim;
     wire m_releases      = m_valid & m_op[OP_TIMEOUT] & slot_release;
     wire m_holds_header  = m_valid & m_op[OP_HEADER];
+    wire command_close   = command_op == CMD_CLOSE;
+
+    // Headers at full rate would take every slot as it returns, so while an
+    // urgent timeout op or a close waits, a header in M leaves it the last
+    // slot and its ACK sets ack_owed.
+    wire reserve_waiting = (timeout_valid & timeout_urgent) | (command_valid & command_close);
+    wire claim_free      = (event_slots > 4'd1) | ((event_slots == 4'd1) & ~reserve_waiting);
 
     // A header in M may take the last slot in this cycle, so a reservation
     // then needs two.
-    wire reserve_ok = (event_slots > 4'd1) | ((event_slots == 4'd1) & ~m_holds_header);
+    wire reserve_ok = (event_slots > 4'd1) | ((event_slots == 4'd1) & ~(m_holds_header & claim_free));
 
     // ARBITER
     reg  rr_port;                  // port served first when both are ready
@@ -256,7 +263,6 @@ module rrt_slice #(
     wire l_accept = init_done & (~l_valid | l_hit);
 
     wire header_ready  = head0_valid | head1_valid;
-    wire command_close = command_op == CMD_CLOSE;
     wire pick1         = head1_valid & (~head0_valid | rr_port);
 
     assign command_go = l_accept & command_valid & (~command_close | reserve_ok);
@@ -536,7 +542,7 @@ module rrt_slice #(
         .reorder_max   (reorder_max),
         .reorder_half  (reorder_half),
         .nak_retry     (nak_retry),
-        .slot_free     (event_slots != 4'd0),
+        .slot_free     (claim_free),
         .interval_next (interval_next),
         .timer_next    (timer_next),
         .kind          (kind),
