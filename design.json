@@ -57,8 +57,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
-      "+test=misses",
+      "+test=latency,misses",
       "+test=reorder",
       "+test=timeout",
       "+test=acks",
@@ -67,7 +66,8 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=stress +seed=1",
-      "+test=stress +seed=2"
+      "+test=stress +seed=2",
+      "+test=slot_starvation,paced_owed_ack,early_fill,ack_age"
     ],
     "timescale": "1ns/1ps"
   },

@@ -53,8 +53,7 @@
     "instance": "dut.u_slice_0",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
-      "+test=misses",
+      "+test=latency,misses",
       "+test=reorder",
       "+test=timeout",
       "+test=acks",
@@ -63,7 +62,8 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=stress +seed=1",
-      "+test=stress +seed=2"
+      "+test=stress +seed=2",
+      "+test=slot_starvation,paced_owed_ack,early_fill,ack_age"
     ]
   },
   "spec": "doc/plan.rst",

@@ -10,8 +10,7 @@ import sys
 
 RUNS = [
     "+test=workload",
-    "+test=latency",
-    "+test=misses",
+    "+test=latency,misses",
     "+test=reorder",
     "+test=timeout",
     "+test=acks",
@@ -21,6 +20,7 @@ RUNS = [
     "+test=fabric_reset",
     "+test=stress +seed=1",
     "+test=stress +seed=2",
+    "+test=slot_starvation,paced_owed_ack,early_fill,ack_age",
 ]
 BENCH_FILES = sorted(glob.glob("tb/rrt_tb*.sv"))
 BENCH_DATA = ["tests/cases/merge_opens.hex", "tests/cases/merge_vectors.hex"]

@@ -63,6 +63,8 @@ module rrt_tb;
   // Scanning raises a NAK within about 600 cycles of its expiry, and the margin covers the event and descriptor path
   localparam int NAK_WINDOW  = 800;
   localparam int ACK_WINDOW  = 300;
+  // Bound on a timeout op or close waiting for an event slot under full header load, five times the scanning bound
+  localparam int STARVE_WINDOW = 3000;
   localparam longint INIT_CYCLES = 256;
   localparam longint MAX_LATENCY = 12;
   localparam int CROWD_PER_SLICE = 48;
@@ -73,6 +75,7 @@ module rrt_tb;
     bit [7:0]  opcode;
     bit        ack_req;
     bit [1:0]  miss;
+    bit [15:0] early_ns;   // arrival time this far behind the time input
     bit        want_valid;
     bit [1:0]  want_kind;
     bit [2:0]  want_ranges;
@@ -244,9 +247,13 @@ module rrt_tb;
   // RUN CONTROL
 
   string  test_name = "";
+  string  test_list = "";
+  string  test_names [$];
+  bit     chained = 1'b0;
   int     seed = 1;
   int     errors = 0;
   longint watchdog_cycles = 200000;
+  longint test_start_cycle = 0;
   bit     monitor_on = 1'b0;
 
   // RANDOM NUMBERS
@@ -296,6 +303,7 @@ module rrt_tb;
   int        gen_mode = GEN_RANDOM;
   bit        gen_on [2];
   bit        gen_new = 1'b1;
+  int        gen_offer_percent = 100;
   int        gen_ack_percent = 0;
   int        gen_swap_percent = 0;
   int        gen_duplicate_percent = 0;
@@ -370,7 +378,8 @@ module rrt_tb;
 
     static function automatic void fail(string why);
       errors++;
-      $display("BENCH FAIL %s (core cycle %0d)", why, cycle);
+      if (chained) $display("BENCH FAIL %s: %s (core cycle %0d)", test_name, why, cycle);
+      else $display("BENCH FAIL %s (core cycle %0d)", why, cycle);
       if (errors >= 20) begin
         $display("BENCH FAIL stopping after %0d errors", errors);
         $finish;
@@ -500,6 +509,9 @@ module rrt_tb;
       elapsed = arrival - ctx_gap_start[conn];
       fill = int'(elapsed);
       if (fill > 8191) fill = 8191;
+
+      // an arrival in a tick before the gap's start fills it at once
+      if (elapsed[15]) fill = 0;
       updated = ctx_reorder[conn] + ((fill - ctx_reorder[conn]) >>> 3);
       if (updated < cfg_reorder_min) updated = cfg_reorder_min;
       if (updated > cfg_reorder_max) updated = cfg_reorder_max;
@@ -703,6 +715,7 @@ module rrt_tb;
       h = '0;
       h.opcode = OPCODE_RC;
       h.miss = MISS_POLICY;
+      if (gen_offer_percent < 100 && !roll(gen_offer_percent)) return 1'b0;
 
       while (retransmit_queue[port].size() > 0) begin
         entry = retransmit_queue[port].pop_front();
@@ -1388,6 +1401,7 @@ module rrt_tb;
 
     static function automatic void gen_quiet();
       gen_mode = GEN_RANDOM;
+      gen_offer_percent = 100;
       gen_ack_percent = 0;
       gen_swap_percent = 0;
       gen_duplicate_percent = 0;
@@ -3043,6 +3057,342 @@ module rrt_tb;
       check_counters(1'b0, 1'b0);
     endtask
 
+    // TEST SLOT STARVATION
+
+    // Slice 1 takes an AckReq header in almost every cycle, each raising an
+    // ACK event, while a timeout op and then a close wait for an event slot
+    static task automatic run_slot_starvation();
+      int        x;
+      int        y;
+      int        z;
+      int        idle;
+      int        start;
+      int        mark;
+      int        late;
+      longint    load_cycle;
+      longint    load_count;
+      longint    expiry_cycle;
+      longint    nak_cycle;
+      longint    close_cycle;
+      longint    rate;
+      bit [23:0] before_y;
+      bit [23:0] before_z;
+      bit [31:0] status;
+      bit [31:0] owed;
+      watchdog_cycles = 40000;
+      time_step_ns = 0;
+      reg_write(REG_REORDER_INIT, 32'd6);
+      reg_write(REG_REORDER_MIN, 32'd1);
+      reg_write(REG_REORDER_MAX, 32'd8000);
+      reg_write(REG_NAK_RETRY, 32'd8000);
+      reg_write(REG_NAK_PACE, 32'd0);
+      reg_write(REG_ACK_COUNT, 32'd1);
+      reg_write(REG_ACK_AGE, 32'd2);
+      x = 1 + 4 * 320;
+      y = 1 + 4 * 321;
+      z = 1 + 4 * 322;
+      idle = 1 + 4 * 323;
+      open_conn(x, 24'd100, 0);
+      open_conn(y, 24'd0, 0);
+      open_conn(z, 24'd0, 1);
+      open_conn(idle, 24'd0, 0);
+      wait_cmd_idle();
+      clear_counters();
+
+      // the gap opens, then 1.2 headers per cycle are offered to slice 1
+      goto_tick(2000);
+      start = cur_tick();
+      expect_header(x, 24'd101, 1'b0, KIND_OUTOFORDER, 1, 1'b1);
+      wait_drain(2000);
+      port_conns[0].push_back(y);
+      port_conns[1].push_back(z);
+      gen_quiet();
+      gen_offer_percent = 60;
+      gen_ack_percent = 100;
+      gen_on[0] = 1'b1;
+      gen_on[1] = 1'b1;
+      repeat (200) @(posedge clk_core);
+      load_cycle = cycle;
+      load_count = count_accepted[0] + count_accepted[1];
+
+      // expiry under load
+      mark = descriptor_log.size();
+      goto_tick(start + cfg_reorder_init);
+      expiry_cycle = cycle;
+      nak_cycle = -1;
+      while (nak_cycle < 0 && cycle - expiry_cycle < STARVE_WINDOW) begin
+        @(posedge clk_core);
+        for (; mark < descriptor_log.size(); mark++) begin
+          if (int'(descriptor_log[mark].data[34:24]) == x && descriptor_log[mark].data[35]) nak_cycle = longint'(descriptor_log[mark].cycle);
+        end
+      end
+      if (nak_cycle < 0)
+        fail($sformatf("no NAK for conn %0d within %0d cycles of its gap's expiry while slice 1 takes a header in almost every cycle",
+                       x, STARVE_WINDOW));
+      else note($sformatf("NAK for conn %0d %0d cycles after its gap expired, under full load", x, nak_cycle - expiry_cycle));
+      model_expire(x, 16'(start + cfg_reorder_init));
+      pace_sent[x] = 1'b1;
+      pace_last[x] = 15'(start + cfg_reorder_init);
+
+      // close of an idle connection of the slice under the same load
+      before_y = ctx_epsn[y];
+      before_z = ctx_epsn[z];
+      cmd_start(OP_CLOSE, idle);
+      model_close_start(idle);
+      close_cycle = cycle;
+      status = 32'h2;
+      while (status[1] && cycle - close_cycle < STARVE_WINDOW) reg_read(REG_STATUS, status);
+      if (status[1]) fail($sformatf("close of conn %0d: STATUS.cmd_busy still set %0d cycles after the CMD write, under full load", idle, cycle - close_cycle));
+      else note($sformatf("close of conn %0d done %0d cycles after the CMD write, under full load", idle, cycle - close_cycle));
+
+      // AckReq headers taken before the close are acknowledged while the load lasts
+      repeat (STARVE_WINDOW) @(posedge clk_core);
+      late = 0;
+      foreach (req_list[y][i]) if (psn_after(before_y, req_list[y][i])) late++;
+      foreach (req_list[z][i]) if (psn_after(before_z, req_list[z][i])) late++;
+      if (late != 0)
+        fail($sformatf("%0d AckReq PSNs of conns %0d and %0d taken before the close still unacknowledged %0d cycles on, under full load",
+                       late, y, z, cycle - close_cycle));
+      rate = (count_accepted[0] + count_accepted[1] - load_count) * 1000 / (cycle - load_cycle);
+      if (rate < 900) fail($sformatf("slice 1 took only %0d headers per 1,000 cycles, too few to load its event slots", rate));
+      else note($sformatf("slice 1 took %0d headers per 1,000 cycles", rate));
+
+      gen_on[0] = 1'b0;
+      gen_on[1] = 1'b0;
+      wait_drain(4000);
+      reg_read(REG_CNT_ACK_OWED, owed);
+      note($sformatf("%0d ACK events owed under load", owed));
+      if (status[1]) wait_cmd_idle();
+      model_close_done(idle);
+      repeat (NAK_WINDOW) @(posedge clk_core);
+      send_wait(x, 24'd100, 1'b0);
+      flush_acks();
+      check_counters(1'b0, 1'b0);
+    endtask
+
+    // TEST PACED OWED ACK
+
+    // An AckReq header finds no event slot, so its ACK is owed, and the next
+    // NAK of its connection, which would acknowledge it, is held back by pacing
+    static task automatic run_paced_owed_ack();
+      int        x;
+      int        other;
+      int        start;
+      int        mark;
+      bit        owed_psn_left;
+      bit [23:0] e;
+      bit [31:0] owed_before;
+      bit [31:0] owed_after;
+      watchdog_cycles = 40000;
+      time_step_ns = 0;
+      reg_write(REG_NAK_PACE, 32'd400);
+      reg_write(REG_REORDER_INIT, 32'd3);
+      reg_write(REG_REORDER_MIN, 32'd3);
+      reg_write(REG_REORDER_MAX, 32'd3);
+      reg_write(REG_NAK_RETRY, 32'd4000);
+      reg_write(REG_ACK_COUNT, 32'd15);
+      reg_write(REG_ACK_AGE, 32'd3);
+      x = 3 + 4 * 330;
+      other = 3 + 4 * 331;
+      e = 24'h001000;
+      open_conn(x, e, 1);
+      open_conn(other, 24'h002000, 0);
+      wait_cmd_idle();
+      clear_counters();
+      goto_tick(3000);
+
+      // a drop beyond the window opens a gap whose NAK passes pacing, and an in-order header closes it
+      start = cur_tick();
+      mark = descriptor_log.size();
+      expect_header(x, e + 24'd5000, 1'b0, KIND_DROP, 0, 1'b1);
+      wait_drain(2000);
+      goto_tick(start + 3);
+      repeat (NAK_WINDOW) @(posedge clk_core);
+      if (count_descriptors(x, 1, mark) != 1) fail($sformatf("conn %0d: %0d NAKs for the first gap, expected 1", x, count_descriptors(x, 1, mark)));
+      model_expire(x, 16'(start + 3));
+      pace_sent[x] = 1'b1;
+      pace_last[x] = 15'(start + 3);
+      expect_header(x, e, 1'b0, KIND_INORDER, 0, 1'b0);
+      wait_drain(2000);
+
+      // with tx_ready low, duplicates fill the descriptor queue and the slice's event slots
+      tx_ready_mode = READY_LOW;
+      for (int i = 0; i < 80; i++) push_header(other, ctx_epsn[other] - 24'd1, 1'b0);
+      wait_drain(4000);
+      reg_read(REG_CNT_ACK_OWED, owed_before);
+      expect_header(x, e + 24'd1, 1'b1, KIND_INORDER, 0, 1'b0);
+      wait_drain(2000);
+      reg_read(REG_CNT_ACK_OWED, owed_after);
+      if (owed_after != owed_before + 32'd1)
+        fail($sformatf("conn %0d: CNT_ACK_OWED went from %0d to %0d for an AckReq header with no event slot free, expected one more",
+                       x, owed_before, owed_after));
+
+      // a second gap expires before tx_ready rises, well inside NAK_PACE of the first NAK
+      start = cur_tick();
+      expect_header(x, e + 24'd2 + 24'd5000, 1'b0, KIND_DROP, 0, 1'b1);
+      wait_drain(2000);
+      goto_tick(start + 3);
+      repeat (NAK_WINDOW) @(posedge clk_core);
+      model_expire(x, 16'(start + 3));
+      tx_ready_mode = READY_ALWAYS;
+      wait_tx_idle();
+      expect_header(x, e + 24'd2, 1'b0, KIND_INORDER, 0, 1'b0);
+      wait_drain(2000);
+
+      // an owed ACK needs a scanner pass and then ACK_AGE ticks in the coalescing table
+      repeat (NAK_WINDOW) @(posedge clk_core);
+      tick_window(cur_tick() + cfg_ack_age + 1, ACK_WINDOW);
+      owed_psn_left = 1'b1;
+      foreach (req_list[x][i]) if (req_list[x][i] == e + 24'd1) owed_psn_left = 1'b0;
+      if (!owed_psn_left)
+        fail($sformatf("conn %0d: no ACK with PSN %06h or above and no NAK above it left after its owed ACK's NAK was held back by pacing",
+                       x, e + 24'd1));
+      else note("an owed ACK whose NAK is held back by pacing still leaves");
+      check_ack_coverage();
+      check_counters(1'b0, 1'b0);
+    endtask
+
+    // TEST EARLY FILL
+
+    // The header that fills the gap comes on the other port with an arrival
+    // time in an earlier tick than the header that opened it
+    static task automatic run_early_fill();
+      int         x;
+      int         early [2];
+      bit [127:0] interval;
+      bit [31:0]  timer;
+      header_t    h;
+      watchdog_cycles = 20000;
+      time_step_ns = 0;
+      reg_write(REG_REORDER_INIT, 32'd400);
+      reg_write(REG_REORDER_MIN, 32'd10);
+      reg_write(REG_REORDER_MAX, 32'd8000);
+      reg_write(REG_NAK_RETRY, 32'd8000);
+      reg_write(REG_NAK_PACE, 32'd0);
+      x = 2 + 4 * 340;
+      open_conn(x, 24'h003000, 0);
+      wait_cmd_idle();
+      goto_tick(5000);
+
+      // 400 + (0 - 400) / 8 = 350, then 350 + (0 - 350) / 8 = 306
+      early = '{256, 128};
+      for (int i = 0; i < 2; i++) begin
+        rx_queue[0].push_back(with_want(make_header(x, ctx_epsn[x] + 24'd1, 1'b0), KIND_OUTOFORDER, 1, 1'b1));
+        wait_drain(2000);
+        h = with_want(make_header(x, ctx_epsn[x], 1'b0), KIND_INORDER, 0, 1'b0);
+        h.early_ns = 16'(early[i]);
+        rx_queue[1].push_back(h);
+        wait_drain(2000);
+        if (ctx_reorder[x] != (i == 0 ? 350 : 306)) fail($sformatf("bench model holds reorder %0d for conn %0d", ctx_reorder[x], x));
+        query_conn(x, interval, timer);
+        if (interval != model_interval(x)) fail($sformatf("query conn %0d: interval word %032h, expected %032h", x, interval, model_interval(x)));
+        if (timer[31:30] != 2'b00 || int'(timer[28:16]) != ctx_reorder[x])
+          fail($sformatf("conn %0d: QUERY_TIMER %08h (reorder %0d) after a fill by a header %0d ns older than the gap, expected reorder %0d",
+                         x, timer, timer[28:16], early[i], ctx_reorder[x]));
+        goto_tick(cur_tick() + 1);
+      end
+      if (errors == 0) note("a header that arrived before the gap opened fills it with a fill time of 0");
+      finish_traffic(1'b1);
+      check_counters(1'b0, 1'b1);
+    endtask
+
+    // TEST ACK AGE
+
+    // Three entries come of age together. A duplicate's immediate ACK flushes
+    // the last one, and the connection's next ACK allocates a new entry at
+    // once. The pair is swept over its cycle in the tick and the cycle of the
+    // tick change, across the age scan.
+    static task automatic run_ack_age();
+      int          x;
+      int          others [2];
+      int          tick;
+      int          mark;
+      int          immediate;
+      int          fresh;
+      int          early_count;
+      int          delay;
+      int          spacing;
+      int          phase;
+      bit [23:0]   first;
+      string       early_example;
+      descriptor_t entry;
+      watchdog_cycles = 80000;
+      time_step_ns = 0;
+      reg_write(REG_ACK_AGE, 32'd1);
+      reg_write(REG_ACK_COUNT, 32'd9);
+      x = 4 * 350;
+      others = '{4 * 351 + 1, 4 * 352 + 2};
+      open_conn(x, 24'h004000, 0);
+      open_conn(others[0], 24'h005000, 1);
+      open_conn(others[1], 24'h006000, 0);
+      wait_cmd_idle();
+      clear_counters();
+      goto_tick(7000);
+      early_count = 0;
+      early_example = "";
+
+      for (int run = 0; run < 64; run++) begin
+        delay = run % 4;
+        spacing = (run / 4) % 2;
+        phase = run / 8;
+        tick = cur_tick();
+        first = ctx_epsn[x];
+        foreach (others[k]) send_wait(others[k], ctx_epsn[others[k]], 1'b1);
+        send_wait(x, first, 1'b1);
+        repeat (50) @(posedge clk_core);
+        mark = descriptor_log.size();
+
+        // next tick, then the duplicate and the in-order AckReq header
+        while (cycle % 8 != longint'(phase)) @(posedge clk_core);
+        @(negedge clk_core);
+        time_jump_ns = 128;
+        while (pin_rx_time[22:7] != 16'(tick + 1)) @(posedge clk_core);
+        repeat (delay) @(posedge clk_core);
+        push_header(x, first, 1'b0);
+        repeat (spacing) @(posedge clk_core);
+        push_header(x, first + 24'd1, 1'b1);
+        wait_drain(2000);
+        repeat (ACK_WINDOW) @(posedge clk_core);
+
+        immediate = 0;
+        fresh = 0;
+        for (int i = mark; i < descriptor_log.size(); i++) begin
+          entry = descriptor_log[i];
+          if (int'(entry.data[34:24]) != x) continue;
+          if (entry.data[23:0] == first && entry.data[36]) immediate++;
+          if (entry.data[23:0] == first + 24'd1) begin
+            fresh++;
+            if (early_count == 0)
+              early_example = $sformatf("first %016h (merged %0d, stamp %0d, entry allocated in tick %0d)",
+                                     entry.data, entry.data[44:37], entry.data[60:45], tick + 1);
+          end
+        end
+        if (immediate != 1) fail($sformatf("run %0d: %0d immediate ACKs for PSN %06h, expected 1", run, immediate, first));
+        if (fresh != 0) early_count++;
+
+        // the new entry comes of age one tick on
+        goto_tick(tick + 2);
+        repeat (ACK_WINDOW) @(posedge clk_core);
+        if (fresh == 0) begin
+          for (int i = mark; i < descriptor_log.size(); i++) begin
+            entry = descriptor_log[i];
+            if (int'(entry.data[34:24]) == x && entry.data[23:0] == first + 24'd1) begin
+              fresh++;
+              if (entry.data[36:35] != 2'b00 || entry.data[44:37] != 8'd1 || entry.data[60:45] != 16'(tick + 2))
+                fail($sformatf("run %0d: aged ACK %016h, expected merged 1 and stamp %0d", run, entry.data, tick + 2));
+            end
+          end
+          if (fresh != 1) fail($sformatf("run %0d: %0d ACKs for PSN %06h once its entry was ACK_AGE old, expected 1", run, fresh, first + 24'd1));
+        end
+      end
+      if (early_count != 0)
+        fail($sformatf("in %0d of 64 runs the entry allocated just after the immediate ACK left before it was ACK_AGE (1) tick old; %s",
+                       early_count, early_example));
+      else note("an entry allocated just after an immediate ACK's flush stays until it is ACK_AGE old");
+      flush_acks();
+      check_counters(1'b0, 1'b1);
+    endtask
+
     // STARTUP
 
     static task automatic boot();
@@ -3056,12 +3406,69 @@ module rrt_tb;
       wait_ready(2000);
     endtask
 
+    static function automatic void split_tests(string list, output string names [$]);
+      string name;
+      names.delete();
+      name = "";
+      for (int i = 0; i < list.len(); i++) begin
+        if (list[i] == ",") begin
+          names.push_back(name);
+          name = "";
+        end else begin
+          name = {name, string'(list[i])};
+        end
+      end
+      names.push_back(name);
+    endfunction
+
+    // Traffic drains, then a core reset closes every connection and restores the registers
+    static task automatic restart();
+      gen_on[0] = 1'b0;
+      gen_on[1] = 1'b0;
+      vd_ready_mode = READY_ALWAYS;
+      tx_ready_mode = READY_ALWAYS;
+      wait_drain(20000);
+      wait_tx_idle();
+      pulse_core_reset(4);
+      wait_ready(4000);
+      gen_quiet();
+      port_conns[0].delete();
+      port_conns[1].delete();
+      closed_conns[0].delete();
+      closed_conns[1].delete();
+      time_step_ns = 0;
+      miss_policy = POLICY_NONE;
+      measure_latency = 1'b0;
+      test_start_cycle = cycle;
+    endtask
+
+    static task automatic run_test(string name);
+      case (name)
+        "workload":        run_workload();
+        "latency":         run_latency();
+        "misses":          run_misses();
+        "reorder":         run_reorder();
+        "timeout":         run_timeout();
+        "acks":            run_acks();
+        "backpressure":    run_backpressure();
+        "registers":       run_registers();
+        "core_reset":      run_core_reset();
+        "fabric_reset":    run_fabric_reset();
+        "stress":          run_stress();
+        "slot_starvation": run_slot_starvation();
+        "paced_owed_ack":  run_paced_owed_ack();
+        "early_fill":      run_early_fill();
+        "ack_age":         run_ack_age();
+        default:           fail($sformatf("unknown test %s", name));
+      endcase
+    endtask
+
   endclass
 
   // WATCHDOG
 
   always @(posedge clk_core) begin
-    if (cycle > watchdog_cycles) begin
+    if (cycle - test_start_cycle > watchdog_cycles) begin
       bench::fail($sformatf("watchdog: test %s still running after %0d core cycles", test_name, watchdog_cycles));
       $finish;
     end
@@ -3117,7 +3524,7 @@ module rrt_tb;
           rx_holding[p] = bench::gen_header(p, rx_cur[p]);
         end
         if (rx_holding[p]) begin
-          rx_arrival[p] = time_ns[31:0];
+          rx_arrival[p] = time_ns[31:0] - 32'(rx_cur[p].early_ns);
           rx_hdr[p] <= {rx_arrival[p], 20'd0, rx_cur[p].ack_req, rx_cur[p].opcode, rx_cur[p].psn, rx_cur[p].conn};
         end
       end
@@ -3178,27 +3585,21 @@ module rrt_tb;
     end
     bench::model_core_reset();
 
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("test=%s", test_list)) test_list = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     rng = rng ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
     if (rng == 64'd0) rng = 64'd1;
-    $display("test %s seed %0d core period %0.4f ns", test_name, seed, period_ns);
+    $display("test %s seed %0d core period %0.4f ns", test_list, seed, period_ns);
 
+    // tests separated by commas run in turn, with a core reset between them
+    bench::split_tests(test_list, test_names);
+    chained = test_names.size() > 1;
     bench::boot();
-    case (test_name)
-      "workload":     bench::run_workload();
-      "latency":      bench::run_latency();
-      "misses":       bench::run_misses();
-      "reorder":      bench::run_reorder();
-      "timeout":      bench::run_timeout();
-      "acks":         bench::run_acks();
-      "backpressure": bench::run_backpressure();
-      "registers":    bench::run_registers();
-      "core_reset":   bench::run_core_reset();
-      "fabric_reset": bench::run_fabric_reset();
-      "stress":       bench::run_stress();
-      default:        bench::fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (test_names[i]) begin
+      if (i > 0) bench::restart();
+      test_name = test_names[i];
+      bench::run_test(test_name);
+    end
 
     bench::note($sformatf("%0d verdicts and %0d descriptors checked", total_verdicts, total_descs));
     $display("FIGURE cycles %0d", cycle);
