@@ -324,8 +324,9 @@ Events are raised as follows.
   arrived out of order and was absorbed later.
 - An expired gap raises a NAK event. The NAK leaves ``ack_owed`` set,
   because pacing in the NACK partition may drop it, so an owed ACK follows
-  as a timeout op of its own once the gap is no longer expired.
-  An ACK event sent from a header leaves ack_owed set; only a timeout op clears it.
+  as a timeout op of its own once the gap is no longer expired. An ACK
+  event sent from a header leaves ``ack_owed`` set; only a timeout op
+  clears it.
 - A close command raises a close marker.
 
 ACK events need a free event slot. If M finds no unreserved slot that it
@@ -851,13 +852,12 @@ measured on the A0 routed database before A0 is frozen.
 RTL freeze
 ----------
 
-The RTL is frozen at commit a705d8c, the last commit that changed it. The
-routed partitions (runs nack-r3 and slice-r2) and the top through global
-route (run top-r1) found no fault that needs an RTL change. Coverage then
-stood at 100% of lines and branches at every level, and coverage runs in
-CI. From here on an RTL
-change needs a reason from a report, a review finding or a failing test,
-and that reason goes into its commit message.
+The RTL is frozen at commit e3153aa, the last commit that changed it.
+Each change after layout started had a failing test behind it, which stays
+in the testbench, and every level was laid out again from the changed RTL.
+Coverage stands at 100% of lines and branches at every level, and coverage
+runs in CI. An RTL change needs a reason from a report, a review finding or
+a failing test, and that reason goes into its commit message.
 
 Partition port budgets
 ----------------------
