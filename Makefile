@@ -115,6 +115,8 @@ signoff: $(addprefix signoff-,$(SIGNOFF_LEVELS))
 	$(MAKE) --no-print-directory b0-count || failed=$$((failed + 1)); \
 	echo "=== b0 flat timing"; \
 	$(MAKE) --no-print-directory flat-timing-b0 || failed=$$((failed + 1)); \
+	echo "=== b0 slew misses"; \
+	$(MAKE) --no-print-directory b0-slew-misses || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory fingerprint; \
-	echo "signoff: $$failed of $(words $(SIGNOFF_LEVELS) own-checks b0-dry-run b0-count flat-timing-b0) steps failed"; \
+	echo "signoff: $$failed of $(words $(SIGNOFF_LEVELS) own-checks b0-dry-run b0-count flat-timing-b0 b0-slew-misses) steps failed"; \
 	test $$failed -eq 0

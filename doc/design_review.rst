@@ -4,7 +4,9 @@ Gharial-RRT design review
 The plan was reviewed against the requirements before design work started,
 and a second reading of the plan added cases DR-15 to DR-19. The findings
 on release 1.0 are DR-25 to DR-30, and DR-31 to DR-34 were found in
-clean build clean-r4, a rebuild of release 1.1. Each finding
+clean build clean-r4, a rebuild of release 1.1. DR-35 to DR-38 are RTL
+defects found after layout by directed simulations at the ports, and
+DR-39 and DR-40 gaps in the project's own checks. Each finding
 below was shown with a concrete failing case. The table gives the fix that
 went into the design plan and the test or run that covers it. Bench runs are
 named by their ``+test`` argument. Every bench run and model named here
@@ -438,3 +440,57 @@ run that covers it; where that run has not yet passed, the row says so.
      - Trial on clean-r4's NACK partition database: 20 buffers placed
        with no legalizer displacement. Not yet run on a top database
        (run top-r11 did not route); open.
+   * - DR-35
+     - A slice taking ACK-raising headers at its full rate starves timeout
+       ops and closes of event slots: the claim in M took every slot that
+       came back, so an expired gap got no NAK in 30,000 cycles and a
+       close kept ``cmd_busy`` set.
+     - serious
+     - While an urgent timeout op or a close waits, a header in M leaves
+       the last free slot to it and owes its ACK. The bound is stated in
+       the design plan, section Event slots.
+     - ``test=slot_starvation`` (in the run of the four defect tests).
+   * - DR-36
+     - An owed ACK was lost when the expiry NAK that cleared ``ack_owed``
+       was dropped by pacing in the NACK partition.
+     - serious
+     - A NAK leaves ``ack_owed`` set, and a timeout op sends the owed ACK
+       (design plan, section Gap timer and events).
+     - ``test=paced_owed_ack``, the RC message model.
+   * - DR-37
+     - A gap filled by a header whose arrival tick lies before
+       ``gap_start`` took a fill time of 8,191 ticks, as the difference
+       wrapped, and raised the reorder time.
+     - serious
+     - An arrival before ``gap_start`` fills at once (fill time 0), and a
+       timer restart keeps the later ``gap_start`` (design plan, sections
+       Time and Gap timer and events).
+     - ``test=early_fill``, the reference model's unit tests.
+   * - DR-38
+     - An ACK entry allocated just after an immediate ACK flushed its
+       connection's aged entry left at age 0, as the age scan checked the
+       old entry's snapshot a second time after its grant.
+     - minor
+     - The grant drops the snapshot, and the scan reads the entry again.
+     - ``test=ack_age``. Its stimulus catches the fault in only 2 or 3 of
+       the 64 cycle alignments that it sweeps (weakness, listed in the
+       README).
+   * - DR-39
+     - The B0 top's pending slew row waived every slew item of both modes
+       at every corner, clock-tree pins included, while its reason named
+       three data pins at SS.
+     - serious
+     - The row names only the items that fail, and ``make
+       b0-slew-misses`` fails when the pins over 110 ps at SS in
+       sign-off's extraction are other than the ones listed with it, or
+       include a clock pin.
+     - ``make b0-slew-misses``, part of ``make signoff``.
+   * - DR-40
+     - The floorplan check expected the NACK partition's scan ports on its
+       west edge and the top's NACK chain ports under the west block, and
+       ran in CI on the slice alone.
+     - serious
+     - The pin rules follow the pin plan, and ``make floorplans`` checks
+       every level's placed database in the own checks.
+     - ``make floorplans``; with the old rules the NACK partition's
+       placed database failed on its four scan pins.

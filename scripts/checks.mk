@@ -1,7 +1,7 @@
 # OWN CHECKS
 # Checks that the sign-off command does not make. Each target runs every
 # level, mode or corner before it fails, and a check that cannot run fails.
-.PHONY: scan-shift xcheck flat-timing flat-timing-b0 targets floorplans b0-dry-run b0-count own-checks
+.PHONY: scan-shift xcheck flat-timing flat-timing-b0 targets floorplans b0-dry-run b0-count b0-slew-misses own-checks
 
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
@@ -160,6 +160,27 @@ b0-count:
 	    fi; \
 	done; \
 	echo "b0-count: $$failed of $(words $(CHECK_LEVELS)) levels failed"; \
+	test $$failed -eq 0
+
+# B0 TOP'S SLEW MISSES
+# The pending row of the B0 top's slew can only name whole items, so the
+# pins over the limit in sign-off's extraction at SS are held, in each
+# mode, to the pins that the row names.
+B0_SLEW_LISTED ?= eco/rrt_top_b0_slew_misses.txt
+B0_SLEW_DIR ?= build/b0/slew_misses
+b0-slew-misses:
+	@mkdir -p $(B0_SLEW_DIR); \
+	failed=0; \
+	for mode in $(FLAT_MODES); do \
+	    log=$(B0_SLEW_DIR)/$$mode.log; \
+	    env LEVEL=top MODE=$$mode BUILD_DIR=$(B0_ROOT)/rrt_top BUILD_ROOT=$(B0_ROOT) \
+	        SDC_FILE=constraints/rrt_top_$${mode}_b0.sdc SPEF=build/signoff/rrt_top_b0/parasitics/SS.spef \
+	        LISTED=$(B0_SLEW_LISTED) openroad -no_init -exit scripts/slew_misses.tcl > $$log 2>&1; \
+	    status=$$?; \
+	    grep -E '^(slew-misses|FLOW ERROR|Error)|ps \((not listed|clock pin)\)|listed but' $$log || echo "slew-misses rrt_top $$mode: no result, see $$log"; \
+	    if [ $$status -ne 0 ] || ! tail -n 1 $$log | grep -q ': PASS$$'; then failed=$$((failed + 1)); fi; \
+	done; \
+	echo "b0-slew-misses: $$failed of $(words $(FLAT_MODES)) modes failed"; \
 	test $$failed -eq 0
 
 own-checks:
