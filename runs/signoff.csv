@@ -3,51 +3,51 @@ rrt_nack,bench_cycles,7216
 rrt_nack,bench_headers_per_kcycle,2000
 rrt_nack,bench_miss_headers_per_kcycle,1333
 rrt_nack,bench_verdict_latency_cycles,11
-rrt_nack,cell_area_um2,2479.29
-rrt_nack,core_area_um2,7326.8
-rrt_nack,die_area_um2,7894.14
+rrt_nack,cell_area_um2,2485.9
+rrt_nack,core_area_um2,7314.47
+rrt_nack,die_area_um2,7881.69
 rrt_nack,excepted_endpoints,0
 rrt_nack,exceptions,2
-rrt_nack,hold_slack_ns,0.010595
+rrt_nack,hold_slack_ns,0.010061
 rrt_nack,period_ns,1.1111
-rrt_nack,power_mw,25.8087
-rrt_nack,setup_slack_ns,0.007662
-rrt_nack,synth_cells,13864
+rrt_nack,power_mw,25.7801
+rrt_nack,setup_slack_ns,0.006751
+rrt_nack,synth_cells,13781
 rrt_nack,timed_endpoints,12532
-rrt_nack,wire_length_um,107976
+rrt_nack,wire_length_um,112955
 rrt_nack_b0,bench_cycles,7216
 rrt_nack_b0,bench_headers_per_kcycle,2000
 rrt_nack_b0,bench_miss_headers_per_kcycle,1333
 rrt_nack_b0,bench_verdict_latency_cycles,11
-rrt_nack_b0,cell_area_um2,2479.8
-rrt_nack_b0,core_area_um2,7326.8
-rrt_nack_b0,die_area_um2,7894.14
-rrt_nack_b0,eco_changed_pct,0.0395391
+rrt_nack_b0,cell_area_um2,2486.05
+rrt_nack_b0,core_area_um2,7314.47
+rrt_nack_b0,die_area_um2,7881.69
+rrt_nack_b0,eco_changed_pct,0.0112284
 rrt_nack_b0,excepted_endpoints,0
 rrt_nack_b0,exceptions,2
-rrt_nack_b0,hold_slack_ns,0.005595
+rrt_nack_b0,hold_slack_ns,0.005061
 rrt_nack_b0,period_ns,1.1111
-rrt_nack_b0,power_mw,25.8089
-rrt_nack_b0,setup_slack_ns,0.001303
-rrt_nack_b0,synth_cells,13864
+rrt_nack_b0,power_mw,25.7802
+rrt_nack_b0,setup_slack_ns,-4e-06
+rrt_nack_b0,synth_cells,13781
 rrt_nack_b0,timed_endpoints,12532
-rrt_nack_b0,wire_length_um,107978
+rrt_nack_b0,wire_length_um,112956
 rrt_slice,bench_cycles,7216
 rrt_slice,bench_headers_per_kcycle,2000
 rrt_slice,bench_miss_headers_per_kcycle,1333
 rrt_slice,bench_verdict_latency_cycles,11
-rrt_slice,cell_area_um2,4274.05
-rrt_slice,core_area_um2,14156
-rrt_slice,die_area_um2,14681.8
+rrt_slice,cell_area_um2,4282.79
+rrt_slice,core_area_um2,14145.1
+rrt_slice,die_area_um2,14670.7
 rrt_slice,excepted_endpoints,0
 rrt_slice,exceptions,2
-rrt_slice,hold_slack_ns,0.010141
+rrt_slice,hold_slack_ns,0.010463
 rrt_slice,period_ns,1.1111
-rrt_slice,power_mw,33.9916
-rrt_slice,setup_slack_ns,0.005931
-rrt_slice,synth_cells,21932
+rrt_slice,power_mw,34.0062
+rrt_slice,setup_slack_ns,0.017283
+rrt_slice,synth_cells,21860
 rrt_slice,timed_endpoints,20872
-rrt_slice,wire_length_um,182638
+rrt_slice,wire_length_um,181831
 rrt_slice_b0,bench_cycles,7216
 rrt_slice_b0,bench_headers_per_kcycle,2000
 rrt_slice_b0,bench_miss_headers_per_kcycle,1333
