@@ -252,6 +252,21 @@ proc eco_before_repair {} {
     puts "ECO tx_ready: $inserted hold cells inserted on its short branches (see $report_dir/eco_tx_ready_branches.txt)"
 }
 
+# SETUP MARGIN
+# Setup repair judges the cells that it changes on placement estimates, and
+# the route and extraction after it can take back a picosecond on
+# tx_ready's long path: in clean build clean-r5 a pin swap read +0.81 ps,
+# the stage's extraction -0.3 ps and sign-off -0.004 ps. The stage's setup
+# repair therefore aims at a margin.
+set eco_setup_margin 3
+rename repair_timing b0_repair_timing_once
+proc repair_timing {args} {
+    if {"-setup" in $args} {
+        lappend args -setup_margin $::eco_setup_margin
+    }
+    return [b0_repair_timing_once {*}$args]
+}
+
 # A trial session sets tx_ready_trial and calls eco_before_repair itself.
 if {![info exists tx_ready_trial]} {
     source [file join [file dirname [info script]] .. flow eco.tcl]

@@ -19,16 +19,16 @@ rrt_nack_b0,bench_cycles,7216
 rrt_nack_b0,bench_headers_per_kcycle,2000
 rrt_nack_b0,bench_miss_headers_per_kcycle,1333
 rrt_nack_b0,bench_verdict_latency_cycles,11
-rrt_nack_b0,cell_area_um2,2486.05
+rrt_nack_b0,cell_area_um2,2486.06
 rrt_nack_b0,core_area_um2,7314.47
 rrt_nack_b0,die_area_um2,7881.69
-rrt_nack_b0,eco_changed_pct,0.0112284
+rrt_nack_b0,eco_changed_pct,0.0224568
 rrt_nack_b0,excepted_endpoints,0
 rrt_nack_b0,exceptions,2
 rrt_nack_b0,hold_slack_ns,0.005061
 rrt_nack_b0,period_ns,1.1111
 rrt_nack_b0,power_mw,25.7802
-rrt_nack_b0,setup_slack_ns,-4e-06
+rrt_nack_b0,setup_slack_ns,0.001326
 rrt_nack_b0,synth_cells,13781
 rrt_nack_b0,timed_endpoints,12532
 rrt_nack_b0,wire_length_um,112956
@@ -52,19 +52,19 @@ rrt_slice_b0,bench_cycles,7216
 rrt_slice_b0,bench_headers_per_kcycle,2000
 rrt_slice_b0,bench_miss_headers_per_kcycle,1333
 rrt_slice_b0,bench_verdict_latency_cycles,11
-rrt_slice_b0,cell_area_um2,4274.05
-rrt_slice_b0,core_area_um2,14156
-rrt_slice_b0,die_area_um2,14681.8
+rrt_slice_b0,cell_area_um2,4282.79
+rrt_slice_b0,core_area_um2,14145.1
+rrt_slice_b0,die_area_um2,14670.7
 rrt_slice_b0,eco_changed_pct,0
 rrt_slice_b0,excepted_endpoints,0
 rrt_slice_b0,exceptions,2
-rrt_slice_b0,hold_slack_ns,0.005141
+rrt_slice_b0,hold_slack_ns,0.005463
 rrt_slice_b0,period_ns,1.1111
-rrt_slice_b0,power_mw,33.9916
-rrt_slice_b0,setup_slack_ns,0.005931
-rrt_slice_b0,synth_cells,21932
+rrt_slice_b0,power_mw,34.0062
+rrt_slice_b0,setup_slack_ns,0.017283
+rrt_slice_b0,synth_cells,21860
 rrt_slice_b0,timed_endpoints,20872
-rrt_slice_b0,wire_length_um,182638
+rrt_slice_b0,wire_length_um,181831
 rrt_top,bench_cycles,7216
 rrt_top,bench_headers_per_kcycle,2000
 rrt_top,bench_miss_headers_per_kcycle,1333
