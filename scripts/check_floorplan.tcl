@@ -125,7 +125,7 @@ foreach bterm [$block getBTerms] {
     }
     set actual [pin_side $bterm]
     set bbox [$bterm getBBox]
-    set along [expr {$side in {south north} ? [microns [$bbox xMin]] : [microns [$bbox yMin]]}]
+    set along [expr {$side in {south north} ? [microns [$bbox xCenter]] : [microns [$bbox yCenter]]}]
     if {$actual ne $side} {
         incr side_errors
         if {$side_errors <= 10} {
