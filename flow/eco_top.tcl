@@ -308,4 +308,118 @@ proc eco_signoff_view_reports {} {
     unset ::env(CORNER) ::env(PATH_REPORT) ::env(PATH_PORTS)
 }
 
+# OVERLOADED CLOCK LEAVES
+# The tree stage swaps a leaf driver for a BUFx24 where its clock pins
+# read over 70 ps at SS on placement estimates, but a leaf of 100 of
+# u_rx1's port registers read 90 ps at SS once extracted (clean build
+# clean-r5), and sign-off found 84 ps at TT (limit 60) and those registers
+# 58 ps after the port registers' mean (limit 55.6). Before repair, each
+# leaf whose clock pins read over the limit at SS, extracted, is split
+# into parts of about 40 ps each by its worst slew: the clock pins are
+# ordered by their distance from the driver along the cluster's longer
+# side, the nearest part stays, and each other part gets a driver of the
+# same cell on the same input net, at the part's centre for the
+# legalizer. The leaf's old wire is taken out, since its pins have moved.
+# This edits the A0 clock tree only; B0 keeps it.
+set eco_leaf_limit 70.0
+set eco_leaf_part_slew 40.0
+
+proc eco_split_clock_leaves {} {
+    global eco_leaf_limit eco_leaf_part_slew report_dir output_stage
+    set block [ord::get_db_block]
+    set leaves [dict create]
+    set worst [dict create]
+    foreach pin [all_registers -clock_pins] {
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || $slew <= $eco_leaf_limit} continue
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        dict set leaves [$net getName] $net
+        if {![dict exists $worst [$net getName]] || $slew > [dict get $worst [$net getName]]} {
+            dict set worst [$net getName] $slew
+        }
+    }
+    set log [open $report_dir/${output_stage}_clock_leaf_splits.txt w]
+    puts $log "# clock leaves with a clock pin over $eco_leaf_limit ps at SS, extracted, split before repair"
+    set index 0
+    dict for {name net} $leaves {
+        set driver ""
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                lappend sinks $iterm
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $sinks] < 2} {
+            fail "clock leaf $name: no buffer driver or fewer than two sinks"
+        }
+        lassign [$driver getLocation] driver_x driver_y
+        set xs {}
+        set ys {}
+        foreach iterm $sinks {
+            lassign [$iterm getAvgXY] - x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+        set anchor [expr {$axis == 0 ? $driver_x : $driver_y}]
+        set keyed {}
+        foreach iterm $sinks x $xs y $ys {
+            set along [expr {$axis == 0 ? $x : $y}]
+            lappend keyed [list [expr {abs($along - $anchor)}] $iterm $x $y]
+        }
+        set keyed [lsort -real -index 0 $keyed]
+        set before_slew [dict get $worst $name]
+        set parts [expr {int(ceil($before_slew / $eco_leaf_part_slew))}]
+        set size [expr {int(ceil(double([llength $keyed]) / $parts))}]
+        set input_net [[$driver findITerm A] getNet]
+        puts $log [format "%s: driver %s (%s), %d clock pins, worst %.1f ps at SS, split in %d along %s" \
+            $name [$driver getName] [[$driver getMaster] getName] [llength $sinks] $before_slew $parts \
+            [expr {$axis == 0 ? "x" : "y"}]]
+        for {set part 1} {$part < $parts} {incr part} {
+            set moved [lrange $keyed [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+            if {![llength $moved]} break
+            set name_new eco_clock_split_$index
+            set inst [odb::dbInst_create $block [$driver getMaster] $name_new]
+            set new_net [odb::dbNet_create $block ${name_new}_net]
+            $new_net setSigType CLOCK
+            [$inst findITerm A] connect $input_net
+            [$inst findITerm Y] connect $new_net
+            foreach supply {VDD VSS} {
+                [$inst findITerm $supply] connect [$block findNet $supply]
+            }
+            set sum_x 0
+            set sum_y 0
+            foreach item $moved {
+                lassign $item - iterm x y
+                $iterm disconnect
+                $iterm connect $new_net
+                incr sum_x $x
+                incr sum_y $y
+            }
+            set x [expr {$sum_x / [llength $moved]}]
+            set y [expr {$sum_y / [llength $moved]}]
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            puts $log [format "  %s takes %d clock pins, at (%.3f, %.3f) um" \
+                $name_new [llength $moved] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+            incr index
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts $log "drivers added: $index"
+    close $log
+    puts "ECO clock leaves split over $eco_leaf_limit ps at SS: $index drivers added (see $report_dir/${output_stage}_clock_leaf_splits.txt)"
+}
+
+if {[info commands eco_before_repair] eq ""} {
+    proc eco_before_repair {} {
+        eco_split_clock_leaves
+    }
+}
+
 source [file dirname [info script]]/eco.tcl
