@@ -397,8 +397,9 @@ run that covers it; where that run has not yet passed, the row says so.
        database, with the stage's slack within a picosecond of the
        build's.
      - Clean build clean-r4 (section Where this build parts from clean
-       build clean-r3): the tree stage only; no level has been built to
-       sign-off on that flow (open).
+       build clean-r3) for the tree stage; clean build clean-r5 built
+       every level to sign-off on that flow, and its unmended partitions
+       gave clean-r4's figures at global route on another machine.
    * - DR-32
      - The partitions' ECO stage routed with the clock nets' double
        spacing rule on, the trap that the top's stage had worked round:
@@ -423,10 +424,12 @@ run that covers it; where that run has not yet passed, the row says so.
        violations after 11 passes, nearly all shorts on M6 over the
        western slices, whose views block M6. A region adjustment giving
        the spine full tracks made the router miscount the layers'
-       resources. The stage is back to release 1.1's; the placement at
-       the spine's west end is open.
+       resources. The stage is back to release 1.1's.
      - Run top-r11 (clean build clean-r4, section The top's global
-       route); open.
+       route). Clean build clean-r5's top, and a scratch top on its
+       unmended partitions, routed with no overflow; what made
+       clean-r4's placement congest was not found, so a rebuild can
+       meet it again (open).
    * - DR-34
      - B0's 110 ps data-path slew limit: the top's B0 stage left the
        nets over it to repair_design, whose buffers the legalizer moved
@@ -437,9 +440,9 @@ run that covers it; where that run has not yet passed, the row says so.
        buffer at a free site (one that only fill covers) that shortens the
        longer hop most, before repair, so that the buffer needs no
        legalization (``eco/eco_top_b0.tcl``).
-     - Trial on clean-r4's NACK partition database: 20 buffers placed
-       with no legalizer displacement. Not yet run on a top database
-       (run top-r11 did not route); open.
+     - Clean build clean-r5 (run top-r12): the stage split 15 nets, and
+       the B0 top's sign-off found no slew over 110 ps; the pending row
+       went.
    * - DR-35
      - A slice taking ACK-raising headers at its full rate starves timeout
        ops and closes of event slots: the claim in M took every slot that
