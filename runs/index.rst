@@ -483,6 +483,36 @@ typical-only SRAM views, so all of them are estimates until sign-off.
      - 1,300 at the first global route (spine's west end)
      - 818 after 11 passes, nearly all M6 shorts over the western slices
      - 37,964 cells, 64.1% at global route; global route back to 0fbe3ec's
+   * - slice-r10
+     - e3153aa RTL, clean build clean-r5
+     - slice
+     - GDS, sign-off A0 and B0: both pass, and both release runs
+     - +17.28 (sign-off); -0.3 at global route
+     - 0
+     - +10.46 (A0), +5.46 (B0)
+     - 0
+     - 0
+     - 29,476 placed cells; B0 changes no instance
+   * - nack-r13
+     - e3153aa RTL, clean build clean-r5; B0 setup margin
+     - NACK
+     - GDS, sign-off A0 and B0: both pass, and both release runs
+     - +6.75 (A0 sign-off), +1.33 (B0); -2.4 at global route
+     - 0
+     - +10.06 (A0), +5.06 (B0)
+     - 0
+     - 0
+     - first B0 stage missed setup by 0.004 ps on tx_ready
+   * - top-r12
+     - e3153aa RTL, on slice-r10 and nack-r13, clean build clean-r5
+     - top
+     - GDS, sign-off A0 and B0
+     - +6.63 (A0 sign-off); -4.5 at global route
+     - 0
+     - +1.32 (A0 sign-off); -11.0 at global route
+     - 0
+     - 0
+     - 32,926 cells, 63.6% at global route; first ECO failed clocks (one leaf, 84 ps at TT)
    * - nack-r4
      - e0f30b0 with the queue's straps
      - NACK
@@ -547,5 +577,6 @@ Records, by title:
 - Clean build clean-r3 (runs slice-r8, nack-r11, top-r10) and the repeat
   build repro-r1
 - Release 1.1
+- Clean build clean-r5 (runs slice-r10, nack-r13, top-r12): the mended RTL
 
 The layout pictures are in the pictures folder.
