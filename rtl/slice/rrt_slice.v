@@ -217,10 +217,16 @@ module rrt_slice #(
 
     wire timeout_urgent = timeout_age[4];
 
+    // A header whose ACK event left in E, with no gap of its connection
+    // expired, left that connection nothing due, so a waiting op for it
+    // is dropped. The scanners find the connection again if it falls due.
+    reg  e_nothing_due;
+    wire timeout_drop = timeout_valid & e_nothing_due & (ev_data[10:2] == timeout_local);
+
     always @(posedge clk_core) begin
         if (reset) begin
             timeout_valid <= 1'b0;
-        end else if (timeout_go) begin
+        end else if (timeout_go | timeout_drop) begin
             timeout_valid <= 1'b0;
         end else if (timeout_take) begin
             timeout_valid <= 1'b1;
@@ -522,6 +528,7 @@ module rrt_slice #(
     wire [1:0]  event_type;
     wire [23:0] event_psn;
     wire        ack_owed_set;
+    wire        nothing_due;
 
     rrt_slice_merge u_merge (
         .interval      (m_context[127:0]),
@@ -552,6 +559,7 @@ module rrt_slice #(
         .slot_claim    (slot_claim),
         .slot_release  (slot_release),
         .ack_owed_set  (ack_owed_set),
+        .nothing_due   (nothing_due),
         .changed       (m_changed)
     );
 
@@ -560,11 +568,13 @@ module rrt_slice #(
         if (reset) begin
             vd_valid <= 1'b0;
             ev_valid <= 1'b0;
+            e_nothing_due <= 1'b0;
             stat_ack_owed <= 1'b0;
             stat_miss <= 1'b0;
         end else begin
             vd_valid <= m_valid & m_op[OP_HEADER];
             ev_valid <= m_valid & event_valid;
+            e_nothing_due <= m_valid & nothing_due;
             stat_ack_owed <= m_valid & ack_owed_set;
             stat_miss <= l_to_f;
         end

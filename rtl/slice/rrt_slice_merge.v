@@ -28,6 +28,7 @@ module rrt_slice_merge (
     output wire         slot_claim,
     output wire         slot_release,
     output wire         ack_owed_set,
+    output wire         nothing_due,
     output wire         changed
 );
 
@@ -258,8 +259,11 @@ module rrt_slice_merge (
 
     wire        gap_open_next  = ~fixed & ((gap_open | gap_start_arrival) & ~(op_header & gap_closes));
     wire        nak_sent_next  = ~fixed & ((nak_sent & ~(op_header & (gap_opens | gap_restarts | gap_closes))) | timeout_nak);
-    // Pacing may drop the NAK, so only the owed ACK itself clears ack_owed
-    wire        ack_owed_next  = ~fixed & ((ack_owed & ~(op_timeout & owed_ack_sent)) | (op_header & ack_owed_h));
+    // Pacing may drop the NAK, so a NAK leaves ack_owed set. An ACK event
+    // sent from a header carries the live epsn - 1 or more, so it covers the
+    // owed ACK and clears ack_owed.
+    wire        owed_ack_done  = (op_timeout & owed_ack_sent) | (op_header & ack_sent);
+    wire        ack_owed_next  = ~fixed & ((ack_owed & ~owed_ack_done) | (op_header & ack_owed_h));
     wire [12:0] reorder_next   = ({13{reorder_keep}} & reorder)
                                | ({13{op_open}} & reorder_init)
                                | ({13{reorder_from_fill}} & reorder_fill)
@@ -310,6 +314,7 @@ module rrt_slice_merge (
     assign slot_claim = op_header & ack_sent;
     assign slot_release = op_timeout & ~expired & ~owed_ack_sent;
     assign ack_owed_set = op_header & ack_owed_h;
-    assign changed = fixed | (op_timeout & ~slot_release) | (op_header & (advance | merged | gap_opens | ack_owed_h));
+    assign nothing_due = op_header & ack_sent & ~expired;
+    assign changed = fixed | (op_timeout & ~slot_release) | (op_header & (advance | merged | gap_opens | ack_owed_h | (ack_sent & ack_owed)));
 
 endmodule
