@@ -68,6 +68,8 @@ module rrt_tb;
   localparam longint INIT_CYCLES = 256;
   localparam longint MAX_LATENCY = 12;
   localparam int CROWD_PER_SLICE = 48;
+  localparam int RATE_WINDOW = 1000;
+  localparam int RATE_WINDOWS = 3;
 
   typedef struct packed {
     bit [10:0] conn;
@@ -3393,6 +3395,197 @@ module rrt_tb;
       check_counters(1'b0, 1'b1);
     endtask
 
+    // TEST OWED ACK RATE
+
+    // Counts the headers accepted in the RATE_WINDOW cycles after the marks,
+    // moves the marks to the window's end, then reads CNT_ACK_OWED
+    static task automatic rate_window(inout longint mark_cycle, inout longint mark_count, output longint taken,
+                                      inout bit [31:0] owed, output bit [31:0] owed_rise);
+      bit [31:0] owed_now;
+      while (cycle < mark_cycle + RATE_WINDOW) @(negedge clk_core);
+      taken = count_accepted[0] + count_accepted[1] - mark_count;
+      mark_cycle = cycle;
+      mark_count = count_accepted[0] + count_accepted[1];
+      reg_read(REG_CNT_ACK_OWED, owed_now);
+      owed_rise = owed_now - owed;
+      owed = owed_now;
+    endtask
+
+    // Both ports offer AckReq headers for the stream connections of one slice
+    // in every cycle, all hits, while gaps of another connection of that
+    // slice expire. Each round varies the pause before its gap.
+    static task automatic owed_ack_rate_case(int slice, int streams, int rounds);
+      int        x;
+      int        conn;
+      int        case_mark;
+      int        scan;
+      int        nak_index;
+      bit        short_window;
+      longint    mark_cycle;
+      longint    mark_count;
+      longint    taken;
+      longint    expiry_cycle;
+      longint    nak_delay;
+      bit [15:0] age;
+      bit [15:0] expiry_tick;
+      bit [15:0] stamp;
+      bit [63:0] nak;
+      bit [31:0] owed;
+      bit [31:0] owed_rise;
+      string     label;
+      string     counts;
+      string     rises;
+      x = slice + 4 * 360;
+      label = $sformatf("slice %0d, %0d stream connections", slice, streams);
+      port_conns[0].delete();
+      port_conns[1].delete();
+      for (int k = 0; k < streams; k++) begin
+        conn = slice + 4 * (361 + k);
+        port_conns[ctx_port[conn]].push_back(conn);
+      end
+      label = $sformatf("%s (%0d on port 0, %0d on port 1)", label, port_conns[0].size(), port_conns[1].size());
+      gen_quiet();
+      gen_mode = GEN_CYCLE;
+      gen_ack_percent = 100;
+      gen_next_index = '{0, 0};
+      case_mark = descriptor_log.size();
+
+      // full load before the gap
+      gen_on[0] = 1'b1;
+      gen_on[1] = 1'b1;
+      repeat (200) @(posedge clk_core);
+      reg_read(REG_CNT_ACK_OWED, owed);
+      @(negedge clk_core);
+      mark_cycle = cycle;
+      mark_count = count_accepted[0] + count_accepted[1];
+      rate_window(mark_cycle, mark_count, taken, owed, owed_rise);
+      if (taken < RATE_WINDOW)
+        fail($sformatf("%s: %0d headers in %0d cycles before any gap, below one per cycle on cache hits (CNT_ACK_OWED +%0d)",
+                       label, taken, RATE_WINDOW, owed_rise));
+      else note($sformatf("%s: %0d headers in %0d cycles before any gap, CNT_ACK_OWED +%0d", label, taken, RATE_WINDOW, owed_rise));
+
+      for (int r = 1; r <= rounds; r++) begin
+
+        // a pause, the gap, and the load again
+        gen_on[0] = 1'b0;
+        gen_on[1] = 1'b0;
+        repeat (20 + 9 * (r - 1)) @(posedge clk_core);
+        scan = descriptor_log.size();
+        expect_header(x, ctx_epsn[x] + 24'd1, 1'b0, KIND_OUTOFORDER, 1, 1'b1);
+        gen_on[0] = 1'b1;
+        gen_on[1] = 1'b1;
+        while (!ctx_gap[x]) @(posedge clk_core);
+
+        // expiry under load, with CNT_ACK_OWED taken one tick before
+        expiry_tick = ctx_gap_start[x] + 16'(ctx_reorder[x]);
+        age = 16'(cur_tick()) - ctx_gap_start[x];
+        while (int'(age) + 1 < ctx_reorder[x]) begin
+          @(posedge clk_core);
+          age = 16'(cur_tick()) - ctx_gap_start[x];
+        end
+        reg_read(REG_CNT_ACK_OWED, owed);
+        while (int'(age) < ctx_reorder[x]) begin
+          @(posedge clk_core);
+          age = 16'(cur_tick()) - ctx_gap_start[x];
+        end
+        expiry_cycle = cycle;
+        nak_index = -1;
+        nak_delay = -1;
+        while (nak_index < 0 && cycle - expiry_cycle < NAK_WINDOW) begin
+          @(posedge clk_core);
+          for (; scan < descriptor_log.size(); scan++) begin
+            if (int'(descriptor_log[scan].data[34:24]) == x && descriptor_log[scan].data[35]) nak_index = scan;
+          end
+        end
+        if (nak_index < 0) begin
+          fail($sformatf("%s, round %0d: no NAK for conn %0d within %0d cycles of its gap's expiry", label, r, x, NAK_WINDOW));
+        end else begin
+          nak = descriptor_log[nak_index].data;
+          nak_delay = longint'(descriptor_log[nak_index].cycle) - expiry_cycle;
+          stamp = nak[60:45];
+          if (nak[23:0] != ctx_epsn[x] || 16'(stamp - expiry_tick) > 16'(16'(cur_tick()) - expiry_tick))
+            fail($sformatf("%s, round %0d: NAK %016h for conn %0d, expected PSN %06h and a stamp from tick %0d on",
+                           label, r, nak, x, ctx_epsn[x], expiry_tick));
+          model_expire(x, stamp);
+          pace_sent[x] = 1'b1;
+          pace_last[x] = stamp[14:0];
+        end
+
+        // Windows run from the NAK's departure. The first allows one header
+        // less: an op that already waits in the timeout slot then, such as a
+        // second find of the same expiry before M wrote it, still takes its
+        // pipeline slot.
+        @(negedge clk_core);
+        mark_cycle = cycle;
+        mark_count = count_accepted[0] + count_accepted[1];
+        short_window = 1'b0;
+        counts = "";
+        rises = "";
+        for (int w = 0; w < RATE_WINDOWS; w++) begin
+          rate_window(mark_cycle, mark_count, taken, owed, owed_rise);
+          if (taken + (w == 0 ? 1 : 0) < RATE_WINDOW) short_window = 1'b1;
+          counts = {counts, (w == 0) ? "" : ", ", $sformatf("%0d", taken)};
+          rises = {rises, (w == 0) ? "" : ", ", $sformatf("+%0d", owed_rise)};
+        end
+        if (short_window)
+          fail($sformatf("%s, round %0d: NAK %0d cycles after the expiry, then %s headers in %0d-cycle windows, expected at least %0d in the first and %0d in each later one (CNT_ACK_OWED %s)",
+                         label, r, nak_delay, counts, RATE_WINDOW, RATE_WINDOW - 1, RATE_WINDOW, rises));
+        else note($sformatf("%s, round %0d: NAK %0d cycles after the expiry, then %s headers in %0d-cycle windows, CNT_ACK_OWED %s",
+                            label, r, nak_delay, counts, RATE_WINDOW, rises));
+
+        // the gap closes under load
+        expect_header(x, ctx_epsn[x], 1'b0, KIND_INORDER, 0, 1'b0);
+        while (ctx_gap[x]) @(posedge clk_core);
+      end
+
+      gen_on[0] = 1'b0;
+      gen_on[1] = 1'b0;
+      wait_drain(4000);
+      if (count_descriptors(x, 1, case_mark) != rounds)
+        fail($sformatf("%s: %0d NAKs for conn %0d, expected %0d", label, count_descriptors(x, 1, case_mark), x, rounds));
+
+      // Let every coalesced ACK come of age now. Entries left in the table
+      // would otherwise flush under the next case's load and take the merge
+      // cycles that its events need.
+      goto_tick(cur_tick() + cfg_ack_age + 1);
+      wait_tx_idle();
+    endtask
+
+    // Slices 1 to 3 spread their streams evenly over both ports, and slice 0
+    // puts all but one of its connections on port 0, so that each of those
+    // comes round only every 28 cycles. Slices 3 and 0 hold 16 open
+    // connections, as many as their cache entries, so every header and
+    // timeout op stays a hit.
+    static task automatic run_owed_ack_rate();
+      int streams [4];
+      int port1 [4];
+      int rounds [4];
+      watchdog_cycles = 120000;
+      time_step_ns = 1;
+      reg_write(REG_REORDER_INIT, 32'd40);
+      reg_write(REG_REORDER_MIN, 32'd40);
+      reg_write(REG_REORDER_MAX, 32'd40);
+      reg_write(REG_NAK_RETRY, 32'd8000);
+      reg_write(REG_NAK_PACE, 32'd0);
+      reg_write(REG_ACK_COUNT, 32'd8);
+      reg_write(REG_ACK_AGE, 32'd4);
+      streams = '{15, 2, 8, 15};
+      port1 = '{1, 1, 4, 7};
+      rounds = '{4, 1, 1, 1};
+      for (int s = 0; s < 4; s++) begin
+        for (int k = 0; k < streams[s]; k++) open_conn(s + 4 * (361 + k), 24'd0, int'(k >= streams[s] - port1[s]));
+      end
+      for (int s = 0; s < 4; s++) open_conn(s + 4 * 360, 24'd100, 0);
+      wait_cmd_idle();
+      clear_counters();
+      miss_policy = POLICY_RESIDENT;
+
+      for (int s = 1; s < 4; s++) owed_ack_rate_case(s, streams[s], rounds[s]);
+      owed_ack_rate_case(0, streams[0], rounds[0]);
+      flush_acks();
+      check_counters(1'b1, 1'b0);
+    endtask
+
     // STARTUP
 
     static task automatic boot();
@@ -3459,6 +3652,7 @@ module rrt_tb;
         "paced_owed_ack":  run_paced_owed_ack();
         "early_fill":      run_early_fill();
         "ack_age":         run_ack_age();
+        "owed_ack_rate":   run_owed_ack_rate();
         default:           fail($sformatf("unknown test %s", name));
       endcase
     endtask
