@@ -3511,10 +3511,7 @@ module rrt_tb;
           pace_last[x] = stamp[14:0];
         end
 
-        // Windows run from the NAK's departure. The first allows one header
-        // less: an op that already waits in the timeout slot then, such as a
-        // second find of the same expiry before M wrote it, still takes its
-        // pipeline slot.
+        // windows from the NAK's departure
         @(negedge clk_core);
         mark_cycle = cycle;
         mark_count = count_accepted[0] + count_accepted[1];
@@ -3523,13 +3520,13 @@ module rrt_tb;
         rises = "";
         for (int w = 0; w < RATE_WINDOWS; w++) begin
           rate_window(mark_cycle, mark_count, taken, owed, owed_rise);
-          if (taken + (w == 0 ? 1 : 0) < RATE_WINDOW) short_window = 1'b1;
+          if (taken < RATE_WINDOW) short_window = 1'b1;
           counts = {counts, (w == 0) ? "" : ", ", $sformatf("%0d", taken)};
           rises = {rises, (w == 0) ? "" : ", ", $sformatf("+%0d", owed_rise)};
         end
         if (short_window)
-          fail($sformatf("%s, round %0d: NAK %0d cycles after the expiry, then %s headers in %0d-cycle windows, expected at least %0d in the first and %0d in each later one (CNT_ACK_OWED %s)",
-                         label, r, nak_delay, counts, RATE_WINDOW, RATE_WINDOW - 1, RATE_WINDOW, rises));
+          fail($sformatf("%s, round %0d: NAK %0d cycles after the expiry, then %s headers in %0d-cycle windows, expected %0d in each (CNT_ACK_OWED %s)",
+                         label, r, nak_delay, counts, RATE_WINDOW, RATE_WINDOW, rises));
         else note($sformatf("%s, round %0d: NAK %0d cycles after the expiry, then %s headers in %0d-cycle windows, CNT_ACK_OWED %s",
                             label, r, nak_delay, counts, RATE_WINDOW, rises));
 

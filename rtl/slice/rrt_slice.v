@@ -210,18 +210,26 @@ module rrt_slice #(
     // TIMEOUT SLOT
     reg       timeout_valid;
     reg [8:0] timeout_local;
-    reg [4:0] timeout_age;
+    reg [5:0] timeout_age;
+    reg       timeout_hurry;
     wire      timeout_go;
     wire      timeout_take;
     wire [8:0] timeout_found_local;
+    wire      timeout_found_gap;
+    wire      scan_blocked;
 
-    wire timeout_urgent = timeout_age[4];
+    // An op for an owed ACK alone becomes urgent after 32 cycles, so that the
+    // connection's next ACK event from a header can cover it first. It takes
+    // the 16 of an expired gap as soon as a scanner finds a word that the
+    // busy slot cannot take.
+    wire timeout_urgent = timeout_age[5] | (timeout_age[4] & timeout_hurry);
 
-    // A header whose ACK event left in E, with no gap of its connection
-    // expired, left that connection nothing due, so a waiting op for it
-    // is dropped. The scanners find the connection again if it falls due.
-    reg  e_nothing_due;
-    wire timeout_drop = timeout_valid & e_nothing_due & (ev_data[10:2] == timeout_local);
+    // An op in M that left its connection nothing due drops a waiting op for
+    // the same connection one cycle later, since that op was found before M
+    // wrote the entry. The scanners find the connection again if it falls due.
+    reg       e_nothing_due;
+    reg [8:0] e_local;
+    wire      timeout_drop = timeout_valid & e_nothing_due & (e_local == timeout_local);
 
     always @(posedge clk_core) begin
         if (reset) begin
@@ -236,9 +244,15 @@ module rrt_slice #(
     always @(posedge clk_core) begin
         if (timeout_take) begin
             timeout_local <= timeout_found_local;
-            timeout_age <= 5'd0;
-        end else if (~timeout_urgent) begin
-            timeout_age <= timeout_age + 5'd1;
+            timeout_age <= 6'd0;
+            timeout_hurry <= timeout_found_gap;
+        end else begin
+            if (~timeout_age[5]) begin
+                timeout_age <= timeout_age + 6'd1;
+            end
+            if (scan_blocked) begin
+                timeout_hurry <= 1'b1;
+            end
         end
     end
 
@@ -589,6 +603,7 @@ module rrt_slice #(
         if (m_valid & event_valid) begin
             ev_data <= {event_psn, m_local, event_type};
         end
+        e_local <= m_local;
     end
 
     // QUERY BEATS AND COMMAND DONE
@@ -702,7 +717,8 @@ module rrt_slice #(
     );
 
     // SCANNERS
-    function timer_due;
+    /* verilator lint_off UNUSEDSIGNAL */
+    function timer_gap_due;
         input [31:0] timer;
         input [15:0] time_now_q;
         input [12:0] retry;
@@ -711,14 +727,19 @@ module rrt_slice #(
         begin
             elapsed = time_now_q - timer[15:0];
             limit = timer[30] ? retry : timer[28:16];
-            timer_due = timer[29] | (timer[31] & (elapsed >= {3'd0, limit}));
+            timer_gap_due = timer[31] & (elapsed >= {3'd0, limit});
         end
     endfunction
+    /* verilator lint_on UNUSEDSIGNAL */
 
-    wire cache_found = init_done & scan_valid & timer_due(scan_timer, now, nak_retry);
+    wire gap_due0 = timer_gap_due(timer_read0, now, nak_retry);
+    wire gap_due1 = timer_gap_due(timer_read1, now, nak_retry);
+    wire gap_due_cache = timer_gap_due(scan_timer, now, nak_retry);
 
-    assign found0 = scan_check0 & timer_due(timer_read0, now, nak_retry);
-    assign found1 = scan_check1 & timer_due(timer_read1, now, nak_retry);
+    wire cache_found = init_done & scan_valid & (scan_timer[29] | gap_due_cache);
+
+    assign found0 = scan_check0 & (timer_read0[29] | gap_due0);
+    assign found1 = scan_check1 & (timer_read1[29] | gap_due1);
 
     wire take0 = ~timeout_valid & found0;
     wire take1 = ~timeout_valid & ~found0 & found1;
@@ -726,6 +747,14 @@ module rrt_slice #(
 
     assign timeout_take = take0 | take1 | take_cache;
     assign timeout_found_local = take0 ? {scan_word0, 1'b0} : take1 ? {scan_word1, 1'b1} : scan_local;
+    assign timeout_found_gap = take0 ? gap_due0 : take1 ? gap_due1 : gap_due_cache;
+
+    // A scanner that finds the waiting op's own connection again is not held up
+    wire other0 = {scan_word0, 1'b0} != timeout_local;
+    wire other1 = {scan_word1, 1'b1} != timeout_local;
+    wire other_cache = scan_local != timeout_local;
+
+    assign scan_blocked = timeout_valid & ((found0 & other0) | (found1 & other1) | (cache_found & other_cache));
 
     // A found word that the slot cannot take is read again later
     always @(posedge clk_core) begin

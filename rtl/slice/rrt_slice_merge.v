@@ -314,7 +314,7 @@ module rrt_slice_merge (
     assign slot_claim = op_header & ack_sent;
     assign slot_release = op_timeout & ~expired & ~owed_ack_sent;
     assign ack_owed_set = op_header & ack_owed_h;
-    assign nothing_due = op_header & ack_sent & ~expired;
+    assign nothing_due = (op_header & ack_sent & ~expired) | (op_timeout & ~(expired & ack_owed));
     assign changed = fixed | (op_timeout & ~slot_release) | (op_header & (advance | merged | gap_opens | ack_owed_h | (ack_sent & ack_owed)));
 
 endmodule
