@@ -37,6 +37,25 @@ foreach file $inputs {
 # The routed database is read and never written back.
 open_corners final
 set ::clock_tree_built 1
+set block [ord::get_db_block]
+
+# The wires are taken out of the session's copy, so that repair_timing
+# keeps the placement estimates set below. On a routed block it switches to
+# the detailed-routing source and builds buffer trees from global routes,
+# which this session does not have. The NACK partition's setup repair
+# stopped so on net _06172_ (RSZ-0074). The extracted parasitics still time
+# every unchanged net.
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+if {[design_is_routed]} {
+    stop "the session's copy of the database still reads as routed"
+}
+
 # As in sign-off, the parasitics come before the constraints, so that
 # at_mean_arrival picks its reference register on the extracted clock
 # network, and again after them, for the SDC's set_load.
@@ -49,7 +68,6 @@ foreach corner [sta::scenes] {
 }
 set_parasitics
 apply_dont_use
-set block [ord::get_db_block]
 
 # CENSUS
 # Fill and decap (LEF class CORE SPACER), taps and end caps (CORE WELLTAP,
@@ -95,6 +113,40 @@ proc changes {before after} {
         }
     }
     return [dict create added $added removed $removed resized $resized]
+}
+
+# Setup repair can swap the inputs of a cell. That adds, resizes or moves
+# nothing and stays outside the budget, so such cells, with the same master
+# on the same nets but other pins, are listed apart.
+proc pin_nets {} {
+    global block physical_masters
+    set connections [dict create]
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[dict exists $physical_masters $master]} continue
+        set pins {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            lappend pins [list [[$iterm getMTerm] getName] [$net getName]]
+        }
+        dict set connections [$inst getName] [list $master [lsort -index 0 $pins]]
+    }
+    return $connections
+}
+
+proc pin_swaps {before after} {
+    set swapped {}
+    dict for {name connection} $before {
+        if {![dict exists $after $name]} continue
+        lassign $connection master pins
+        lassign [dict get $after $name] new_master new_pins
+        if {$new_master ne $master || $new_pins eq $pins} continue
+        if {[lsort [lmap pin $pins {lindex $pin 1}]] eq [lsort [lmap pin $new_pins {lindex $pin 1}]]} {
+            lappend swapped [list $name $master]
+        }
+    }
+    return $swapped
 }
 
 # TIMING FIGURES
@@ -158,6 +210,7 @@ foreach net [$block getNets] {
 
 # BEFORE
 set original [census]
+set original_pins [pin_nets]
 set database_instances [llength [$block getInsts]]
 set before [timing_figures before]
 
@@ -193,6 +246,7 @@ set added [llength [dict get $total added]]
 set removed [llength [dict get $total removed]]
 set resized [llength [dict get $total resized]]
 set changed [expr {$added + $removed + $resized}]
+set swapped [pin_swaps $original_pins [pin_nets]]
 set hold_left [dict get $after hold_failing]
 set setup_left [dict get $after setup_failing_SS]
 set transitions_left [dict get $after transition_violations]
@@ -211,6 +265,9 @@ foreach kind {added removed resized} {
         puts $handle "$kind [join $entry { }]"
     }
 }
+foreach entry $swapped {
+    puts $handle "swapped [join $entry { }]"
+}
 close $handle
 
 # REPORT
@@ -221,12 +278,13 @@ puts $handle "Database     $build_dir/final.odb (read only, never written)"
 puts $handle "Parasitics   $spef (read for SS and FF)"
 puts $handle "Constraints  $sdc"
 puts $handle ""
-puts $handle "The repair ran in the session alone, without global routing, legalization"
-puts $handle "or detailed routing. Nets that it created or changed took placement"
-puts $handle "estimates, the other nets kept their extracted parasitics, and new cells"
-puts $handle "stayed where the resizer put them. The counts and the figures after repair"
-puts $handle "are therefore estimates. The ECO itself legalizes and reroutes, which can"
-puts $handle "move a few neighbours and change the wires of the nets that it touches."
+puts $handle "The repair ran in the session alone, on a copy of the database without its"
+puts $handle "wires, and without global routing, legalization or detailed routing. Nets"
+puts $handle "that it created or changed took placement estimates, the other nets kept"
+puts $handle "their extracted parasitics, and new cells stayed where the resizer put them."
+puts $handle "The counts and the figures after repair are therefore estimates. The ECO"
+puts $handle "itself legalizes and reroutes, which can move a few neighbours and change"
+puts $handle "the wires of the nets that it touches."
 if {$mode eq "shift"} {
     puts $handle ""
     puts $handle "In shift mode only hold and setup are repaired. Transitions are the same"
@@ -257,6 +315,7 @@ puts $handle "Instances counted: $instances of $database_instances in the databa
 puts $handle "Left out: fill and decap (LEF class CORE SPACER), taps and end caps (CORE WELLTAP,"
 puts $handle "ENDCAP) and any other master without a Liberty cell. Macros are counted."
 puts $handle [format "Changed: %d instances, %.2f%% of the level." $changed [expr {100.0 * $changed / $instances}]]
+puts $handle "Pins swapped, outside the budget: [llength $swapped] instances (changes.txt)."
 puts $handle "Clock tree cells changed: $touched_clock_cells of [dict size $clock_cells]."
 puts $handle "Violations left after repair are listed in after_transition.rpt, after_hold_ff.rpt"
 puts $handle "and after_setup_ss.rpt."
@@ -275,6 +334,7 @@ if {$touched_clock_cells} {
 set line [format "%s: %d instances, %d added, %d removed, %d resized; after repair hold WNS %.1f ps at SS and %.1f ps at FF, setup WNS %.1f ps at SS" \
     $tag $instances $added $removed $resized [dict get $after hold_wns_SS] [dict get $after hold_wns_FF] \
     [dict get $after setup_wns_SS]]
+append line ", [llength $swapped] with swapped pins"
 if {$mode eq "func"} {
     append line ", $transitions_left transition violations"
 }

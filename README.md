@@ -42,9 +42,12 @@ slice-r10, nack-r13, top-r12), and the figures below come from commit
   not finished at this commit.
 - Own checks: scan shift through all 13 chains, four-state reset
   simulation, the floorplan checks of all three levels, the B0 counter,
-  A0 and B0 flat timing and the B0 slew list pass. The targets script passes at every level. **The B0
-  dry run fails on the NACK partition**: OpenROAD's setup repair stops
-  with RSZ-0074 on the routed A0 database (see Open).
+  A0 and B0 flat timing and the B0 slew list pass. The targets script passes at every level. The B0
+  dry run passes at every level (0.00% slice, 0.00% NACK partition, 0.04%
+  top). It now takes the wires out of its copy of each routed database,
+  because OpenROAD's setup repair on a routed block builds buffer trees
+  from global routes that the session does not have, and stopped with
+  RSZ-0074 on the NACK partition.
 
 | Target | Limit | A0 | B0 | Run |
 |---|---|---|---|---|
@@ -106,14 +109,6 @@ Closed:
 
 Open:
 
-- B0 dry run, NACK partition: OpenROAD's `repair_timing -setup` stops with
-  RSZ-0074 ("Failed to build tree from global routes ... found route to 1
-  pins, expected 2", net `_06172_`) on the routed A0 database, with
-  extracted parasitics and placement estimates as its source; dropping the
-  database's route guides did not change it. So `make b0-dry-run` fails
-  for the NACK partition (slice and top pass, at most 0.04%). The B0 ECO
-  itself ran and changed 0.02% of the partition's instances (`make
-  b0-count`).
 - Mutants: four survive at the top's run (`rrt_slice_cache.v:179`,
   `rrt_regfile_64x64.v:12`, `rrt_top_regs.v:264`, `rrt_slice.v:649`),
   none in the lines that the mend changed; they have no better test yet.
