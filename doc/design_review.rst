@@ -4,9 +4,9 @@ Gharial-RRT design review
 The plan was reviewed against the requirements before design work started,
 and a second reading of the plan added cases DR-15 to DR-19. The findings
 on release 1.0 are DR-25 to DR-30, and DR-31 to DR-34 were found in
-clean build clean-r4, a rebuild of release 1.1. DR-35 to DR-38 are RTL
-defects found after layout by directed simulations at the ports, and
-DR-39 and DR-40 gaps in the project's own checks. Each finding
+clean build clean-r4, a rebuild of release 1.1. DR-35 to DR-38 and DR-41
+are RTL defects found after layout by directed simulations at the ports,
+and DR-39 and DR-40 gaps in the project's own checks. Each finding
 below was shown with a concrete failing case. The table gives the fix that
 went into the design plan and the test or run that covers it. Bench runs are
 named by their ``+test`` argument. Every bench run and model named here
@@ -497,3 +497,21 @@ run that covers it; where that run has not yet passed, the row says so.
        every level's placed database in the own checks.
      - ``make floorplans``; with the old rules the NACK partition's
        placed database failed on its four scan pins.
+   * - DR-41
+     - Once a timeout op had met a full-rate AckReq stream, a slice took
+       0.96 headers a cycle for as long as the stream lasted. Each urgent
+       op left the ACK of the header in M owed, and that owed ACK raised
+       the next op, although the connection's later headers had sent ACK
+       events that covered it.
+     - serious
+     - An ACK event sent from a header clears ``ack_owed``. An op in M
+       that leaves its connection nothing due drops a waiting op for it,
+       and an op for an owed ACK alone becomes urgent after 32 cycles, so
+       that the connection's next ACK event covers it first (design plan,
+       sections Gap timer and events, Scanners and timeout ops, Event
+       slots).
+     - ``test=owed_ack_rate`` (in the run of the defect tests): four
+       stream shapes, 1,000 headers in every 1,000-cycle window after the
+       NAK. It fails on the RTL before the mend (944 to 960) and on the
+       first form of the mend, which only cleared ``ack_owed`` (998 to
+       999 in the first window).

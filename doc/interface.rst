@@ -353,9 +353,11 @@ Where requests meet
        expiry that a header resolved first raises nothing.
    * - A header's ACK event and a timeout op or close on a slice's last
        event slot
-     - A close, or a timeout op that has waited 16 cycles, takes the slot.
-       The ACK sets ``ack_owed``, counts in ``CNT_ACK_OWED`` and is sent
-       later by a timeout op. Otherwise the header takes the slot.
+     - A close, or an urgent timeout op (16 cycles after it was found, 32
+       for an owed ACK alone), takes the slot. The ACK sets ``ack_owed``,
+       counts in ``CNT_ACK_OWED`` and is sent later by a timeout op,
+       unless an ACK event of a later header of the connection covers it
+       first. Otherwise the header takes the slot.
    * - An eviction and a fill of one connection
      - The fill takes the eviction buffer's copy; the stale store word is
        never used.

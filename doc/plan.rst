@@ -325,8 +325,9 @@ Events are raised as follows.
 - An expired gap raises a NAK event. The NAK leaves ``ack_owed`` set,
   because pacing in the NACK partition may drop it, so an owed ACK follows
   as a timeout op of its own once the gap is no longer expired. An ACK
-  event sent from a header leaves ``ack_owed`` set; only a timeout op
-  clears it.
+  event sent from a header clears ``ack_owed``, because its PSN (the live
+  ``epsn - 1`` or later) covers the owed ACK. The owed ACK then adds
+  nothing to a descriptor's ``merged`` count.
 - A close command raises a close marker.
 
 ACK events need a free event slot. If M finds no unreserved slot that it
@@ -392,8 +393,8 @@ One operation per cycle moves through these stages.
 
 - Q: two ingress queues (one per RX port, 8 entries each), a one-entry
   command slot and a one-entry timeout slot. The arbiter picks the command
-  first, then the timeout op if it has waited 16 cycles or no header is
-  ready, then headers round-robin by port. A header leaving its queue
+  first, then the timeout op if it is urgent (see Scanners and timeout ops)
+  or no header is ready, then headers round-robin by port. A header leaving its queue
   returns one credit on ``hdr_credit``.
 - L: the local index is compared with all ``CACHE_ENTRIES`` tags. A hit
   registers the entry number for M. A miss issues the fill read of both of
@@ -442,13 +443,25 @@ pipeline slot and nothing else.
 
 The store scanner visits each word at least once in every 512 cycles while
 headers leave the banks idle at least half the time, and the cache scanner
-visits each entry once every ``CACHE_ENTRIES`` cycles. A found op leaves Q
-at most 16 cycles after it was found, plus its wait for an event slot,
-which is bounded under Event slots at any header load. An expired gap that
-the scanners reach with the timeout slot empty therefore raises its NAK
-within about 600 cycles (0.7 us, six ticks) of its expiry while the NACK
-partition returns event credits. Every op that takes the timeout slot ahead
-of it adds at most 16 cycles and its own wait for a slot.
+visits each entry once every ``CACHE_ENTRIES`` cycles. A found op becomes
+urgent, and leaves Q ahead of headers, 16 cycles after it was found. An op
+for an owed ACK alone waits 32 cycles, so that the connection's next ACK
+event from a header can cover it, but only 16 once a scanner finds a word
+of another connection that the busy slot cannot take, so an expired gap
+waits no longer behind it than behind any other op. An urgent op then
+leaves Q after its wait for an event slot, which is bounded under Event
+slots at any header load. An expired gap that the scanners reach with the
+timeout slot empty therefore raises its NAK within about 600 cycles
+(0.7 us, six ticks) of its expiry while the NACK partition returns event
+credits. Every op that takes the timeout slot ahead of it adds at most 16
+cycles and its own wait for a slot.
+
+An op still waiting in Q is dropped when an op in M leaves its connection
+nothing due: a header that sends an ACK event while no gap of the
+connection has expired, or a timeout op that leaves no owed ACK behind an
+expired gap. The waiting op was found before M wrote the entry and would
+find nothing to do. The drop takes effect one cycle after M, and the
+scanners find the connection again if it falls due later.
 
 Event slots
 ~~~~~~~~~~~
@@ -460,9 +473,9 @@ no unreserved slot is free. ACK events of headers claim an unreserved slot
 in M, or set ``ack_owed``. A reservation in Q and a claim in M can meet on
 the last free slot in one cycle, and the rule is:
 
-- While a timeout op that has waited 16 cycles, or a close, waits in Q, a
-  header in M never claims the last free slot. Its ACK event sets
-  ``ack_owed`` and counts in ``CNT_ACK_OWED``.
+- While an urgent timeout op, or a close, waits in Q, a header in M never
+  claims the last free slot. Its ACK event sets ``ack_owed`` and counts in
+  ``CNT_ACK_OWED``.
 - Otherwise the claim in M wins, so while M holds a header a reservation
   needs two free slots.
 
@@ -474,6 +487,13 @@ most 8 cycles after the ``ev_credit`` pulse that returns the slot, or after
 it became urgent if a slot was already free, and 2 cycles after the pulse
 when L accepts an op and no command goes first. A close is urgent as soon
 as it waits in the command slot.
+
+An urgent op can leave the ACK of the header in M owed. The connection's
+next ACK event from a header clears it and drops an op that the scanners
+raised for it, and that op waits 32 cycles before it becomes urgent. Under
+a full-rate AckReq stream on cached connections, each of which comes round
+within 28 cycles, the owed ACK is covered before its op leaves Q, so the
+ops of owed ACKs do not raise one another.
 
 Commands
 ~~~~~~~~
@@ -852,7 +872,7 @@ measured on the A0 routed database before A0 is frozen.
 RTL freeze
 ----------
 
-The RTL is frozen at commit e3153aa, the last commit that changed it.
+The RTL is frozen at commit b2029a4, the last commit that changed it.
 Each change after layout started had a failing test behind it, which stays
 in the testbench, and every level was laid out again from the changed RTL.
 Coverage stands at 100% of lines and branches at every level, and coverage
