@@ -421,11 +421,13 @@ class Tracker:
         result = merge(self.context(conn), psn, ack_req, rc, arrival, self.cfg)
         context = result.context
         if result.ack is not None:
-            if self.has_slot(conn):
+            sent = self.has_slot(conn)
+            if sent:
                 self.emit(conn, result.ack, context)
             else:
-                context = Context(context.interval, replace(context.timer, ack_owed=True))
                 self.acks_owed += 1
+            # An ACK sent here carries the live epsn - 1, so it covers an owed ACK too
+            context = Context(context.interval, replace(context.timer, ack_owed=not sent))
         self.contexts[conn] = context
         return result.verdict(psn, ack_req, miss)
 

@@ -416,6 +416,37 @@ def test_ack_owed_when_no_slot():
     assert not tracker.context(1).timer.ack_owed
 
 
+def test_header_ack_covers_owed_ack():
+    tracker = Tracker()
+    tracker.open(2, 300)
+    for _ in range(EVENT_SLOTS):
+        tracker.header(2, 290)
+    tracker.header(2, 300, ack_req=True)
+    assert tracker.context(2).timer.ack_owed
+
+    # no ACK from this header, so the ACK stays owed
+    tracker.return_credit(2)
+    tracker.header(2, 301)
+    assert tracker.context(2).timer.ack_owed
+    assert len(tracker.events) == EVENT_SLOTS
+
+    # coalescable ACK of an in-order header
+    tracker.header(2, 302, ack_req=True)
+    assert tracker.events[-1] == (2, Event(EV_ACK, 0, 302))
+    assert not tracker.context(2).timer.ack_owed
+    assert tracker.scan(0) == 0
+
+    # immediate ACK of a duplicate
+    tracker.header(2, 303, ack_req=True)
+    assert tracker.context(2).timer.ack_owed
+    tracker.return_credit(2)
+    tracker.header(2, 290)
+    assert tracker.events[-1] == (2, Event(EV_IMMEDIATE, 0, 303))
+    assert not tracker.context(2).timer.ack_owed
+    assert tracker.scan(0) == 0
+    assert tracker.acks_owed == 2
+
+
 def test_close_marker_and_query():
     tracker = Tracker()
     tracker.open(13, 0x00ABCD)

@@ -7,6 +7,8 @@
 --   the descriptor queue and output buffer, folded into the return wire;
 --   the scanner walk, reorder-time arithmetic, NAK_PACE and ACK_AGE, which
 --   are nondeterministic events here;
+--   the timeout slot, so a waiting timeout op whose connection has nothing
+--   due is not dropped but finds nothing to do in M;
 --   the open and query commands, other than the reopen after a close.
 
 -- SIZES AND SWITCHES
@@ -129,11 +131,13 @@ begin
   event_count := event_count - 1;
 end;
 
--- The scanner is folded in: an owed ACK raises the timeout op at once.
+-- The scanner is folded in: an owed ACK raises the timeout op at once. An
+-- event sent here carries the live epsn, so it covers an owed ACK as well.
 procedure header_ack(kind : event_kind);
 begin
   if event_count < EVENT_SLOTS then
     push_event(kind, context.epsn);
+    context.ack_owed := false;
   else
     context.ack_owed := true;
     timeout_op := true;

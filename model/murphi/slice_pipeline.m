@@ -1,7 +1,9 @@
 -- This model is cut down to run in under five minutes. It leaves out:
 --   the merge and the gap timer (a context is one bit for "last written"
---   plus ack_owed), so every header carries AckReq and a timeout op only
---   sends owed ACKs;
+--   plus ack_owed), so every header carries AckReq, no gap expires, and a
+--   timeout op only sends owed ACKs;
+--   duplicates, whose write can change ack_owed alone (with them the model
+--   runs past five minutes);
 --   ingress queues deeper than one entry, header credits, and more than one
 --   new op per cycle;
 --   the scanner walk order (a scanner may pick any idle word or entry);
@@ -69,6 +71,8 @@ var
   m_op         : op_t;
   m_entry      : entry_t;
   e_event      : boolean;
+  e_covers     : boolean;     -- a header's ACK event left its connection nothing due
+  e_conn       : conn_t;
 
   -- cache, eviction buffer, stores
   cache        : array [entry_t] of entry_state;
@@ -83,6 +87,7 @@ var
   -- checking state
   m_seq        : seq_t;
   command_busy : boolean;
+  covered      : boolean;     -- a header's ACK event covered the waiting timeout op
 
 -- FUNCTIONS
 
@@ -144,6 +149,7 @@ ruleset arrival : 0..2*CONNECTIONS+COMMANDS; drain : boolean; waited : boolean; 
   var bypass     : boolean;
   var fill       : context_t;
   var released   : boolean;       -- a timeout op that found nothing to send
+  var drop       : boolean;
   var c          : conn_t;
   var port       : 0..1;
   var next_l     : op_t;
@@ -212,6 +218,9 @@ ruleset arrival : 0..2*CONNECTIONS+COMMANDS; drain : boolean; waited : boolean; 
       taken := taken - 1;
       e_event := false;
     end;
+    drop := e_covers & timeout_slot.valid & timeout_slot.conn = e_conn;
+    e_covers := false;
+    undefine e_conn;
 
     -- M
     released := false;
@@ -223,14 +232,17 @@ ruleset arrival : 0..2*CONNECTIONS+COMMANDS; drain : boolean; waited : boolean; 
         m_seq := 1 - m_seq;
       end;
 
+      -- A header's ACK event carries the live epsn - 1, so it also clears an
+      -- owed ACK.
       switch m_op.source
         case SRC_PORT0, SRC_PORT1:
           if claim_free then
             e_event := true;
+            e_covers := true;
+            e_conn := m_op.conn;
             taken := taken + 1;
-          else
-            cache[m_entry].data.owed := true;
           end;
+          cache[m_entry].data.owed := !claim_free;
         case SRC_TIMEOUT:
           if cache[m_entry].data.owed then
             e_event := true;
@@ -330,6 +342,13 @@ ruleset arrival : 0..2*CONNECTIONS+COMMANDS; drain : boolean; waited : boolean; 
         round_robin := 4 - pick;
     end;
 
+    -- TIMEOUT DROP
+    -- An op that leaves Q in the drop cycle goes on to M, which releases its
+    -- slot if nothing is due.
+    if drop & pick != 2 then
+      clear_op(timeout_slot);
+    end;
+
     -- ARRIVALS
     if arrival > 0 & arrival <= 2*CONNECTIONS then
       port := (arrival - 1) / CONNECTIONS;
@@ -345,6 +364,13 @@ ruleset arrival : 0..2*CONNECTIONS+COMMANDS; drain : boolean; waited : boolean; 
       command_slot.valid := true;
       command_slot.source := SRC_COMMAND;
       command_slot.conn := 0;
+    end;
+
+    -- COVER CHECK
+    if !timeout_slot.valid then
+      covered := false;
+    elsif e_covers & timeout_slot.conn = e_conn then
+      covered := true;
     end;
 
     -- REGISTER STAGES
@@ -375,6 +401,8 @@ begin
   clear_op(m_op);
   undefine m_entry;
   e_event := false;
+  e_covers := false;
+  undefine e_conn;
 
   for e : entry_t do
     undefine cache[e];
@@ -391,6 +419,7 @@ begin
   occupancy := 0;
   taken := 0;
   command_busy := false;
+  covered := false;
 end;
 
 -- INVARIANTS
@@ -419,3 +448,6 @@ invariant "live copy holds the last write"
 
 invariant "slot accounting"
   occupancy + taken <= EVENT_SLOTS;
+
+invariant "a covered timeout op waits no longer than its cover's E cycle"
+  covered -> e_covers & e_conn = timeout_slot.conn;
