@@ -71,7 +71,7 @@ var
   m_op         : op_t;
   m_entry      : entry_t;
   e_event      : boolean;
-  e_covers     : boolean;     -- a header's ACK event left its connection nothing due
+  e_covers     : boolean;     -- the op in M left its connection nothing due
   e_conn       : conn_t;
 
   -- cache, eviction buffer, stores
@@ -87,7 +87,7 @@ var
   -- checking state
   m_seq        : seq_t;
   command_busy : boolean;
-  covered      : boolean;     -- a header's ACK event covered the waiting timeout op
+  covered      : boolean;     -- an op in M covered the waiting timeout op
 
 -- FUNCTIONS
 
@@ -124,8 +124,8 @@ end;
 
 -- One firing is one clock cycle. The parameters are the inputs of the cycle:
 -- at most one new header (port, connection) or close command, a drain of the
--- NACK queue, a scanner hit on a connection, and whether the timeout op has
--- waited 16 cycles.
+-- NACK queue, a scanner hit on a connection, and whether the timeout op is
+-- urgent (16 cycles, or 32 for an owed ACK alone).
 ruleset arrival : 0..2*CONNECTIONS+COMMANDS; drain : boolean; waited : boolean; scan : 0..CONNECTIONS do
   rule "cycle"
     (drain -> occupancy > 0)
@@ -251,6 +251,9 @@ ruleset arrival : 0..2*CONNECTIONS+COMMANDS; drain : boolean; waited : boolean; 
             taken := taken - 1;
             released := true;
           end;
+          -- No gap expires here, so a timeout op always leaves nothing due.
+          e_covers := true;
+          e_conn := m_op.conn;
         case SRC_COMMAND:
           cache[m_entry].data.owed := false;
           e_event := true;
