@@ -349,15 +349,17 @@ the head of each model lists what it leaves out.
   in-order, exactly-once delivery, that no ACK covers a PSN that was not
   received, that no event of a closed connection reaches the reopened one,
   and that the tracker alone makes progress except where the requester's
-  own timeout is the only remedy. It finished with 13.2 million states in
-  82 s.
+  own timeout is the only remedy. It finished with 15.4 million states in
+  140 s.
 - The slice pipeline model runs Q, L, F, M and E cycle by cycle with two
   cache entries, three connections in two banks, the eviction buffer, both
   scanners and two event slots. It checks that every context has exactly
   one live copy, that a fill sees the last write of its connection, issue
   order, that a timeout op never finds the event queue full at E, that ACK
-  events never take a reserved slot, and that no miss waits for a buffer
-  that cannot drain. It finished with 4.4 million states in 108 s.
+  events never take a reserved slot, that no miss waits for a buffer
+  that cannot drain, and that a waiting timeout op whose connection an op
+  in M left with nothing due is gone by the end of that op's E cycle. It
+  finished with 2.5 million states in 93 s.
 
 What the models found and what was decided:
 
@@ -380,7 +382,10 @@ What the models found and what was decided:
 
 The models leave out the merge arithmetic, PSN wrap, the fifth range,
 queues deeper than one entry in the pipeline model, and liveness proofs;
-deadlock is checked by assertions instead. A pipeline model with four
+deadlock is checked by assertions instead. The pipeline model has no gap
+expiry and no duplicates, so it does not check that a duplicate whose ACK
+event clears ``ack_owed`` marks its entry dirty; with duplicates it did not
+finish within five minutes. A pipeline model with four
 connections did not finish within five minutes.
 
 Slice
