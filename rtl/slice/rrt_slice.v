@@ -216,6 +216,7 @@ module rrt_slice #(
     wire      timeout_take;
     wire [8:0] timeout_found_local;
     wire      timeout_found_gap;
+    wire      take_cache;
     wire      scan_blocked;
 
     // An op for an owed ACK alone becomes urgent after 32 cycles, so that the
@@ -227,9 +228,15 @@ module rrt_slice #(
     // An op in M that left its connection nothing due drops a waiting op for
     // the same connection one cycle later, since that op was found before M
     // wrote the entry. The scanners find the connection again if it falls due.
+    // An op from a store word of a cached connection is dropped too: the word
+    // is stale until the next write-back, and the cache scanner covers the
+    // live copy.
     reg       e_nothing_due;
     reg [8:0] e_local;
-    wire      timeout_drop = timeout_valid & e_nothing_due & (e_local == timeout_local);
+    reg       timeout_from_store;
+    wire      timeout_cached;
+    wire      timeout_drop = timeout_valid & ((e_nothing_due & (e_local == timeout_local))
+                                            | (timeout_from_store & timeout_cached));
 
     always @(posedge clk_core) begin
         if (reset) begin
@@ -246,6 +253,7 @@ module rrt_slice #(
             timeout_local <= timeout_found_local;
             timeout_age <= 6'd0;
             timeout_hurry <= timeout_found_gap;
+            timeout_from_store <= ~take_cache;
         end else begin
             if (~timeout_age[5]) begin
                 timeout_age <= timeout_age + 6'd1;
@@ -421,7 +429,9 @@ module rrt_slice #(
         .scan_onehot   (scan_entry),
         .scan_timer    (scan_timer),
         .scan_local    (scan_local),
-        .scan_valid    (scan_valid)
+        .scan_valid    (scan_valid),
+        .probe_local   (timeout_local),
+        .probe_hit     (timeout_cached)
     );
 
     // STAGE F
@@ -743,7 +753,7 @@ module rrt_slice #(
 
     wire take0 = ~timeout_valid & found0;
     wire take1 = ~timeout_valid & ~found0 & found1;
-    wire take_cache = ~timeout_valid & ~found0 & ~found1 & cache_found;
+    assign take_cache = ~timeout_valid & ~found0 & ~found1 & cache_found;
 
     assign timeout_take = take0 | take1 | take_cache;
     assign timeout_found_local = take0 ? {scan_word0, 1'b0} : take1 ? {scan_word1, 1'b1} : scan_local;

@@ -35,7 +35,11 @@ module rrt_slice_cache #(
     input  wire [ENTRIES-1:0] scan_onehot,
     output reg  [31:0]        scan_timer,
     output reg  [8:0]         scan_local,
-    output wire               scan_valid
+    output wire               scan_valid,
+
+    // TAG PROBE FOR THE TIMEOUT SLOT
+    input  wire [8:0]         probe_local,
+    output wire               probe_hit
 );
 
     localparam PAIRS = ENTRIES * (ENTRIES - 1) / 2;
@@ -97,6 +101,16 @@ module rrt_slice_cache #(
     endgenerate
 
     assign hit = |hit_onehot;
+
+    wire [ENTRIES-1:0] probe_onehot;
+
+    generate
+        for (e = 0; e < ENTRIES; e = e + 1) begin : gen_probe
+            assign probe_onehot[e] = valid[e] & (tags[9*e +: 9] == probe_local);
+        end
+    endgenerate
+
+    assign probe_hit = |probe_onehot;
 
     // LRU ORDER
     // One bit per pair of entries. Reset leaves entry 0 the oldest, so the
