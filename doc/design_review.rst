@@ -4,8 +4,8 @@ Gharial-RRT design review
 The plan was reviewed against the requirements before design work started,
 and a second reading of the plan added cases DR-15 to DR-19. The findings
 on release 1.0 are DR-25 to DR-30, and DR-31 to DR-34 were found in
-clean build clean-r4, a rebuild of release 1.1. DR-35 to DR-38 and DR-41
-are RTL defects found after layout by directed simulations at the ports,
+clean build clean-r4, a rebuild of release 1.1. DR-35 to DR-38, DR-41 and
+DR-42 are RTL defects found after layout by directed simulations at the ports,
 and DR-39 and DR-40 gaps in the project's own checks. Each finding
 below was shown with a concrete failing case. The table gives the fix that
 went into the design plan and the test or run that covers it. Bench runs are
@@ -515,3 +515,16 @@ run that covers it; where that run has not yet passed, the row says so.
        NAK. It fails on the RTL before the mend (944 to 960) and on the
        first form of the mend, which only cleared ``ack_owed`` (998 to
        999 in the first window).
+   * - DR-42
+     - A connection that was evicted with an owed ACK, filled again and
+       then sent that ACK keeps ``ack_owed`` in its store word while it
+       stays cached. The store scanner raised an op from that word on
+       every pass, and with 14 such connections a slice took 961 headers
+       per 1,000 cycles of a full-rate all-hit AckReq stream for as long
+       as it lasted.
+     - serious
+     - The timeout slot checks its connection against the cache tags and
+       drops an op that the store scanner took for a cached connection
+       (design plan, section Scanners and timeout ops).
+     - ``test=stale_store_rate`` (in the run of the defect tests), which
+       fails on the RTL before the mend.

@@ -443,8 +443,13 @@ connection whose timer word shows an expired gap or ``ack_owed``. The op
 waits in the timeout slot, reserves an event slot when it leaves Q, and
 goes through L and M like a header. M checks the live context again: an
 expired gap raises a NAK, else an owed ACK raises a coalescable ACK, else
-the reservation is released. A stale store word therefore costs one
-pipeline slot and nothing else.
+the reservation is released. The store word of a cached connection is
+stale until the connection's next write-back, and the cache scanner covers
+its live copy, so the timeout slot checks its connection against the cache
+tags and drops an op that the store scanner took for a cached connection
+in the next cycle, before it can take a pipeline slot. A stale word of the
+connection in the eviction buffer still costs one pipeline slot and
+nothing else.
 
 The store scanner visits each word at least once in every 512 cycles while
 headers leave the banks idle at least half the time, and the cache scanner
@@ -877,7 +882,7 @@ measured on the A0 routed database before A0 is frozen.
 RTL freeze
 ----------
 
-The RTL is frozen at commit b2029a4, the last commit that changed it.
+The RTL is frozen at commit 2902e5b, the last commit that changed it.
 Each change after layout started had a failing test behind it, which stays
 in the testbench, and every level was laid out again from the changed RTL.
 Coverage stands at 100% of lines and branches at every level, and coverage
