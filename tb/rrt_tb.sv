@@ -3583,6 +3583,124 @@ module rrt_tb;
       check_counters(1'b1, 1'b0);
     endtask
 
+    // TEST STALE STORE RATE
+
+    // Store words are written only at write-back. Fourteen connections of
+    // slice 1 are evicted with an owed ACK while TX is stalled, then filled
+    // by timeout ops that send the ACK, so each store word keeps ack_owed
+    // while the connection stays cached. Both ports then stream AckReq
+    // headers to two other cached connections of the slice.
+    static task automatic run_stale_store_rate();
+      int        stream [2];
+      int        probes [$];
+      int        fillers [$];
+      int        late;
+      bit        short_window;
+      longint    mark_cycle;
+      longint    mark_count;
+      longint    taken;
+      bit [31:0] owed;
+      bit [31:0] owed_before;
+      bit [31:0] owed_rise;
+      bit [31:0] miss_before;
+      bit [31:0] miss_after;
+      string     counts;
+      string     rises;
+      header_t   h;
+      watchdog_cycles = 40000;
+      time_step_ns = 1;
+      stream = '{1 + 4 * 200, 1 + 4 * 201};
+      for (int i = 0; i < 14; i++) probes.push_back(1 + 4 * (100 + i));
+      for (int j = 0; j < 18; j++) fillers.push_back(1 + 4 * (300 + j));
+      open_conn(stream[0], 24'd0, 0);
+      open_conn(stream[1], 24'd0, 1);
+      foreach (fillers[j]) open_conn(fillers[j], 24'h001000, j % 2);
+      foreach (probes[i]) open_conn(probes[i], 24'h002000, i % 2);
+      wait_cmd_idle();
+      clear_counters();
+
+      // duplicates fill the event slots while TX is stalled
+      tx_ready_mode = READY_LOW;
+      for (int i = 0; i < 100; i++) push_header(probes[0], ctx_epsn[probes[0]] - 24'd1, 1'b0);
+      wait_drain(4000);
+
+      // one owed ACK per probe connection
+      reg_read(REG_CNT_ACK_OWED, owed_before);
+      foreach (probes[i]) push_header(probes[i], ctx_epsn[probes[i]], 1'b1);
+      wait_drain(4000);
+      reg_read(REG_CNT_ACK_OWED, owed);
+      if (owed - owed_before != 32'd14)
+        fail($sformatf("CNT_ACK_OWED rose by %0d for 14 AckReq headers with no event slot free, expected 14", owed - owed_before));
+
+      // 18 fillers evict every probe connection dirty
+      foreach (fillers[j]) push_header(fillers[j], ctx_epsn[fillers[j]], 1'b0);
+      wait_drain(4000);
+      repeat (100) @(posedge clk_core);
+
+      // timeout ops refill and send the ACKs
+      reg_read(REG_CNT_MISS, miss_before);
+      tx_ready_mode = READY_ALWAYS;
+      repeat (NAK_WINDOW) @(posedge clk_core);
+      goto_tick(cur_tick() + cfg_ack_age + 1);
+      repeat (ACK_WINDOW) @(posedge clk_core);
+      reg_read(REG_CNT_MISS, miss_after);
+      late = 0;
+      foreach (probes[i]) late += req_list[probes[i]].size();
+      if (late != 0) fail($sformatf("%0d owed ACKs of the probe connections still unsent after TX resumed", late));
+      if (miss_after - miss_before != 32'd14)
+        fail($sformatf("CNT_MISS rose by %0d while timeout ops sent the owed ACKs, expected 14, one fill per evicted probe connection",
+                       miss_after - miss_before));
+
+      // each probe connection is cached again
+      foreach (probes[i]) begin
+        h = with_want(make_header(probes[i], ctx_epsn[probes[i]], 1'b0), KIND_INORDER, 0, 1'b0);
+        h.miss = MISS_HIT;
+        rx_queue[ctx_port[probes[i]]].push_back(h);
+      end
+      wait_drain(4000);
+
+      // full-rate AckReq stream on two more connections
+      port_conns[0].delete();
+      port_conns[1].delete();
+      port_conns[0].push_back(stream[0]);
+      port_conns[1].push_back(stream[1]);
+      gen_quiet();
+      gen_mode = GEN_CYCLE;
+      gen_ack_percent = 100;
+      gen_next_index = '{0, 0};
+      gen_on[0] = 1'b1;
+      gen_on[1] = 1'b1;
+      repeat (200) @(posedge clk_core);
+      miss_policy = POLICY_RESIDENT;
+      reg_read(REG_CNT_MISS, miss_before);
+      reg_read(REG_CNT_ACK_OWED, owed);
+      @(negedge clk_core);
+      mark_cycle = cycle;
+      mark_count = count_accepted[0] + count_accepted[1];
+      short_window = 1'b0;
+      counts = "";
+      rises = "";
+      for (int w = 0; w < RATE_WINDOWS; w++) begin
+        rate_window(mark_cycle, mark_count, taken, owed, owed_rise);
+        if (taken < RATE_WINDOW) short_window = 1'b1;
+        counts = {counts, (w == 0) ? "" : ", ", $sformatf("%0d", taken)};
+        rises = {rises, (w == 0) ? "" : ", ", $sformatf("+%0d", owed_rise)};
+      end
+      reg_read(REG_CNT_MISS, miss_after);
+      if (short_window)
+        fail($sformatf("slice 1 with 14 cached connections whose store words still hold a sent ACK as owed: %s headers in %0d-cycle windows of an all-hit AckReq stream on both ports, expected %0d in each, one header per cycle on cache hits (CNT_ACK_OWED %s, CNT_MISS +%0d)",
+                       counts, RATE_WINDOW, RATE_WINDOW, rises, miss_after - miss_before));
+      else note($sformatf("slice 1 with 14 cached connections whose store words still hold a sent ACK as owed: %s headers in %0d-cycle windows, CNT_ACK_OWED %s, CNT_MISS +%0d",
+                          counts, RATE_WINDOW, rises, miss_after - miss_before));
+      if (miss_after != miss_before) fail($sformatf("CNT_MISS rose by %0d during the stream, expected none", miss_after - miss_before));
+
+      gen_on[0] = 1'b0;
+      gen_on[1] = 1'b0;
+      wait_drain(4000);
+      flush_acks();
+      check_counters(1'b0, 1'b0);
+    endtask
+
     // STARTUP
 
     static task automatic boot();
@@ -3634,23 +3752,24 @@ module rrt_tb;
 
     static task automatic run_test(string name);
       case (name)
-        "workload":        run_workload();
-        "latency":         run_latency();
-        "misses":          run_misses();
-        "reorder":         run_reorder();
-        "timeout":         run_timeout();
-        "acks":            run_acks();
-        "backpressure":    run_backpressure();
-        "registers":       run_registers();
-        "core_reset":      run_core_reset();
-        "fabric_reset":    run_fabric_reset();
-        "stress":          run_stress();
-        "slot_starvation": run_slot_starvation();
-        "paced_owed_ack":  run_paced_owed_ack();
-        "early_fill":      run_early_fill();
-        "ack_age":         run_ack_age();
-        "owed_ack_rate":   run_owed_ack_rate();
-        default:           fail($sformatf("unknown test %s", name));
+        "workload":         run_workload();
+        "latency":          run_latency();
+        "misses":           run_misses();
+        "reorder":          run_reorder();
+        "timeout":          run_timeout();
+        "acks":             run_acks();
+        "backpressure":     run_backpressure();
+        "registers":        run_registers();
+        "core_reset":       run_core_reset();
+        "fabric_reset":     run_fabric_reset();
+        "stress":           run_stress();
+        "slot_starvation":  run_slot_starvation();
+        "paced_owed_ack":   run_paced_owed_ack();
+        "early_fill":       run_early_fill();
+        "ack_age":          run_ack_age();
+        "owed_ack_rate":    run_owed_ack_rate();
+        "stale_store_rate": run_stale_store_rate();
+        default:            fail($sformatf("unknown test %s", name));
       endcase
     endtask
 
