@@ -61,6 +61,7 @@ var
   port_queue   : array [0..1] of op_t;
   round_robin  : 0..1;
   timeout_slot : op_t;
+  timeout_from_store : boolean;   -- the store scanner took the waiting op
   command_slot : op_t;
   issue_seq    : seq_t;       -- port 0 only; port 1 goes through the same queue logic
 
@@ -88,6 +89,7 @@ var
   m_seq        : seq_t;
   command_busy : boolean;
   covered      : boolean;     -- an op in M covered the waiting timeout op
+  cached_wait  : boolean;     -- a store scanner's op waited through a cycle with its connection cached
 
 -- FUNCTIONS
 
@@ -110,29 +112,34 @@ begin
   x.valid := false;
 end;
 
--- A scanner can find ack_owed in a cache entry or in a store word. Whether
+-- The cache scanner sees the live copy. The store scanner reads the store
+-- word even while the connection is cached or in the eviction buffer, and
+-- that word can still hold an owed ACK that the live copy has sent. Whether
 -- the bank is idle for the store scanner is decided inside the cycle.
-function scan_sees_owed(c : conn_t) : boolean;
+function cache_sees_owed(c : conn_t) : boolean;
 begin
   if lookup(c) != ENTRIES then
     return cache[lookup(c)].data.owed;
   end;
-  return store[c].owed;
+  return false;
 end;
 
 -- CLOCK
 
 -- One firing is one clock cycle. The parameters are the inputs of the cycle:
 -- at most one new header (port, connection) or close command, a drain of the
--- NACK queue, a scanner hit on a connection, and whether the timeout op is
--- urgent (16 cycles, or 32 for an owed ACK alone).
-ruleset arrival : 0..2*CONNECTIONS+COMMANDS; drain : boolean; waited : boolean; scan : 0..CONNECTIONS do
+-- NACK queue, a hit of the cache scanner or the store scanner on a
+-- connection, and whether the timeout op is urgent (16 cycles, or 32 for an
+-- owed ACK alone).
+ruleset arrival : 0..2*CONNECTIONS+COMMANDS; drain : boolean; waited : boolean; scan : 0..2*CONNECTIONS do
   rule "cycle"
     (drain -> occupancy > 0)
     & (arrival > 0 & arrival <= 2*CONNECTIONS -> !port_queue[(arrival - 1) / CONNECTIONS].valid)
     & (arrival > 2*CONNECTIONS -> !command_busy)
     & (waited -> timeout_slot.valid)
-    & (scan > 0 -> !timeout_slot.valid & scan_sees_owed(scan - 1))
+    & (scan > 0 -> !timeout_slot.valid)
+    & (scan > 0 & scan <= CONNECTIONS -> cache_sees_owed(scan - 1))
+    & (scan > CONNECTIONS -> store[scan - 1 - CONNECTIONS].owed)
   ==>
   var l_hit      : 0..ENTRIES;
   var l_victim   : entry_t;
@@ -150,6 +157,7 @@ ruleset arrival : 0..2*CONNECTIONS+COMMANDS; drain : boolean; waited : boolean; 
   var fill       : context_t;
   var released   : boolean;       -- a timeout op that found nothing to send
   var drop       : boolean;
+  var stale      : boolean;       -- the waiting op came from the store word of a cached connection
   var c          : conn_t;
   var port       : 0..1;
   var next_l     : op_t;
@@ -221,6 +229,12 @@ ruleset arrival : 0..2*CONNECTIONS+COMMANDS; drain : boolean; waited : boolean; 
     drop := e_covers & timeout_slot.valid & timeout_slot.conn = e_conn;
     e_covers := false;
     undefine e_conn;
+
+    -- TAG PROBE
+    stale := false;
+    if timeout_slot.valid then
+      stale := timeout_from_store & lookup(timeout_slot.conn) != ENTRIES;
+    end;
 
     -- M
     released := false;
@@ -320,12 +334,18 @@ ruleset arrival : 0..2*CONNECTIONS+COMMANDS; drain : boolean; waited : boolean; 
     end;
 
     -- SCANNERS
-    if scan > 0 then
-      c := scan - 1;
-      if lookup(c) != ENTRIES | fill_bank != bank_of(c) & wb_bank != bank_of(c) then
+    if scan > 0 & scan <= CONNECTIONS then
+      timeout_slot.valid := true;
+      timeout_slot.source := SRC_TIMEOUT;
+      timeout_slot.conn := scan - 1;
+      timeout_from_store := false;
+    elsif scan > CONNECTIONS then
+      c := scan - 1 - CONNECTIONS;
+      if fill_bank != bank_of(c) & wb_bank != bank_of(c) then
         timeout_slot.valid := true;
         timeout_slot.source := SRC_TIMEOUT;
         timeout_slot.conn := c;
+        timeout_from_store := true;
       end;
     end;
 
@@ -338,6 +358,7 @@ ruleset arrival : 0..2*CONNECTIONS+COMMANDS; drain : boolean; waited : boolean; 
       case 2:
         next_l := timeout_slot;
         clear_op(timeout_slot);
+        undefine timeout_from_store;
         taken := taken + 1;
       case 3, 4:
         next_l := port_queue[pick - 3];
@@ -348,8 +369,9 @@ ruleset arrival : 0..2*CONNECTIONS+COMMANDS; drain : boolean; waited : boolean; 
     -- TIMEOUT DROP
     -- An op that leaves Q in the drop cycle goes on to M, which releases its
     -- slot if nothing is due.
-    if drop & pick != 2 then
+    if (drop | stale) & pick != 2 then
       clear_op(timeout_slot);
+      undefine timeout_from_store;
     end;
 
     -- ARRIVALS
@@ -376,6 +398,15 @@ ruleset arrival : 0..2*CONNECTIONS+COMMANDS; drain : boolean; waited : boolean; 
       covered := true;
     end;
 
+    -- STALE WORD CHECK
+    -- The scanners take nothing while the slot is full, so an op still in
+    -- the slot at the end of the cycle is the one that was probed.
+    if !timeout_slot.valid then
+      cached_wait := false;
+    elsif stale then
+      cached_wait := true;
+    end;
+
     -- REGISTER STAGES
     l_op := next_l;
     f_op := next_f;
@@ -396,6 +427,7 @@ begin
   m_seq := 0;
   round_robin := 0;
   clear_op(timeout_slot);
+  undefine timeout_from_store;
   clear_op(command_slot);
 
   clear_op(l_op);
@@ -423,6 +455,7 @@ begin
   taken := 0;
   command_busy := false;
   covered := false;
+  cached_wait := false;
 end;
 
 -- INVARIANTS
@@ -454,3 +487,6 @@ invariant "slot accounting"
 
 invariant "a covered timeout op waits no longer than its cover's E cycle"
   covered -> e_covers & e_conn = timeout_slot.conn;
+
+invariant "a store scanner's op waits no longer than the first cycle its connection is cached"
+  !cached_wait;
