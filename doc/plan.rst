@@ -353,13 +353,16 @@ the head of each model lists what it leaves out.
   140 s.
 - The slice pipeline model runs Q, L, F, M and E cycle by cycle with two
   cache entries, three connections in two banks, the eviction buffer, both
-  scanners and two event slots. It checks that every context has exactly
-  one live copy, that a fill sees the last write of its connection, issue
-  order, that a timeout op never finds the event queue full at E, that ACK
-  events never take a reserved slot, that no miss waits for a buffer
-  that cannot drain, and that a waiting timeout op whose connection an op
-  in M left with nothing due is gone by the end of that op's E cycle. It
-  finished with 2.5 million states in 93 s.
+  scanners and two event slots. The store scanner reads a store word even
+  while its connection is cached, so it can find an owed ACK that the live
+  copy has already sent. It checks that every context has exactly one live
+  copy, that a fill sees the last write of its connection, issue order,
+  that a timeout op never finds the event queue full at E, that ACK events
+  never take a reserved slot, that no miss waits for a buffer that cannot
+  drain, that a waiting timeout op whose connection an op in M left with
+  nothing due is gone by the end of that op's E cycle, and that an op that
+  the store scanner took is gone by the end of the first cycle in which its
+  connection is cached. It finished with 5.6 million states in 190 s.
 
 What the models found and what was decided:
 
