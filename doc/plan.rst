@@ -1069,6 +1069,20 @@ what the top will see:
 The top's hold cell on the port stays in B0; what removing it would give
 is read from the B0 top's figures (record Release 1.1).
 
+In re-layout r6 (run top-r13) the A0 window closed again. The top's ECO
+stage, which times setup at SS and hold at FF in one session, left the
+port chain at HB3xp67 and BUFx2 in LVT, and sign-off read -1.20 ps of
+setup at SS and +7.32 ps of hold at FF, where flat timing read +11.9 and
++1.1 ps. The partition's views read setup 13 ps worse and hold 6.2 ps
+better than flat timing, so each judge had room, but the stage's one
+session measured neither. The top's tx_ready stage
+(``flow/eco_top_window.tcl``) therefore resizes the two cells on the
+routed database to the pair that a trial of 135 pairs, in sessions of one
+corner as sign-off runs them, found best against both: HB4xp67 and BUFx3
+in SLVT, estimated at +1.96 ps of setup in sign-off's reading and
++2.91 ps of hold in flat timing's. The stage then legalizes, routes and
+extracts as the ECO stage does, and repairs nothing.
+
 The scan chains run straight from the top's pins to the partitions. In
 shift mode the top gives the tester 3000 ps (30% of 10 ns). The longest top
 wire to a partition scan pin is about 450 um, which is 236 ps with the

@@ -9,6 +9,22 @@ ECO_INPUTS_slice := $(FLOW_DIR)/eco.tcl
 ECO_INPUTS_nack := $(FLOW_DIR)/eco.tcl
 ECO_INPUTS_top := $(FLOW_DIR)/eco_top.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/budget_reference.tcl
 
+# The top's tx_ready stage resizes the port chain into the NACK partition
+# on the ECO stage's routed database, and the top finishes from it.
+FINISH_FROM_slice := eco
+FINISH_FROM_nack := eco
+FINISH_FROM_top := window
+FINISH_slice := $(FLOW_DIR)/finish.tcl
+FINISH_nack := $(FLOW_DIR)/finish.tcl
+FINISH_top := $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/finish_top.tcl
+
+.PHONY: top-window
+top-window: top-eco
+	@$(STAGE) $(BUILD_top) window $(BUILD_top)/window.odb \
+	    $(FLOW_DIR)/eco_top_window.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/budget_reference.tcl $(FLOW_DIR)/extract.tcl \
+	    $(TOP_TIMING_top) $(FLOW_DIR)/config_top.tcl $(BACKEND_COMMON) $(SDC_INPUTS_top) $(BUILD_top)/eco.key -- \
+	    $(call flow_env,top) $(OPENROAD) $(FLOW_DIR)/eco_top_window.tcl
+
 # The top merges the partitions' routed layouts into its own.
 FINAL_GDS_top := $(BUILD_slice)/final.gds $(BUILD_nack)/final.gds
 
@@ -48,11 +64,11 @@ $(1)-eco: $(1)-route
 	    $(BACKEND_COMMON) $(SDC_INPUTS_$(1)) $(BUILD_$(1))/detail_route.key -- \
 	    $(call flow_env,$(1)) $(OPENROAD) $(ECO_$(1))
 
-$(1)-finish: $(1)-eco
+$(1)-finish: $(1)-$(FINISH_FROM_$(1))
 	@$(STAGE) $(BUILD_$(1)) final $(BUILD_$(1))/final.gds \
-	    $(FLOW_DIR)/finish.tcl $(TOP_TIMING_$(1)) $(FLOW_DIR)/config_$(1).tcl $(BACKEND_COMMON) $(SDC_INPUTS_$(1)) \
-	    $(BUILD_$(1))/eco.key $(FINAL_GDS_$(1)) -- \
-	    $(call flow_env,$(1)) $(OPENROAD) $(FLOW_DIR)/finish.tcl
+	    $(FINISH_$(1)) $(TOP_TIMING_$(1)) $(FLOW_DIR)/config_$(1).tcl $(BACKEND_COMMON) $(SDC_INPUTS_$(1)) \
+	    $(BUILD_$(1))/$(FINISH_FROM_$(1)).key $(FINAL_GDS_$(1)) -- \
+	    $(call flow_env,$(1)) $(OPENROAD) $(lastword $(FINISH_$(1)))
 endef
 
 $(foreach level,slice nack top,$(eval $(call backend_rules,$(level))))

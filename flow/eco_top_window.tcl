@@ -1,0 +1,94 @@
+# The top's tx_ready stage: the cells between the tx_ready pin and the NACK
+# partition's port, resized on the ECO stage's routed database, then the
+# partitions' ECO legalization, fill, route and extraction (flow/eco.tcl)
+# with no repair.
+#
+# The ECO stage times setup at SS and hold at FF in one session, and
+# picked the port chain's cells there. On re-layout r6 sign-off then read
+# tx_ready at -1.20 ps of setup at SS and +7.32 ps of hold at FF on the
+# NACK partition's views, and flat timing +11.9 and +1.1 ps: the view's
+# setup arc is 13 ps later than the flat path and its hold arc 6.2 ps
+# earlier. A trial of 135 pairs of cells in sessions of one corner on the
+# final database (setup as sign-off reads it, hold at FF less that 6.2 ps)
+# gave HB4xp67 and BUFx3 in SLVT +1.96 ps of setup and +2.91 ps of flat
+# hold. SLVT cells slow down least from FF to SS, so they give the window
+# the most hold for its setup.
+set ::env(ECO_INPUT) eco
+set ::env(ECO_OUTPUT) window
+
+set window_cells {HB4xp67_ASAP7_75t_SL BUFx3_ASAP7_75t_SL}
+
+# The router's known stops on a pin without an access point, as in the
+# ECO stage (flow/eco_top.tcl)
+set eco_known_stops {
+    {u_rx0.head\[36\]$_DFFE_PP_} D
+    {u_completion1.entry_data\[335\]$_DFF_P_} SI
+}
+
+# PORT CHAIN
+# The chain is the hold cell that the tx_ready pin drives and the port
+# buffer that drives the partition's pin. Anything else there stops the
+# stage, since the cells above were chosen for that chain alone.
+proc eco_before_repair {} {
+    global window_cells
+    set block [ord::get_db_block]
+    set chain {}
+    set net [[$block findBTerm tx_ready] getNet]
+    while {1} {
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend sinks $iterm
+            }
+        }
+        if {[llength $sinks] != 1} {
+            fail "tx_ready chain: net [$net getName] has [llength $sinks] loads, expected 1"
+        }
+        set inst [[lindex $sinks 0] getInst]
+        if {[[$inst getMaster] isBlock]} {
+            break
+        }
+        lappend chain $inst
+        set out [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+        set net [$out getNet]
+    }
+    if {[llength $chain] != [llength $window_cells]} {
+        fail "tx_ready chain: [llength $chain] cells ([lmap inst $chain {$inst getName}]), expected [llength $window_cells]"
+    }
+    foreach inst $chain cell $window_cells {
+        set master [[ord::get_db] findMaster $cell]
+        if {$master eq "NULL"} {
+            fail "tx_ready chain: no master $cell"
+        }
+        puts "ECO tx_ready chain: [$inst getName] [[$inst getMaster] getName] -> $cell"
+        $inst swapMaster $master
+    }
+}
+
+# NO REPAIR
+# Repair would time the chain in the stage's own session again.
+proc repair_design {args} {}
+proc repair_timing {args} {}
+
+# SIGN-OFF'S READING
+# The port paths of tx_ready on the saved, extracted database, each corner
+# in a session set up as sign-off's (flow/budget_reference.tcl).
+proc eco_after_extraction {} {
+    global flow_dir build_dir report_dir output_stage
+    foreach corner {SS FF} {
+        set tag [string tolower $corner]
+        set ::env(CORNER) $corner
+        set ::env(EXTRACT_STAGE) $output_stage
+        set ::env(SPEF_FILE) $build_dir/$output_stage.spef
+        set ::env(REFERENCE_FILE) $report_dir/${output_stage}_signoff_view_reference_$tag.txt
+        set ::env(PATH_REPORT) $report_dir/${output_stage}_signoff_view_$tag.rpt
+        set ::env(PATH_PORTS) tx_ready
+        if {[catch {exec openroad -no_init -exit $flow_dir/budget_reference.tcl >@ stdout 2>@ stderr} message]} {
+            fail "the sign-off view session at $corner failed: $message"
+        }
+    }
+    unset ::env(CORNER) ::env(PATH_REPORT) ::env(PATH_PORTS)
+    return 0
+}
+
+source [file dirname [info script]]/eco.tcl
