@@ -1081,7 +1081,11 @@ routed database to the pair that a trial of 135 pairs, in sessions of one
 corner as sign-off runs them, found best against both: HB4xp67 and BUFx3
 in SLVT, estimated at +1.96 ps of setup in sign-off's reading and
 +2.91 ps of hold in flat timing's. The stage then legalizes, routes and
-extracts as the ECO stage does, and repairs nothing.
+extracts as the ECO stage does, and repairs nothing. On this build it also
+carries the edits that brought the top's port skew under sign-off's
+window (four repeaters on the clock tree resized, one of them fed from an
+earlier net, the split leaf's drivers in SLVT) and a delay cell on one
+scan input (record Re-layout r6).
 
 The scan chains run straight from the top's pins to the partitions. In
 shift mode the top gives the tester 3000 ps (30% of 10 ns). The longest top

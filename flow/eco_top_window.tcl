@@ -1,5 +1,6 @@
 # The top's tx_ready stage: the cells between the tx_ready pin and the NACK
-# partition's port, resized on the ECO stage's routed database, then the
+# partition's port, and four repeaters on the clock tree, resized on the ECO
+# stage's routed database, then the
 # partitions' ECO legalization, fill, route and extraction (flow/eco.tcl)
 # with no repair.
 #
@@ -63,6 +64,100 @@ proc eco_before_repair {} {
         puts "ECO tx_ready chain: [$inst getName] [[$inst getMaster] getName] -> $cell"
         $inst swapMaster $master
     }
+    eco_clock_edits
+    eco_hold_pins
+}
+
+# PORT REGISTERS BEHIND THE TREE'S REPEATERS
+# Sign-off of run top-r13 failed its clocks check on port skew: 79.6 ps at
+# SS against the 55.6 ps window, 49 of 307 port registers over. The ECO
+# stage had split a leaf of 103 port registers (249 ps at SS) into seven
+# BUFx24, and all of them hang with four other loads on one net driven by
+# a BUFx6f repeater that repair put on the tree (51.6 to 58.8 ps late).
+# u_spine.time_west[11] sits at the end of a long wire behind two BUFx2
+# repeaters from leaf 63 (79.6 ps late). In one-corner sessions on the
+# final database, the repeaters below in SLVT and the first of the two
+# BUFx2 taken from the leaf buffer's input net gave 55.2 ps at SS and
+# 54.7 ps at FF, none over, with hold at FF no worse. Taking it from one
+# level higher (clknet_3_4_0) left the register 24 ps late but cost 15 ps
+# of hold at FF downstream.
+set clock_resizes {
+    max_length15876 BUFx16f_ASAP7_75t_SL
+    wire15875 BUFx12f_ASAP7_75t_SL
+    max_length15890 BUFx6f_ASAP7_75t_SL
+    wire15889 BUFx6f_ASAP7_75t_SL
+}
+set clock_moves {
+    max_length15890 A clknet_leaf_63_clk_core_regs net15881
+}
+
+proc eco_clock_edits {} {
+    global clock_resizes clock_moves
+    set block [ord::get_db_block]
+    foreach {name cell} $clock_resizes {
+        set inst [$block findInst $name]
+        set master [[ord::get_db] findMaster $cell]
+        if {$inst eq "NULL" || $master eq "NULL"} {
+            fail "clock edit: no instance $name or master $cell"
+        }
+        puts "ECO clock repeater: $name [[$inst getMaster] getName] -> $cell"
+        $inst swapMaster $master
+    }
+    foreach {name pin from to} $clock_moves {
+        set iterm [[$block findInst $name] findITerm $pin]
+        set old [$iterm getNet]
+        set new [$block findNet $to]
+        if {$old eq "NULL" || [$old getName] ne $from || $new eq "NULL"} {
+            fail "clock edit: $name/$pin is not on $from, or there is no net $to"
+        }
+        $iterm disconnect
+        $iterm connect $new
+        # The old net lost a load, so its wire is routed again too
+        set wire [$old getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        puts "ECO clock move: $name/$pin from $from to $to"
+    }
+}
+
+# The split leaf's seven parts still read up to 55.9 ps late at FF after
+# the route (8 port registers over). Its six added drivers in SLVT, the
+# same footprint, gave 53.5 ps at FF and 54.3 ps at SS, none over, in
+# one-corner sessions on the routed database; they are swapped after the
+# extraction, so that no wire changes.
+set clock_flavour_swaps {
+    eco_clock_split_0 eco_clock_split_1 eco_clock_split_2
+    eco_clock_split_3 eco_clock_split_4 eco_clock_split_5
+}
+set clock_flavour BUFx24_ASAP7_75t_SL
+
+# HOLD ON A SCAN INPUT
+# With the clock edits above, sign-off read -1.02 ps of hold at FF from
+# u_completion0.entry_data[489] into the scan input of u_rx0.spare[6], in
+# both modes, and the same in the stage's session. A delay cell on that
+# pin alone mends it; hold repair at the stage's margin would also put
+# delay on tx_ready, which the stage's session reads 6 ps short of
+# sign-off.
+set hold_pins {{u_rx0.spare[6]$_DFFE_PP_/SI}}
+set hold_cell HB1xp67_ASAP7_75t_R
+
+proc eco_hold_pins {} {
+    global hold_pins hold_cell
+    set index 0
+    foreach name $hold_pins {
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} {
+            fail "hold pin $name not found"
+        }
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        lassign [$inst getLocation] x y
+        insert_buffer -buffer_cell $hold_cell -load_pins $pin \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name window_hold_$index -net_name window_hold_net_$index
+        puts "ECO hold cell: $hold_cell on $name"
+        incr index
+    }
 }
 
 # NO REPAIR
@@ -74,7 +169,19 @@ proc repair_timing {args} {}
 # The port paths of tx_ready on the saved, extracted database, each corner
 # in a session set up as sign-off's (flow/budget_reference.tcl).
 proc eco_after_extraction {} {
-    global flow_dir build_dir report_dir output_stage
+    global flow_dir build_dir report_dir output_stage clock_flavour_swaps clock_flavour
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $clock_flavour]
+    foreach name $clock_flavour_swaps {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || $master eq "NULL"} {
+            fail "clock flavour: no instance $name or master $clock_flavour"
+        }
+        puts "ECO clock flavour: $name [[$inst getMaster] getName] -> $clock_flavour"
+        replace_cell [get_cells $name] [lindex [get_lib_cells $clock_flavour] 0]
+    }
+    set ::eco_flavour_swaps [llength $clock_flavour_swaps]
+    save_stage $output_stage
     foreach corner {SS FF} {
         set tag [string tolower $corner]
         set ::env(CORNER) $corner
@@ -88,7 +195,7 @@ proc eco_after_extraction {} {
         }
     }
     unset ::env(CORNER) ::env(PATH_REPORT) ::env(PATH_PORTS)
-    return 0
+    return 1
 }
 
 source [file dirname [info script]]/eco.tcl
