@@ -6,7 +6,8 @@ and a second reading of the plan added cases DR-15 to DR-19. The findings
 on release 1.0 are DR-25 to DR-30, and DR-31 to DR-34 were found in
 clean build clean-r4, a rebuild of release 1.1. DR-35 to DR-38, DR-41 and
 DR-42 are RTL defects found after layout by directed simulations at the ports,
-and DR-39 and DR-40 gaps in the project's own checks. Each finding
+DR-39 and DR-40 gaps in the project's own checks, and DR-43 a sign-off
+miss of re-layout r6 that is still open. Each finding
 below was shown with a concrete failing case. The table gives the fix that
 went into the design plan and the test or run that covers it. Bench runs are
 named by their ``+test`` argument. Every bench run and model named here
@@ -528,3 +529,13 @@ run that covers it; where that run has not yet passed, the row says so.
        (design plan, section Scanners and timeout ops).
      - ``test=stale_store_rate`` (in the run of the defect tests), which
        fails on the RTL before the mend.
+   * - DR-43
+     - The B0 top of re-layout r6 fails sign-off's ``electrical`` check:
+       the A0 ECO stage split a clock leaf of 103 registers into seven
+       BUFx24 on one net, whose inputs read 116.9 to 125.6 ps at SS
+       against B0's 110 ps.
+     - serious
+     - None yet: the A0 ECO stage's split needs fewer parts or a buffer on
+       its input net, then a new A0 and B0 top (open).
+     - Sign-off of ``rrt_top_b0`` and ``make b0-slew-misses``, both
+       failing (run top-r13).

@@ -8,13 +8,13 @@ Gharial-RRT is delivered to chip integration as one hard block, ``rrt_top``,
 through its own bump array. Two revisions of every level are handed over,
 A0 and B0, built from the same RTL and floorplan.
 
-These notes describe release 1.1, built by clean build clean-r3 (runs
-slice-r8, nack-r11 and top-r10, with each level's B0 ECO on those
-databases). A0 is signed off at every level. B0 is signed off at both
-partitions; the B0 top is not (see Known limitations). Each figure below
-names the run that made it; figures of runs slice-r7, nack-r10 and top-r9
-come from release 1.0's build and stand where this release did not
-measure them again.
+These notes describe the delivered build, re-layout r6: runs slice-r11,
+nack-r13 and top-r13, with each level's B0 ECO on those databases, on the
+RTL of commit 2902e5b. A0 is signed off at every level and B0 at both
+partitions; the B0 top fails sign-off on five clock-tree slews (Known
+limitations). ``make handoff`` writes the hand-off views from this build;
+it was not run on it. Each figure below names the run
+that made it.
 
 Ports and budgets
 -----------------
@@ -104,8 +104,8 @@ Clocking and Partition port budgets). Minimum delays at the top's ports are
 The chain outputs carry no test data with ``scan_en`` low, so the functional
 mode cuts them with a false path. The descriptor port has 720 ps outside
 because the TX scheduler sits across the die and samples it in its own
-arbitration cycle. Inside the block it takes 247.6 ps from ``tx_ready`` and
-198.4 ps to the pins, against 400 ps (targets script on run nack-r10).
+arbitration cycle. Inside the block it takes 249.3 ps from ``tx_ready`` and
+182.8 ps to the pins, against 400 ps (targets script on run nack-r13).
 
 The budgets assume that the chip clocks its registers on these ports at the
 reference, which is the pin arrival plus the block's insertion delay given
@@ -144,17 +144,20 @@ Clocks
    * - ``clk_core``
      - south edge, between the south slices
      - 1111.1 ps, 10 ns
-     - 541.7 / 404.6 / 327.0 ps
-     - 271.9 ps (sign-off's clock skew figure), with the port registers
-       within 35.2 ps of the mean at every corner (window 55.6 ps)
+     - 551.2 / 411.6 / 332.7 ps
+     - 302.9 ps (sign-off's clock skew figure), with the port registers
+       within 54.3 ps of the mean at every corner (window 55.6 ps)
    * - ``clk_fabric``
      - south edge, under the west block
      - 2.5 ns, 10 ns
-     - 156.3 / 118.1 / 96.2 ps
-     - port registers within 3.4 ps of the mean (window 125 ps)
+     - 179.3 / 135.5 / 110.3 ps
+     - port registers within 3.5 ps of the mean (window 125 ps)
 
 Arrivals, skew and port-register spread are sign-off's figures of run
-top-r9. Its worst clock-pin transition is 23.6 ps at TT, against 60 ps.
+top-r13. Its worst clock-pin transition is 27.8 ps at TT, against 60 ps.
+The port registers' spread of 54.3 ps leaves 1.3 ps of the window: the
+top's tx_ready stage resized four repeaters on the tree to bring it
+there from 79.6 ps (design plan, section The tx_ready window).
 The two clocks are asynchronous. ``clk_fabric`` clocks only the AHB slave
 and its synchronizers, and every crossing is a two-flop synchronizer or is
 qualified by one (design plan, section Register transfer across domains).
@@ -174,16 +177,16 @@ the view's own session at each corner):
      - FF
      - Port registers
    * - ``rrt_slice``
-     - slice-r7
-     - 254.8 ps (243.3 to 293.2)
-     - 194.7 ps
-     - 160.4 ps
-     - 313
+     - slice-r11
+     - 253.2 ps (238.8 to 281.6)
+     - 193.1 ps
+     - 158.7 ps
+     - 312
    * - ``rrt_nack``
-     - nack-r10
-     - 249.4 ps (229.6 to 270.1)
-     - 189.7 ps
-     - 156.3 ps
+     - nack-r13
+     - 238.2 ps (221.6 to 259.6)
+     - 180.8 ps
+     - 148.3 ps
      - 397
 
 The partitions' clock pins therefore arrive earlier than the top's registers
@@ -192,20 +195,19 @@ the partitions' pins: each is fed by its own chain of clock buffers from
 the end of the clock trunk, and the top's register tree takes delay
 buffers at its root until its mean arrival meets the latest partition's
 port registers; the others take delay buffers beside their pins. At the
-final stage of run top-r9 the partitions' port registers were 7.8 to
-18.6 ps late at SS and 34.9 to 39.8 ps late at FF against the top's mean
-of 578.3 ps at SS and 305.8 ps at FF, in the flow's own report (the FF
+final stage of run top-r13 the partitions' port registers were 8.6 to
+28.8 ps late at SS and 33.8 to 44.5 ps late at FF against the top's mean
+of 588.6 ps at SS and 311.0 ps at FF, in the flow's own report (the FF
 figures add the view's late latency to the pin's early arrival, so they
-read about 15 ps late). The
-partitions' latency falls less from SS to FF than the top's tree does, so
-a chain aligned at SS is late at FF. ``tx_ready``, from the top's pin
-into the NACK partition, had a window of about 11 ps between setup at SS
-and hold at FF at global route of run top-r5 (design plan, section The
-tx_ready window). In run top-r9 sign-off reads it at +2.1 ps of setup at
-SS and +4.3 ps of hold at FF in A0, and +1.8 and -0.5 ps in B0. In run
-top-r10 it reads +2.03 and +0.57 ps in A0, and +2.87 ps of setup at SS (sign-off) and +7.63 ps of hold at FF (the stage's one-corner session) in B0,
-where the NACK partition's B0 ECO has put hold delay on the port's short
-branches (see A0 and B0).
+read about 15 ps late). The partitions' latency falls less from SS to FF
+than the top's tree does, so a chain aligned at SS is late at FF.
+
+``tx_ready``, from the top's pin into the NACK partition, has a narrow
+window between setup at SS and hold at FF (design plan, section The
+tx_ready window). The top's tx_ready stage sizes the hold cell and port
+buffer on it after routing. In run top-r13 sign-off reads it at
++2.25 ps of setup at SS and +9.17 ps of hold at FF in A0, and flat timing at +16.7 ps of setup at SS and +2.8 ps of
+hold at FF. In B0 sign-off reads +3.87 ps of setup at SS and +13.49 ps of hold at FF on the same path.
 
 Resets
 ------
@@ -253,7 +255,7 @@ and the top stitches its own flops into three chains.
    * - ``2s+1:2s`` (s = 0 to 3)
      - ``clk_core``
      - two chains of ``u_slice_s``
-     - 2,492 each
+     - 2,499 and 2,498
    * - 9:8
      - ``clk_core``
      - two chains of ``u_nack``
@@ -267,14 +269,14 @@ and the top stitches its own flops into three chains.
      - the top's flops
      - 85
 
-The lengths are those of runs slice-r7, nack-r10 and top-r9. In shift mode
-``scan_en`` and ``test_mode`` are high and both clocks run at 100 MHz. The
-longest chain therefore takes 24.9 us to load. The clock gates take their
+The lengths are those of runs slice-r11, nack-r13 and top-r13. In shift
+mode ``scan_en`` and ``test_mode`` are high and both clocks run at
+100 MHz. The longest chain therefore takes 25.0 us to load. The clock gates take their
 test enable from ``scan_en``. Every stage is an ``SDFHx1``, which has only
 an inverted output, so every stage inverts. The pattern generator takes each
 chain's polarity from the final netlist, counting the inverters on the chain
 nets too. The scan shift
-simulation of run top-r9 passes on all 13 chains.
+simulation of run top-r13 passes on all 13 chains.
 
 Only the functional and shift modes are timed. A capture cycle with
 ``test_mode`` high and ``scan_en`` low has no timing mode of its own.
@@ -354,19 +356,19 @@ drops add:
      - Run
    * - ``rrt_slice``
      - 0.9%
-     - 0.54%
-     - 0.56%
-     - slice-r7
+     - 0.53%
+     - 0.55%
+     - slice-r11
    * - ``rrt_nack``
      - 0.9%
-     - 0.41%
-     - 0.40%
-     - nack-r10
+     - 0.44%
+     - 0.47%
+     - nack-r13
    * - ``rrt_top``
      - 2.0%
-     - 1.45%
-     - 1.33%
-     - top-r9
+     - 1.43%
+     - 1.31%
+     - top-r13
 
 With the worst partition, the sum is 2.0% (targets script on the same
 runs). Each figure is sign-off's static analysis of its level, with
@@ -382,15 +384,15 @@ follows:
      - Power
      - Run
    * - ``rrt_slice``, each of four
-     - 33.99 mW
-     - slice-r7
+     - 34.05 mW
+     - slice-r11
    * - ``rrt_nack``
-     - 25.81 mW
-     - nack-r10
+     - 25.78 mW
+     - nack-r13
    * - ``rrt_top``, whole block
-     - 167.24 mW, of which 161.78 mW in the partitions and 5.46 mW in the
+     - 167.50 mW, of which 162.00 mW in the partitions and 5.50 mW in the
        top's own cells
-     - top-r9
+     - top-r13
 
 A0 and B0
 ---------
@@ -436,23 +438,23 @@ drops into the same chip floorplan.
    * - ``tx_ready`` inside the NACK partition
      - the port buffer feeds every branch
      - delay cells on the branches where the hold paths leave the setup
-       path (six in release 1.1's build), so the top's hold margin on the
-       port grows without taking its setup
+       path (two in run nack-r13), so the top's hold margin on the port
+       grows without taking its setup
 
-The B0 ECO of clean build clean-r3 added 1 cell at the slice (run
-slice-r8), 6 at the NACK partition (run nack-r11), and 9 at the
-top (run top-r10), where it also gave 4 cells another
-threshold voltage of the same footprint; the project's count reads 0.00%,
-0.03% and 0.05%
-of each level's instances against 3%, and every B0 configuration passes
-sign-off's ``frozen`` check against its A0 database. The NACK partition's
-six cells are hold delay on the branches of ``tx_ready`` where its hold
-paths leave its setup path, so the top's hold margin on that port grows
-without taking its setup; the partition's B0 constraints move the port's
-budgets to 827 ps and -5 ps to follow the top's real arrival. Both
-partitions' B0 runs sign off. The top's B0 ECO leaves three repair
-buffers' inputs on the ``scan_in[7]`` path over B0's 110 ps slew limit
-(Known limitations).
+The B0 ECO of re-layout r6 changed no instance at the slice (run
+slice-r11), 3 at the NACK partition (run nack-r13: two delay cells on the
+branches of ``tx_ready`` where its hold paths leave its setup path, and
+one resized cell) and 35 at the top (run top-r13, all added); the
+project's count reads 0.00%, 0.02% and 0.14% of each level's instances
+against 3%, and every B0 configuration passes sign-off's ``frozen`` check
+against its A0 database. The partition's B0 constraints move the port's
+budgets to 827 ps and -5 ps to follow the top's real arrival. Both partitions' B0 runs and the A0 top sign off. The B0 top does not:
+sign-off's ``electrical`` check finds the inputs of five of the six clock
+drivers that the top's A0 ECO stage added to split an overloaded leaf at
+116.9 to 125.6 ps of slew at SS (135.2 ps at FF) against the 110 ps that
+the B0 constraints set on data paths, which sign-off applies to them. B0
+keeps the A0 clock tree, so a B0 top that passes needs a new A0 top
+first (Known limitations).
 
 Estimates
 ---------
@@ -487,27 +489,19 @@ Function (design plan, sections Data formats and Protocol models):
 - With every header missing the context cache, throughput falls to 1,333
   headers per 1,000 cycles (bench run ``misses``).
 
-Implementation, release 1.1 (clean build clean-r3):
+Implementation, re-layout r6:
 
-- The B0 top is not signed off: sign-off holds open three inputs of repair buffers that the B0 ECO added on the ``scan_in[7]`` path, at 144.9, 141.7 and 130.9 ps of slew at SS against B0's 110 ps (run top-r10); slack passes. ``tx_ready``, release
-  1.0's miss, passes in B0 (+2.87 ps of setup at SS in sign-off, and +7.63 ps of hold at FF in
-  the ECO stage's one-corner session). A chip that takes the B0 top must
-  accept those three slews or wait for a B0 top that mends them.
-- A0 flat timing reads hold -2.2 ps at FF on ``tx_ready`` into the NACK
-  partition, where sign-off on the views reads +0.57 ps: from the
-  partition's pin inward, flat timing needs 2.6 ps more hold than the
-  view's check arc gives. A0 is signed off; flat timing is the project's
-  own check, and it leaves this path 2.2 ps short of A0's 5 ps of hold
-  uncertainty.
-- The flow does not rebuild the NACK partition to the byte: its tree
-  stage's ``optimize_mirroring`` orients a few cells differently from run
-  to run (clean build clean-r4), and every later stage follows. The
-  delivered databases are release 1.1's; a rebuild of the release gives
-  a NACK partition that signs off with other figures, and the top on it
-  did not route in that rebuild. The flow at the head of the repository leaves
-  ``optimize_mirroring`` out, and its tree stage repeats; no level has
-  been built to sign-off on it.
-- B0 flat timing passes in both modes at SS and FF (``tx_ready``: +8.39 ps of setup at SS, +4.84 ps of hold at FF).
+- The B0 top is not signed off: sign-off's ``electrical`` check fails on
+  the inputs of five clock drivers that the A0 top's ECO stage added to
+  split a leaf of 103 port registers, at 116.9 to 125.6 ps of slew at SS
+  against B0's 110 ps; its timing passes (+3.87 ps of setup at SS,
+  +5.34 ps of hold at FF). A chip that takes the B0 top must accept those
+  five slews or wait for a B0 top built on a mended A0 top.
+- The NACK partition's databases are those of clean build clean-r5 (run
+  nack-r13): its RTL and flow did not change, the flow found every stage's
+  inputs unchanged, and its sign-off runs on this build gave clean-r5's
+  figures again.
+- Flat timing passes in both modes at SS and FF, A0 and B0: A0 func SS setup +6.4 ps, FF hold +2.8 ps on ``tx_ready``; B0 FF hold +5.1 ps.
 - Hold into the top from a partition output is judged on the views'
   single clock-to-output table, which reads better than flat timing does.
 - The block holds no spare cells, so a fix after tapeout cannot be made in

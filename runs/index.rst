@@ -513,6 +513,26 @@ typical-only SRAM views, so all of them are estimates until sign-off.
      - 0
      - 0
      - 32,926 cells, 63.6% at global route; first ECO failed clocks (one leaf, 84 ps at TT)
+   * - slice-r11
+     - 2902e5b RTL, re-layout r6
+     - slice
+     - GDS, sign-off A0 and B0: both pass, and both release runs
+     - +6.37 (sign-off); -2.8 at global route
+     - 0
+     - +10.19 (A0), +5.19 (B0)
+     - 0
+     - 0
+     - 22,137 synthesized, 29,881 placed cells, 52.12% at placement
+   * - top-r13
+     - 2902e5b RTL, on slice-r11 and nack-r13, re-layout r6
+     - top
+     - GDS, sign-off A0 and B0
+     - +2.25 (A0 sign-off); -14.6 at global route
+     - 0
+     - +3.32 (A0 sign-off); -20.6 at global route
+     - 0
+     - 0
+     - 33,334 cells at global route; first sign-off failed slack on tx_ready (-1.2 ps), then clocks (port skew 79.6 ps at SS); the tx_ready stage mended both
    * - nack-r4
      - e0f30b0 with the queue's straps
      - NACK
@@ -578,5 +598,6 @@ Records, by title:
   build repro-r1
 - Release 1.1
 - Clean build clean-r5 (runs slice-r10, nack-r13, top-r12): the mended RTL
+- Re-layout r6 (runs slice-r11, top-r13, on nack-r13)
 
 The layout pictures are in the pictures folder.
