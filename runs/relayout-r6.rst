@@ -273,6 +273,5 @@ Release runs
 
 SIGNOFF PASS for ``rrt_slice``, ``rrt_nack``, ``rrt_slice_b0`` and
 ``rrt_nack_b0`` (``--release``, from a checkout beside the locked limits).
-The release run of ``rrt_top`` had not finished when this record was
-written, and none of ``rrt_top_b0`` was made, since its ``--record`` run
-fails.
+SIGNOFF PASS for ``rrt_top`` (30 passed). No release run of
+``rrt_top_b0`` was made, since its ``--record`` run fails.

@@ -44,7 +44,7 @@ runs. Clean build clean-r5 (commit 875e0df) and release 1.1 (commit
   110 ps, which sign-off applies to them.
 - Release runs (`--release`, from a checkout beside the locked limits):
   SIGNOFF PASS for `rrt_slice`, `rrt_nack`, `rrt_slice_b0` and
-  `rrt_nack_b0`. The release run of `rrt_top` had not finished at this commit. No release run of `rrt_top_b0` was made, since
+  `rrt_nack_b0`. SIGNOFF PASS for `rrt_top` (30 passed). No release run of `rrt_top_b0` was made, since
   its `--record` run fails.
 - Own checks (`make signoff` after the six runs): scan shift through all 13 chains, four-state reset simulation, the floorplan checks of all three levels, the targets script at every level, A0 and B0 flat timing, the B0 counter (at most 0.14%) and the B0 dry run (at most 0.02%) pass. `make b0-slew-misses` **fails**: 5 pins over 110 ps at SS, all on the clock tree (see Open). So `make signoff` ends with two failed steps, `rrt_top_b0` and the B0 slew list.
 
