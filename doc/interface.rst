@@ -353,11 +353,15 @@ Where requests meet
        expiry that a header resolved first raises nothing.
    * - A header's ACK event and a timeout op or close on a slice's last
        event slot
-     - A close, or an urgent timeout op (16 cycles after it was found, 32
-       for an owed ACK alone), takes the slot. The ACK sets ``ack_owed``,
-       counts in ``CNT_ACK_OWED`` and is sent later by a timeout op,
-       unless an ACK event of a later header of the connection covers it
-       first. Otherwise the header takes the slot.
+     - A close, or an urgent timeout op, takes the slot. A timeout op is
+       urgent 16 cycles after it was found. An op for an owed ACK alone is
+       urgent after 32 cycles, or after 16 once a scanner finds a word of
+       another connection that the busy timeout slot cannot take. Until
+       then, only a header of the op's own connection takes the slot. A
+       header that does not take the slot sets ``ack_owed``, counts in
+       ``CNT_ACK_OWED``, and its ACK is sent later by a timeout op, unless
+       an ACK event of a later header of the connection covers it first.
+       Otherwise the header takes the slot.
    * - An eviction and a fill of one connection
      - The fill takes the eviction buffer's copy; the stale store word is
        never used.

@@ -489,6 +489,11 @@ the last free slot in one cycle, and the rule is:
 - While an urgent timeout op, or a close, waits in Q, a header in M never
   claims the last free slot. Its ACK event sets ``ack_owed`` and counts in
   ``CNT_ACK_OWED``.
+- While a timeout op for an owed ACK alone waits in Q and is not yet
+  urgent, only a header of the op's own connection claims the last free
+  slot. That header's ACK event covers the owed ACK and drops the op. The
+  op's first cycle in Q is left out, because an op that the store scanner
+  took for a cached connection is dropped in that cycle.
 - Otherwise the claim in M wins, so while M holds a header a reservation
   needs two free slots.
 
@@ -501,12 +506,18 @@ it became urgent if a slot was already free, and 2 cycles after the pulse
 when L accepts an op and no command goes first. A close is urgent as soon
 as it waits in the command slot.
 
-An urgent op can leave the ACK of the header in M owed. The connection's
-next ACK event from a header clears it and drops an op that the scanners
-raised for it, and that op waits 32 cycles before it becomes urgent. Under
-a full-rate AckReq stream on cached connections, each of which comes round
-within 28 cycles, the owed ACK is covered before its op leaves Q, so the
-ops of owed ACKs do not raise one another.
+An owed ACK is covered by the connection's next ACK event from a header,
+which also drops the op that the scanners raised for it. The op waits 32
+cycles before it becomes urgent, and the held slot makes sure that the
+connection's header can claim a slot in that time. This matters when slots
+come back only every other cycle, as when two slices raise an event in
+every cycle and the NACK partition's merge serves the four queues in turn.
+Connections that take turns then reach M in step with the free slot, and
+without the hold, half of them would miss it on every header and have
+their ACKs sent only by ops, each taking a pipeline cycle. With the hold,
+under a full-rate AckReq stream on cached connections, each of which comes
+round within 28 cycles, the owed ACK is covered before its op leaves Q, so
+the ops of owed ACKs take no header cycles.
 
 Commands
 ~~~~~~~~

@@ -62,6 +62,7 @@ var
   round_robin  : 0..1;
   timeout_slot : op_t;
   timeout_from_store : boolean;   -- the store scanner took the waiting op
+  timeout_fresh : boolean;        -- the waiting op was taken in the last cycle
   command_slot : op_t;
   issue_seq    : seq_t;       -- port 0 only; port 1 goes through the same queue logic
 
@@ -153,6 +154,7 @@ ruleset arrival : 0..2*CONNECTIONS+COMMANDS; drain : boolean; waited : boolean; 
   var reserve_ok : boolean;
   var pick       : 0..4;          -- command, timeout op, port 0, port 1
   var claim_free : boolean;
+  var held       : boolean;       -- the last slot is kept for the waiting op's connection
   var bypass     : boolean;
   var fill       : context_t;
   var released   : boolean;       -- a timeout op that found nothing to send
@@ -198,7 +200,13 @@ ruleset arrival : 0..2*CONNECTIONS+COMMANDS; drain : boolean; waited : boolean; 
     -- A header in M leaves the last slot to an urgent timeout op or a close,
     -- and otherwise a reservation needs two slots while M holds a header.
     yield := timeout_slot.valid & waited | command_slot.valid;
-    claim_free := base_free > 1 | base_free = 1 & !yield;
+
+    -- Every op here is for an owed ACK alone, so until it is urgent only a
+    -- header of its own connection takes the last slot.
+    held := timeout_slot.valid & !waited & !timeout_fresh
+          & m_op.valid & (m_op.source = SRC_PORT0 | m_op.source = SRC_PORT1)
+          & m_op.conn != timeout_slot.conn;
+    claim_free := base_free > 1 | base_free = 1 & !yield & !held;
     reserve_ok := base_free > 1
                 | base_free = 1 & !(m_op.valid & (m_op.source = SRC_PORT0 | m_op.source = SRC_PORT1) & claim_free);
 
@@ -334,11 +342,13 @@ ruleset arrival : 0..2*CONNECTIONS+COMMANDS; drain : boolean; waited : boolean; 
     end;
 
     -- SCANNERS
+    timeout_fresh := false;
     if scan > 0 & scan <= CONNECTIONS then
       timeout_slot.valid := true;
       timeout_slot.source := SRC_TIMEOUT;
       timeout_slot.conn := scan - 1;
       timeout_from_store := false;
+      timeout_fresh := true;
     elsif scan > CONNECTIONS then
       c := scan - 1 - CONNECTIONS;
       if fill_bank != bank_of(c) & wb_bank != bank_of(c) then
@@ -346,6 +356,7 @@ ruleset arrival : 0..2*CONNECTIONS+COMMANDS; drain : boolean; waited : boolean; 
         timeout_slot.source := SRC_TIMEOUT;
         timeout_slot.conn := c;
         timeout_from_store := true;
+        timeout_fresh := true;
       end;
     end;
 
@@ -428,6 +439,7 @@ begin
   round_robin := 0;
   clear_op(timeout_slot);
   undefine timeout_from_store;
+  timeout_fresh := false;
   clear_op(command_slot);
 
   clear_op(l_op);

@@ -212,6 +212,7 @@ module rrt_slice #(
     reg [8:0] timeout_local;
     reg [5:0] timeout_age;
     reg       timeout_hurry;
+    reg       timeout_gap;       // found with an expired gap
     wire      timeout_go;
     wire      timeout_take;
     wire [8:0] timeout_found_local;
@@ -253,6 +254,7 @@ module rrt_slice #(
             timeout_local <= timeout_found_local;
             timeout_age <= 6'd0;
             timeout_hurry <= timeout_found_gap;
+            timeout_gap <= timeout_found_gap;
             timeout_from_store <= ~take_cache;
         end else begin
             if (~timeout_age[5]) begin
@@ -279,7 +281,16 @@ module rrt_slice #(
     // urgent timeout op or a close waits, a header in M leaves it the last
     // slot and its ACK sets ack_owed.
     wire reserve_waiting = (timeout_valid & timeout_urgent) | (command_valid & command_close);
-    wire claim_free      = (event_slots > 4'd1) | ((event_slots == 4'd1) & ~reserve_waiting);
+
+    // While an op for an owed ACK alone waits, the last slot is kept for a
+    // header of its connection, whose ACK covers the op and drops it. With
+    // slots coming back every other cycle, that connection could otherwise
+    // miss the slot on every header. A stale store op is dropped in its
+    // first cycle, so the hold starts one cycle later.
+    wire owed_ack_waiting = timeout_valid & ~timeout_gap & (timeout_age != 6'd0);
+    wire last_slot_held   = owed_ack_waiting & (m_local != timeout_local);
+
+    wire claim_free = (event_slots > 4'd1) | ((event_slots == 4'd1) & ~reserve_waiting & ~last_slot_held);
 
     // A header in M may take the last slot in this cycle, so a reservation
     // then needs two.
