@@ -317,16 +317,25 @@ proc eco_signoff_view_reports {} {
 # leaf whose clock pins read over the limit at SS, extracted, is split
 # into parts of about 40 ps each by its worst slew: the clock pins are
 # ordered by their distance from the driver along the cluster's longer
-# side, the nearest part stays, and each other part gets a driver of the
-# same cell on the same input net, at the part's centre for the
-# legalizer. The leaf's old wire is taken out, since its pins have moved.
-# This edits the A0 clock tree only; B0 keeps it.
+# side, the nearest part stays, and each other part gets a driver on the
+# same input net, at the part's centre for the legalizer. The leaf's old
+# wire is taken out, since its pins have moved.
+# Every part's driver, the kept one too, is a BUFx12 (1.2 fF at A, half a
+# BUFx24's). With seven BUFx24 on one long net behind a repeater, their
+# inputs read up to 126 ps at SS and 135 ps at FF in re-layout r6, over
+# B0's 110 ps. The same split with BUFx12 read 89 and 92 ps on that
+# database, its clock pins 28 ps at SS. B0 keeps this tree.
 set eco_leaf_limit 70.0
 set eco_leaf_part_slew 40.0
+set eco_leaf_part_cell BUFx12_ASAP7_75t_L
 
 proc eco_split_clock_leaves {} {
-    global eco_leaf_limit eco_leaf_part_slew report_dir output_stage
+    global eco_leaf_limit eco_leaf_part_slew eco_leaf_part_cell report_dir output_stage
     set block [ord::get_db_block]
+    set part_master [[ord::get_db] findMaster $eco_leaf_part_cell]
+    if {$part_master eq "NULL"} {
+        fail "clock leaf split: no master $eco_leaf_part_cell"
+    }
     set leaves [dict create]
     set worst [dict create]
     foreach pin [all_registers -clock_pins] {
@@ -374,14 +383,15 @@ proc eco_split_clock_leaves {} {
         set parts [expr {int(ceil($before_slew / $eco_leaf_part_slew))}]
         set size [expr {int(ceil(double([llength $keyed]) / $parts))}]
         set input_net [[$driver findITerm A] getNet]
-        puts $log [format "%s: driver %s (%s), %d clock pins, worst %.1f ps at SS, split in %d along %s" \
+        puts $log [format "%s: driver %s (%s), %d clock pins, worst %.1f ps at SS, split in %d along %s, drivers %s" \
             $name [$driver getName] [[$driver getMaster] getName] [llength $sinks] $before_slew $parts \
-            [expr {$axis == 0 ? "x" : "y"}]]
+            [expr {$axis == 0 ? "x" : "y"}] $eco_leaf_part_cell]
+        $driver swapMaster $part_master
         for {set part 1} {$part < $parts} {incr part} {
             set moved [lrange $keyed [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
             if {![llength $moved]} break
             set name_new eco_clock_split_$index
-            set inst [odb::dbInst_create $block [$driver getMaster] $name_new]
+            set inst [odb::dbInst_create $block $part_master $name_new]
             set new_net [odb::dbNet_create $block ${name_new}_net]
             $new_net setSigType CLOCK
             [$inst findITerm A] connect $input_net
