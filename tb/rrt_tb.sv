@@ -329,6 +329,8 @@ module rrt_tb;
   expect_t   vd_expect [2][$];
   longint    count_accepted [2];
   longint    count_verdicts [2];
+  longint    window_port_mark [2];
+  longint    window_port_taken [2];
   longint    count_kind [4];
   longint    count_miss = 0;
   longint    count_nak = 0;
@@ -3398,7 +3400,8 @@ module rrt_tb;
     // TEST OWED ACK RATE
 
     // Counts the headers accepted in the RATE_WINDOW cycles after the marks,
-    // moves the marks to the window's end, then reads CNT_ACK_OWED
+    // in all and for each port from window_port_mark, moves the marks to the
+    // window's end, then reads CNT_ACK_OWED
     static task automatic rate_window(inout longint mark_cycle, inout longint mark_count, output longint taken,
                                       inout bit [31:0] owed, output bit [31:0] owed_rise);
       bit [31:0] owed_now;
@@ -3406,6 +3409,10 @@ module rrt_tb;
       taken = count_accepted[0] + count_accepted[1] - mark_count;
       mark_cycle = cycle;
       mark_count = count_accepted[0] + count_accepted[1];
+      for (int p = 0; p < 2; p++) begin
+        window_port_taken[p] = count_accepted[p] - window_port_mark[p];
+        window_port_mark[p] = count_accepted[p];
+      end
       reg_read(REG_CNT_ACK_OWED, owed_now);
       owed_rise = owed_now - owed;
       owed = owed_now;
@@ -3701,6 +3708,150 @@ module rrt_tb;
       check_counters(1'b0, 1'b0);
     endtask
 
+    // TEST TWO SLICE RATE
+
+    // Port 0 streams in-order AckReq headers over per_slice connections of
+    // slice 0, and port 1 over as many of slice 2, all hits, so each slice
+    // should take one header in every cycle. Once the stream stops, the ACK
+    // descriptors must reach the last PSN of every stream connection.
+    static task automatic two_slice_rate_case(int per_slice, int local_base);
+      int        conn;
+      int        mark;
+      int        scan;
+      int        naks;
+      int        bound;
+      int        late;
+      bit        short_window;
+      longint    mark_cycle;
+      longint    mark_count;
+      longint    taken;
+      longint    stop_cycle;
+      longint    slowest;
+      bit [23:0] last_psn [int];
+      longint    reached [int];
+      bit [31:0] owed;
+      bit [31:0] owed_rise;
+      bit [31:0] miss_before;
+      bit [31:0] miss_after;
+      string     label;
+      string     counts;
+      string     rises;
+      descriptor_t entry;
+      label = $sformatf("%0d connections on each of slices 0 and 2", per_slice);
+      port_conns[0].delete();
+      port_conns[1].delete();
+      for (int i = 0; i < per_slice; i++) begin
+        open_conn(4 * (local_base + i), 24'd0, 0);
+        open_conn(2 + 4 * (local_base + i), 24'd0, 1);
+        port_conns[0].push_back(4 * (local_base + i));
+        port_conns[1].push_back(2 + 4 * (local_base + i));
+      end
+      wait_cmd_idle();
+      reg_read(REG_CNT_MISS, miss_before);
+      mark = descriptor_log.size();
+
+      // warm-up
+      gen_quiet();
+      gen_mode = GEN_CYCLE;
+      gen_ack_percent = 100;
+      gen_next_index = '{0, 0};
+      gen_on[0] = 1'b1;
+      gen_on[1] = 1'b1;
+      repeat (RATE_WINDOW) @(posedge clk_core);
+      reg_read(REG_CNT_ACK_OWED, owed);
+
+      // consecutive windows
+      @(negedge clk_core);
+      mark_cycle = cycle;
+      mark_count = count_accepted[0] + count_accepted[1];
+      window_port_mark = count_accepted;
+      short_window = 1'b0;
+      counts = "";
+      rises = "";
+      for (int w = 0; w < RATE_WINDOWS; w++) begin
+        rate_window(mark_cycle, mark_count, taken, owed, owed_rise);
+        if (taken < 2 * RATE_WINDOW) short_window = 1'b1;
+        counts = {counts, (w == 0) ? "" : ", ",
+                  $sformatf("%0d (%0d + %0d)", taken, window_port_taken[0], window_port_taken[1])};
+        rises = {rises, (w == 0) ? "" : ", ", $sformatf("+%0d", owed_rise)};
+      end
+      reg_read(REG_CNT_MISS, miss_after);
+      if (short_window)
+        fail($sformatf("%s: %s headers (slice 0 + slice 2) in %0d-cycle windows of an all-hit in-order AckReq stream on both ports, expected %0d in each, one per cycle on each slice (CNT_ACK_OWED %s)",
+                       label, counts, RATE_WINDOW, 2 * RATE_WINDOW, rises));
+      else note($sformatf("%s: %s headers (slice 0 + slice 2) in %0d-cycle windows, CNT_ACK_OWED %s",
+                          label, counts, RATE_WINDOW, rises));
+      if (miss_after != miss_before) fail($sformatf("%s: CNT_MISS rose by %0d during the stream, expected none", label, miss_after - miss_before));
+
+      // stream stops
+      gen_on[0] = 1'b0;
+      gen_on[1] = 1'b0;
+      while (rx_holding[0] || rx_holding[1]) @(posedge clk_core);
+      stop_cycle = cycle;
+      for (int p = 0; p < 2; p++) foreach (port_conns[p][i]) last_psn[port_conns[p][i]] = ctx_epsn[port_conns[p][i]] - 24'd1;
+
+      // An ACK that is owed at the end needs a scanner pass and an event
+      // slot (NAK_WINDOW), then its coalescing entry can wait up to
+      // ACK_AGE + 1 ticks, and the queue ahead of it drains in
+      // ACK_WINDOW.
+      bound = NAK_WINDOW + (cfg_ack_age + 1) * 128 / time_step_ns + ACK_WINDOW;
+      scan = mark;
+      while (reached.size() < 2 * per_slice && cycle - stop_cycle < longint'(bound)) begin
+        @(posedge clk_core);
+        for (; scan < descriptor_log.size(); scan++) begin
+          entry = descriptor_log[scan];
+          conn = int'(entry.data[34:24]);
+          if (entry.data[35] || !last_psn.exists(conn) || reached.exists(conn)) continue;
+          if (!psn_after(last_psn[conn], entry.data[23:0])) reached[conn] = longint'(entry.cycle) - stop_cycle;
+        end
+      end
+      late = 0;
+      slowest = 0;
+      foreach (last_psn[c]) begin
+        if (reached.exists(c)) begin
+          if (reached[c] > slowest) slowest = reached[c];
+        end else begin
+          late++;
+          if (late <= 3)
+            fail($sformatf("%s: conn %0d has no ACK descriptor for its last PSN %06h within %0d cycles of the stream's end (last ACK %s)",
+                           label, c, last_psn[c], bound, ack_seen[c] ? $sformatf("%06h", ack_last[c]) : "none"));
+        end
+      end
+      if (late == 0) note($sformatf("%s: every connection's last PSN acknowledged %0d cycles after the stream's end, bound %0d", label, slowest, bound));
+      else fail($sformatf("%s: %0d of %0d connections without an ACK for their last PSN within %0d cycles", label, late, 2 * per_slice, bound));
+      naks = 0;
+      for (int i = mark; i < descriptor_log.size(); i++) if (descriptor_log[i].data[35]) naks++;
+      if (naks != 0) fail($sformatf("%s: %0d NAK descriptors, expected none with no gap", label, naks));
+      wait_drain(4000);
+      wait_tx_idle();
+    endtask
+
+    static task automatic run_two_slice_rate();
+      int sizes [8];
+      int local_base;
+      watchdog_cycles = 100000;
+      time_step_ns = 1;
+      reg_write(REG_REORDER_MAX, 32'd8000);
+      reg_write(REG_REORDER_MIN, 32'd5000);
+      reg_write(REG_REORDER_INIT, 32'd6000);
+      reg_write(REG_NAK_RETRY, 32'd8000);
+      reg_write(REG_NAK_PACE, 32'd0);
+      reg_write(REG_ACK_COUNT, 32'd8);
+      reg_write(REG_ACK_AGE, 32'd4);
+      clear_counters();
+      miss_policy = POLICY_RESIDENT;
+
+      // fresh connections for each size
+      sizes = '{1, 2, 3, 4, 6, 8, 12, 16};
+      local_base = 400;
+      foreach (sizes[i]) begin
+        two_slice_rate_case(sizes[i], local_base);
+        local_base += sizes[i];
+      end
+      flush_acks();
+      check_counters(1'b0, 1'b0);
+    endtask
+
     // STARTUP
 
     static task automatic boot();
@@ -3769,6 +3920,7 @@ module rrt_tb;
         "ack_age":          run_ack_age();
         "owed_ack_rate":    run_owed_ack_rate();
         "stale_store_rate": run_stale_store_rate();
+        "two_slice_rate":   run_two_slice_rate();
         default:            fail($sformatf("unknown test %s", name));
       endcase
     endtask
