@@ -355,8 +355,9 @@ Where requests meet
        event slot
      - A close, or an urgent timeout op, takes the slot. A timeout op is
        urgent 16 cycles after it was found. An op for an owed ACK alone is
-       urgent after 32 cycles, or after 16 once a scanner finds a word of
-       another connection that the busy timeout slot cannot take. Until
+       urgent after 32 cycles, or after 16 once a scanner finds an expired
+       gap of another connection that the busy timeout slot cannot take.
+       Until
        then, only a header of the op's own connection takes the slot. A
        header that does not take the slot sets ``ack_owed``, counts in
        ``CNT_ACK_OWED``, and its ACK is sent later by a timeout op, unless

@@ -459,9 +459,12 @@ headers leave the banks idle at least half the time, and the cache scanner
 visits each entry once every ``CACHE_ENTRIES`` cycles. A found op becomes
 urgent, and leaves Q ahead of headers, 16 cycles after it was found. An op
 for an owed ACK alone waits 32 cycles, so that the connection's next ACK
-event from a header can cover it, but only 16 once a scanner finds a word
-of another connection that the busy slot cannot take, so an expired gap
-waits no longer behind it than behind any other op. An urgent op then
+event from a header can cover it, but only 16 once a scanner finds an
+expired gap of another connection that the busy slot cannot take, so an
+expired gap waits no longer behind it than behind any other op. Another
+connection's owed ACK does not shorten the wait, because a stream that
+takes 16 connections in turn brings the op's own connection round in 16
+cycles, and the two would tie. An urgent op then
 leaves Q after its wait for an event slot, which is bounded under Event
 slots at any header load. An expired gap that the scanners reach with the
 timeout slot empty therefore raises its NAK within about 600 cycles

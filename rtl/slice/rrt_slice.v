@@ -222,8 +222,8 @@ module rrt_slice #(
 
     // An op for an owed ACK alone becomes urgent after 32 cycles, so that the
     // connection's next ACK event from a header can cover it first. It takes
-    // the 16 of an expired gap as soon as a scanner finds a word that the
-    // busy slot cannot take.
+    // the 16 of an expired gap as soon as a scanner finds another
+    // connection's expired gap that the busy slot cannot take.
     wire timeout_urgent = timeout_age[5] | (timeout_age[4] & timeout_hurry);
 
     // An op in M that left its connection nothing due drops a waiting op for
@@ -775,7 +775,8 @@ module rrt_slice #(
     wire other1 = {scan_word1, 1'b1} != timeout_local;
     wire other_cache = scan_local != timeout_local;
 
-    assign scan_blocked = timeout_valid & ((found0 & other0) | (found1 & other1) | (cache_found & other_cache));
+    assign scan_blocked = timeout_valid & ((found0 & other0 & gap_due0) | (found1 & other1 & gap_due1)
+                                         | (cache_found & other_cache & gap_due_cache));
 
     // A found word that the slot cannot take is read again later
     always @(posedge clk_core) begin
