@@ -4,10 +4,10 @@ Gharial-RRT design review
 The plan was reviewed against the requirements before design work started,
 and a second reading of the plan added cases DR-15 to DR-19. The findings
 on release 1.0 are DR-25 to DR-30, and DR-31 to DR-34 were found in
-clean build clean-r4, a rebuild of release 1.1. DR-35 to DR-38, DR-41 and
-DR-42 are RTL defects found after layout by directed simulations at the ports,
-DR-39 and DR-40 gaps in the project's own checks, and DR-43 a sign-off
-miss of re-layout r6 that is still open. Each finding
+clean build clean-r4, a rebuild of release 1.1. DR-35 to DR-38, DR-41,
+DR-42 and DR-44 are RTL defects found after layout by directed simulations
+at the ports, DR-39 and DR-40 gaps in the project's own checks, and DR-43 a
+sign-off miss of re-layout r6. Each finding
 below was shown with a concrete failing case. The table gives the fix that
 went into the design plan and the test or run that covers it. Bench runs are
 named by their ``+test`` argument. Every bench run and model named here
@@ -539,3 +539,20 @@ run that covers it; where that run has not yet passed, the row says so.
        its input net, then a new A0 and B0 top (open).
      - Sign-off of ``rrt_top_b0`` and ``make b0-slew-misses``, both
        failing (run top-r13).
+   * - DR-44
+     - Two slices that each took an in-order AckReq stream at one header a
+       cycle (ports 0 and 1, connections in turn) took 1,922 to 1,962
+       headers per 1,000 cycles together with 2, 4, 6, 8, 12 or 16
+       connections a slice. The NACK partition's merge returned each
+       slice a credit every other cycle, so half of the connections
+       always reached M without a free slot and their owed ACKs went out
+       by timeout ops, each taking a pipeline cycle.
+     - serious
+     - While a timeout op for an owed ACK alone waits, only a header of
+       its connection claims the last free slot, and only another
+       connection's expired gap shortens the op's wait to 16 cycles
+       (design plan, sections Scanners and timeout ops, Event slots).
+     - ``test=two_slice_rate`` (in the run of the defect tests): 2,000
+       headers in every 1,000-cycle window for 1 to 16 connections a
+       slice. It fails on the RTL before the mend (1,928 to 1,962), and
+       on the slot hold alone with 16 connections (1,984 to 1,994).

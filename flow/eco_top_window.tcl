@@ -68,28 +68,13 @@ proc eco_before_repair {} {
     eco_hold_pins
 }
 
-# PORT REGISTERS BEHIND THE TREE'S REPEATERS
-# Sign-off of run top-r13 failed its clocks check on port skew: 79.6 ps at
-# SS against the 55.6 ps window, 49 of 307 port registers over. The ECO
-# stage had split a leaf of 103 port registers (249 ps at SS) into seven
-# BUFx24, and all of them hang with four other loads on one net driven by
-# a BUFx6f repeater that repair put on the tree (51.6 to 58.8 ps late).
-# u_spine.time_west[11] sits at the end of a long wire behind two BUFx2
-# repeaters from leaf 63 (79.6 ps late). In one-corner sessions on the
-# final database, the repeaters below in SLVT and the first of the two
-# BUFx2 taken from the leaf buffer's input net gave 55.2 ps at SS and
-# 54.7 ps at FF, none over, with hold at FF no worse. Taking it from one
-# level higher (clknet_3_4_0) left the register 24 ps late but cost 15 ps
-# of hold at FF downstream.
-set clock_resizes {
-    max_length15876 BUFx16f_ASAP7_75t_SL
-    wire15875 BUFx12f_ASAP7_75t_SL
-    max_length15890 BUFx6f_ASAP7_75t_SL
-    wire15889 BUFx6f_ASAP7_75t_SL
-}
-set clock_moves {
-    max_length15890 A clknet_leaf_63_clk_core_regs net15881
-}
+# CLOCK EDITS
+# Clock repeaters to resize (instance, cell) and clock pins to move
+# (instance, pin, old net, new net), found in one-corner sessions on the
+# routed database of this build. Empty when sign-off's port skew needs
+# none.
+set clock_resizes {}
+set clock_moves {}
 
 proc eco_clock_edits {} {
     global clock_resizes clock_moves
@@ -121,25 +106,16 @@ proc eco_clock_edits {} {
     }
 }
 
-# The split leaf's seven parts still read up to 55.9 ps late at FF after
-# the route (8 port registers over). Its six added drivers in SLVT, the
-# same footprint, gave 53.5 ps at FF and 54.3 ps at SS, none over, in
-# one-corner sessions on the routed database; they are swapped after the
-# extraction, so that no wire changes.
-set clock_flavour_swaps {
-    eco_clock_split_0 eco_clock_split_1 eco_clock_split_2
-    eco_clock_split_3 eco_clock_split_4 eco_clock_split_5
-}
-set clock_flavour BUFx24_ASAP7_75t_SL
+# Clock buffers swapped to another flavour of the same footprint after
+# the extraction, so that no wire changes
+set clock_flavour_swaps {}
+set clock_flavour BUFx12_ASAP7_75t_SL
 
-# HOLD ON A SCAN INPUT
-# With the clock edits above, sign-off read -1.02 ps of hold at FF from
-# u_completion0.entry_data[489] into the scan input of u_rx0.spare[6], in
-# both modes, and the same in the stage's session. A delay cell on that
-# pin alone mends it; hold repair at the stage's margin would also put
-# delay on tx_ready, which the stage's session reads 6 ps short of
-# sign-off.
-set hold_pins {{u_rx0.spare[6]$_DFFE_PP_/SI}}
+# HOLD ON SCAN INPUTS
+# Delay cells on single pins that sign-off reads short of hold. Hold
+# repair at the stage's margin would also put delay on tx_ready, which the
+# stage's session reads 6 ps short of sign-off.
+set hold_pins {}
 set hold_cell HB1xp67_ASAP7_75t_R
 
 proc eco_hold_pins {} {
