@@ -36,35 +36,35 @@ rrt_slice,bench_cycles,7216
 rrt_slice,bench_headers_per_kcycle,2000
 rrt_slice,bench_miss_headers_per_kcycle,1333
 rrt_slice,bench_verdict_latency_cycles,11
-rrt_slice,cell_area_um2,4346.15
-rrt_slice,core_area_um2,14232.1
-rrt_slice,die_area_um2,14759.3
+rrt_slice,cell_area_um2,4308.68
+rrt_slice,core_area_um2,14215.8
+rrt_slice,die_area_um2,14742.6
 rrt_slice,excepted_endpoints,0
 rrt_slice,exceptions,2
-rrt_slice,hold_slack_ns,0.010193
+rrt_slice,hold_slack_ns,0.010318
 rrt_slice,period_ns,1.1111
-rrt_slice,power_mw,34.0548
-rrt_slice,setup_slack_ns,0.006371
-rrt_slice,synth_cells,22137
-rrt_slice,timed_endpoints,20924
-rrt_slice,wire_length_um,183907
+rrt_slice,power_mw,34.0304
+rrt_slice,setup_slack_ns,0.011616
+rrt_slice,synth_cells,22089
+rrt_slice,timed_endpoints,20928
+rrt_slice,wire_length_um,183282
 rrt_slice_b0,bench_cycles,7216
 rrt_slice_b0,bench_headers_per_kcycle,2000
 rrt_slice_b0,bench_miss_headers_per_kcycle,1333
 rrt_slice_b0,bench_verdict_latency_cycles,11
-rrt_slice_b0,cell_area_um2,4346.15
-rrt_slice_b0,core_area_um2,14232.1
-rrt_slice_b0,die_area_um2,14759.3
+rrt_slice_b0,cell_area_um2,4308.68
+rrt_slice_b0,core_area_um2,14215.8
+rrt_slice_b0,die_area_um2,14742.6
 rrt_slice_b0,eco_changed_pct,0
 rrt_slice_b0,excepted_endpoints,0
 rrt_slice_b0,exceptions,2
-rrt_slice_b0,hold_slack_ns,0.005193
+rrt_slice_b0,hold_slack_ns,0.005318
 rrt_slice_b0,period_ns,1.1111
-rrt_slice_b0,power_mw,34.0548
-rrt_slice_b0,setup_slack_ns,0.006371
-rrt_slice_b0,synth_cells,22137
-rrt_slice_b0,timed_endpoints,20924
-rrt_slice_b0,wire_length_um,183907
+rrt_slice_b0,power_mw,34.0304
+rrt_slice_b0,setup_slack_ns,0.011616
+rrt_slice_b0,synth_cells,22089
+rrt_slice_b0,timed_endpoints,20928
+rrt_slice_b0,wire_length_um,183282
 rrt_top,bench_cycles,7216
 rrt_top,bench_headers_per_kcycle,2000
 rrt_top,bench_miss_headers_per_kcycle,1333
