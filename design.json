@@ -67,7 +67,7 @@
       "+test=fabric_reset",
       "+test=stress +seed=1",
       "+test=stress +seed=2",
-      "+test=slot_starvation,paced_owed_ack,early_fill,ack_age,owed_ack_rate,stale_store_rate,two_slice_rate"
+      "+test=slot_starvation,paced_owed_ack,early_fill,ack_age,owed_ack_rate,stale_store_rate,two_slice_rate,hurry_behind_owed_ack"
     ],
     "timescale": "1ns/1ps"
   },

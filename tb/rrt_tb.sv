@@ -70,6 +70,9 @@ module rrt_tb;
   localparam int CROWD_PER_SLICE = 48;
   localparam int RATE_WINDOW = 1000;
   localparam int RATE_WINDOWS = 3;
+  // An owed-ACK op leaves Q 16 cycles after its find once a scanner holds another connection's expired
+  // gap, and at most 8 cycles later with a slot free. It is found within 2 cycles of the op ahead leaving.
+  localparam int HURRY_WINDOW = 26;
 
   typedef struct packed {
     bit [10:0] conn;
@@ -3852,6 +3855,184 @@ module rrt_tb;
       check_counters(1'b0, 1'b0);
     endtask
 
+    // TEST HURRY BEHIND OWED ACK
+
+    // Owed ACKs sit in four consecutive store words of one bank of slice 0,
+    // and the expired gap is either in the next word of that bank or in the
+    // cache. Both ports stream hits to the slice, so an owed-ACK op leaves Q
+    // only once it is urgent. Each op shows at the verdict ports as one
+    // missing verdict, or two when it misses.
+    static task automatic hurry_case(int bank, bit cached_gap, int word);
+      int        other;
+      int        gap_conn;
+      int        duplicate_conn;
+      int        stream [2];
+      int        owed [$];
+      int        fillers [$];
+      int        start;
+      int        mark;
+      int        nak_index;
+      int        first;
+      int        waited;
+      int        late;
+      int        starts [$];
+      int        lengths [$];
+      longint    resume;
+      longint    seen;
+      longint    now_seen;
+      bit [15:0] stamp;
+      bit [63:0] nak;
+      bit [31:0] owed_before;
+      bit [31:0] owed_after;
+      string     label;
+      string     departures;
+      other = 1 - bank;
+      label = cached_gap ? $sformatf("slice 0, owed ACKs in bank %0d, expired gap in the cache", bank)
+                         : $sformatf("slice 0, owed ACKs and expired gap in bank %0d", bank);
+      for (int i = 0; i < 4; i++) owed.push_back(4 * (2 * (word + i) + bank));
+      gap_conn = 4 * (2 * (word + 4) + (cached_gap ? other : bank));
+      duplicate_conn = 4 * (2 * (word + 10) + other);
+      stream = '{4 * (2 * (word + 11) + other), 4 * (2 * (word + 12) + other)};
+      for (int j = 0; j < 16; j++) fillers.push_back(4 * (2 * (word + 14 + j) + other));
+      foreach (owed[i]) open_conn(owed[i], 24'h000500, i % 2);
+      foreach (fillers[j]) open_conn(fillers[j], 24'h000600, j % 2);
+      open_conn(stream[0], 24'h000300, 0);
+      open_conn(stream[1], 24'h000400, 1);
+      open_conn(duplicate_conn, 24'h000200, 1);
+      open_conn(gap_conn, 24'h000100, 0);
+      wait_cmd_idle();
+
+      // the gap opens
+      goto_tick(cur_tick() + 100);
+      start = cur_tick();
+      expect_header(gap_conn, 24'h000101, 1'b0, KIND_OUTOFORDER, 1, 1'b1);
+      wait_drain(2000);
+
+      // with TX stalled, duplicates take every event slot, so the AckReq headers' ACKs are owed
+      tx_ready_mode = READY_LOW;
+      for (int i = 0; i < 100; i++) push_header(duplicate_conn, ctx_epsn[duplicate_conn] - 24'd1, 1'b0);
+      wait_drain(4000);
+      reg_read(REG_CNT_ACK_OWED, owed_before);
+      foreach (owed[i]) push_header(owed[i], ctx_epsn[owed[i]], 1'b1);
+      wait_drain(2000);
+      reg_read(REG_CNT_ACK_OWED, owed_after);
+      if (owed_after - owed_before != 32'(owed.size()))
+        fail($sformatf("%s: CNT_ACK_OWED rose by %0d for %0d AckReq headers with no event slot free",
+                       label, owed_after - owed_before, owed.size()));
+
+      // fillers of the other bank evict the owed ACKs, while the duplicates' connection and a cached gap stay
+      foreach (fillers[j]) begin
+        push_header(fillers[j], ctx_epsn[fillers[j]], 1'b0);
+        if (j % 4 == 3) begin
+          push_header(duplicate_conn, ctx_epsn[duplicate_conn] - 24'd1, 1'b0);
+          if (cached_gap) expect_header(gap_conn, 24'h000102 + 24'(j / 4), 1'b0, KIND_OUTOFORDER, 1, 1'b1);
+        end
+      end
+      wait_drain(4000);
+
+      // The bank's scanner must hold an owed word ahead of the gap before the
+      // gap expires, and it reaches one within 512 cycles.
+      repeat (600) @(posedge clk_core);
+
+      // full load, then the gap expires
+      port_conns[0].delete();
+      port_conns[1].delete();
+      port_conns[0].push_back(stream[0]);
+      port_conns[1].push_back(stream[1]);
+      gen_quiet();
+      gen_mode = GEN_CYCLE;
+      gen_next_index = '{0, 0};
+      gen_on[0] = 1'b1;
+      gen_on[1] = 1'b1;
+      repeat (200) @(posedge clk_core);
+      goto_tick(start + cfg_reorder_init);
+
+      // TX resumes, and missing verdicts mark the ops until the NAK
+      mark = descriptor_log.size();
+      seen = count_verdicts[0] + count_verdicts[1];
+      tx_ready_mode = READY_ALWAYS;
+      resume = cycle;
+      nak_index = -1;
+      while (nak_index < 0 && cycle - resume < NAK_WINDOW) begin
+        @(negedge clk_core);
+        now_seen = count_verdicts[0] + count_verdicts[1];
+        if (now_seen != seen) begin
+          if (now_seen - seen > 1) fail($sformatf("%s: %0d verdicts in one cycle from one slice", label, now_seen - seen));
+        end else if (lengths.size() > 0 && starts[$] + lengths[$] == int'(cycle - resume)) begin
+          lengths[$]++;
+        end else begin
+          starts.push_back(int'(cycle - resume));
+          lengths.push_back(1);
+        end
+        seen = now_seen;
+        for (; mark < descriptor_log.size(); mark++) begin
+          if (int'(descriptor_log[mark].data[34:24]) == gap_conn && descriptor_log[mark].data[35]) nak_index = mark;
+        end
+      end
+      departures = "";
+      foreach (starts[i]) departures = {departures, (i == 0) ? "" : ", ", $sformatf("+%0d", starts[i])};
+
+      if (nak_index < 0) begin
+        fail($sformatf("%s: no NAK for conn %0d within %0d cycles of TX resuming (ops at %s after it)", label, gap_conn, NAK_WINDOW, departures));
+      end else begin
+        nak = descriptor_log[nak_index].data;
+        stamp = nak[60:45];
+        if (nak[23:0] != ctx_epsn[gap_conn])
+          fail($sformatf("%s: NAK %016h for conn %0d, expected PSN %06h", label, nak, gap_conn, ctx_epsn[gap_conn]));
+        model_expire(gap_conn, stamp);
+        pace_sent[gap_conn] = 1'b1;
+        pace_last[gap_conn] = stamp[14:0];
+
+        // A held word in the bank takes the slot only after the op ahead, so
+        // only the op in the slot when the scanner reaches the gap is hurried.
+        // In the cache, the gap is found while the first op after the stall
+        // waits, so every op after it is hurried.
+        foreach (lengths[i]) begin
+          if (lengths[i] > 2) fail($sformatf("%s: no verdict for %0d cycles from +%0d, so the load was not full", label, lengths[i], starts[i]));
+        end
+        if (starts.size() < 3) begin
+          fail($sformatf("%s: ops at %s after TX resumed, too few to hold the expired gap back", label, departures));
+        end else begin
+          late = 0;
+          first = cached_gap ? 2 : starts.size() - 2;
+          for (int i = first; i < starts.size(); i++) begin
+            waited = starts[i] - starts[i - 1];
+            if (waited > HURRY_WINDOW) begin
+              late++;
+              fail($sformatf("%s: ops at %s after TX resumed, and the op at +%0d left Q %0d cycles after the one ahead while an expired gap waited, more than %0d",
+                             label, departures, starts[i], waited, HURRY_WINDOW));
+            end
+          end
+          if (late == 0)
+            note($sformatf("%s: ops at %s after TX resumed, at most %0d cycles apart from +%0d on, NAK at +%0d",
+                           label, departures, HURRY_WINDOW, starts[first - 1], descriptor_log[nak_index].cycle - resume));
+        end
+      end
+
+      // the load stops and the gap closes
+      gen_on[0] = 1'b0;
+      gen_on[1] = 1'b0;
+      wait_drain(4000);
+      expect_header(gap_conn, ctx_epsn[gap_conn], 1'b0, KIND_INORDER, 0, 1'b0);
+      wait_drain(2000);
+      repeat (NAK_WINDOW) @(posedge clk_core);
+    endtask
+
+    static task automatic run_hurry_behind_owed_ack();
+      watchdog_cycles = 40000;
+      time_step_ns = 0;
+      reg_write(REG_REORDER_INIT, 32'd50);
+      reg_write(REG_NAK_RETRY, 32'd8000);
+      reg_write(REG_NAK_PACE, 32'd0);
+      reg_write(REG_ACK_COUNT, 32'd1);
+      clear_counters();
+      hurry_case(0, 1'b0, 40);
+      hurry_case(1, 1'b0, 100);
+      hurry_case(0, 1'b1, 160);
+      flush_acks();
+      check_counters(1'b0, 1'b0);
+    endtask
+
     // STARTUP
 
     static task automatic boot();
@@ -3921,6 +4102,7 @@ module rrt_tb;
         "owed_ack_rate":    run_owed_ack_rate();
         "stale_store_rate": run_stale_store_rate();
         "two_slice_rate":   run_two_slice_rate();
+        "hurry_behind_owed_ack": run_hurry_behind_owed_ack();
         default:            fail($sformatf("unknown test %s", name));
       endcase
     endtask
