@@ -1,19 +1,16 @@
-# The top's tx_ready stage: the cells between the tx_ready pin and the NACK
-# partition's port, and four repeaters on the clock tree, resized on the ECO
-# stage's routed database, then the
-# partitions' ECO legalization, fill, route and extraction (flow/eco.tcl)
-# with no repair.
+# The top's tx_ready stage: the two cells between the tx_ready pin and the
+# NACK partition's port are resized on the ECO stage's routed database,
+# with the clock edits and hold cells listed below, then the partitions'
+# ECO legalization, fill, route and extraction (flow/eco.tcl) run with no
+# repair.
 #
-# The ECO stage times setup at SS and hold at FF in one session, and
-# picked the port chain's cells there. On re-layout r6 sign-off then read
-# tx_ready at -1.20 ps of setup at SS and +7.32 ps of hold at FF on the
-# NACK partition's views, and flat timing +11.9 and +1.1 ps: the view's
-# setup arc is 13 ps later than the flat path and its hold arc 6.2 ps
-# earlier. A trial of 135 pairs of cells in sessions of one corner on the
-# final database (setup as sign-off reads it, hold at FF less that 6.2 ps)
-# gave HB4xp67 and BUFx3 in SLVT +1.96 ps of setup and +2.91 ps of flat
-# hold. SLVT cells slow down least from FF to SS, so they give the window
-# the most hold for its setup.
+# The ECO stage times setup at SS and hold at FF in one session, which
+# matches neither sign-off's one-corner sessions on the NACK partition's
+# views nor flat timing: the view's setup arc is 13 ps later than the flat
+# path and its hold arc 6.2 ps earlier. A trial of 135 pairs of cells in
+# one-corner sessions on a final database gave HB4xp67 and BUFx3 in SLVT
+# the most hold for the setup they cost, since SLVT cells slow down least
+# from FF to SS.
 set ::env(ECO_INPUT) eco
 set ::env(ECO_OUTPUT) window
 
