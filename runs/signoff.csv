@@ -69,19 +69,19 @@ rrt_top,bench_cycles,7216
 rrt_top,bench_headers_per_kcycle,2000
 rrt_top,bench_miss_headers_per_kcycle,1333
 rrt_top,bench_verdict_latency_cycles,11
-rrt_top,cell_area_um2,3495.76
-rrt_top,core_area_um2,111001
-rrt_top,die_area_um2,112518
+rrt_top,cell_area_um2,3463.76
+rrt_top,core_area_um2,110923
+rrt_top,die_area_um2,112439
 rrt_top,excepted_endpoints,2087
 rrt_top,exceptions,15
-rrt_top,hold_slack_ns,0.003316
+rrt_top,hold_slack_ns,0.000707
 rrt_top,max_delays_ns,13.6111
 rrt_top,period_ns,1.1111
-rrt_top,power_mw,167.503
-rrt_top,setup_slack_ns,0.002245
+rrt_top,power_mw,167.256
+rrt_top,setup_slack_ns,0.007739
 rrt_top,synth_cells,16363
 rrt_top,timed_endpoints,18545
-rrt_top,wire_length_um,257418
+rrt_top,wire_length_um,251709
 rrt_top_b0,bench_cycles,7216
 rrt_top_b0,bench_headers_per_kcycle,2000
 rrt_top_b0,bench_miss_headers_per_kcycle,1333
