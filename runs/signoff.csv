@@ -86,17 +86,17 @@ rrt_top_b0,bench_cycles,7216
 rrt_top_b0,bench_headers_per_kcycle,2000
 rrt_top_b0,bench_miss_headers_per_kcycle,1333
 rrt_top_b0,bench_verdict_latency_cycles,11
-rrt_top_b0,cell_area_um2,3498.81
-rrt_top_b0,core_area_um2,111001
-rrt_top_b0,die_area_um2,112518
-rrt_top_b0,eco_changed_pct,0.144431
+rrt_top_b0,cell_area_um2,3465
+rrt_top_b0,core_area_um2,110923
+rrt_top_b0,die_area_um2,112439
+rrt_top_b0,eco_changed_pct,0.0502281
 rrt_top_b0,excepted_endpoints,2087
 rrt_top_b0,exceptions,15
-rrt_top_b0,hold_slack_ns,0.005344
+rrt_top_b0,hold_slack_ns,0.004753
 rrt_top_b0,max_delays_ns,13.6111
 rrt_top_b0,period_ns,1.1111
-rrt_top_b0,power_mw,167.502
-rrt_top_b0,setup_slack_ns,0.003865
+rrt_top_b0,power_mw,167.256
+rrt_top_b0,setup_slack_ns,0.008687
 rrt_top_b0,synth_cells,16363
 rrt_top_b0,timed_endpoints,18545
-rrt_top_b0,wire_length_um,257370
+rrt_top_b0,wire_length_um,251757
