@@ -535,10 +535,13 @@ run that covers it; where that run has not yet passed, the row says so.
        BUFx24 on one net, whose inputs read 116.9 to 125.6 ps at SS
        against B0's 110 ps.
      - serious
-     - None yet: the A0 ECO stage's split needs fewer parts or a buffer on
-       its input net, then a new A0 and B0 top (open).
-     - Sign-off of ``rrt_top_b0`` and ``make b0-slew-misses``, both
-       failing (run top-r13).
+     - The A0 ECO stage gives every part of a split leaf, the kept one
+       too, a BUFx12 driver (1.2 fF at its input against a BUFx24's
+       2.3 fF).
+     - Sign-off of ``rrt_top_b0`` and ``make b0-slew-misses``, which fail
+       on run top-r13 and pass on run top-r14. Run top-r14 had no leaf to
+       split, so the BUFx12 split has been judged only in one-corner
+       sessions on top-r13's database (89 ps at SS and 92 ps at FF).
    * - DR-44
      - Two slices that each took an in-order AckReq stream at one header a
        cycle (ports 0 and 1, connections in turn) took 1,922 to 1,962

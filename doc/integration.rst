@@ -8,13 +8,12 @@ Gharial-RRT is delivered to chip integration as one hard block, ``rrt_top``,
 through its own bump array. Two revisions of every level are handed over,
 A0 and B0, built from the same RTL and floorplan.
 
-These notes describe the delivered build, re-layout r6: runs slice-r11,
-nack-r13 and top-r13, with each level's B0 ECO on those databases, on the
-RTL of commit 2902e5b. A0 is signed off at every level and B0 at both
-partitions; the B0 top fails sign-off on five clock-tree slews (Known
-limitations). ``make handoff`` writes the hand-off views from this build;
-it was not run on it. Each figure below names the run
-that made it.
+These notes describe the delivered build, re-layout r7: runs slice-r12,
+nack-r13 and top-r14, with each level's B0 ECO on those databases, on the
+RTL of commit 0f68d28. A0 and B0 are signed off at every level; flat
+timing misses hold on ``tx_ready`` (Known limitations). ``make handoff``
+writes the hand-off views from this build. Each figure below names the
+run that made it.
 
 Ports and budgets
 -----------------
@@ -144,20 +143,17 @@ Clocks
    * - ``clk_core``
      - south edge, between the south slices
      - 1111.1 ps, 10 ns
-     - 551.2 / 411.6 / 332.7 ps
-     - 302.9 ps (sign-off's clock skew figure), with the port registers
-       within 54.3 ps of the mean at every corner (window 55.6 ps)
+     - 553.0 / 411.9 / 332.2 ps
+     - 143.9 ps (sign-off's clock skew figure), with the port registers
+       within 31.4 ps of the mean at every corner (window 55.6 ps)
    * - ``clk_fabric``
      - south edge, under the west block
      - 2.5 ns, 10 ns
-     - 179.3 / 135.5 / 110.3 ps
-     - port registers within 3.5 ps of the mean (window 125 ps)
+     - 197.7 / 147.5 / 119.3 ps
+     - port registers within 2.2 ps of the mean (window 125 ps)
 
 Arrivals, skew and port-register spread are sign-off's figures of run
-top-r13. Its worst clock-pin transition is 27.8 ps at TT, against 60 ps.
-The port registers' spread of 54.3 ps leaves 1.3 ps of the window: the
-top's tx_ready stage resized four repeaters on the tree to bring it
-there from 79.6 ps (design plan, section The tx_ready window).
+top-r14. Its worst clock-pin transition is 33.7 ps at TT, against 60 ps.
 The two clocks are asynchronous. ``clk_fabric`` clocks only the AHB slave
 and its synchronizers, and every crossing is a two-flop synchronizer or is
 qualified by one (design plan, section Register transfer across domains).
@@ -177,11 +173,11 @@ the view's own session at each corner):
      - FF
      - Port registers
    * - ``rrt_slice``
-     - slice-r11
-     - 253.2 ps (238.8 to 281.6)
-     - 193.1 ps
-     - 158.7 ps
-     - 312
+     - slice-r12
+     - 258.0 ps (246.9 to 285.7)
+     - 197.2 ps
+     - 162.4 ps
+     - 313
    * - ``rrt_nack``
      - nack-r13
      - 238.2 ps (221.6 to 259.6)
@@ -195,9 +191,9 @@ the partitions' pins: each is fed by its own chain of clock buffers from
 the end of the clock trunk, and the top's register tree takes delay
 buffers at its root until its mean arrival meets the latest partition's
 port registers; the others take delay buffers beside their pins. At the
-final stage of run top-r13 the partitions' port registers were 8.6 to
-28.8 ps late at SS and 33.8 to 44.5 ps late at FF against the top's mean
-of 588.6 ps at SS and 311.0 ps at FF, in the flow's own report (the FF
+final stage of run top-r14 the partitions' port registers were 17.1 to
+38.5 ps late at SS and 42.2 to 53.7 ps late at FF against the top's mean
+of 590.3 ps at SS and 310.7 ps at FF, in the flow's own report (the FF
 figures add the view's late latency to the pin's early arrival, so they
 read about 15 ps late). The partitions' latency falls less from SS to FF
 than the top's tree does, so a chain aligned at SS is late at FF.
@@ -205,9 +201,12 @@ than the top's tree does, so a chain aligned at SS is late at FF.
 ``tx_ready``, from the top's pin into the NACK partition, has a narrow
 window between setup at SS and hold at FF (design plan, section The
 tx_ready window). The top's tx_ready stage sizes the hold cell and port
-buffer on it after routing. In run top-r13 sign-off reads it at
-+2.25 ps of setup at SS and +9.17 ps of hold at FF in A0, and flat timing at +16.7 ps of setup at SS and +2.8 ps of
-hold at FF. In B0 sign-off reads +3.87 ps of setup at SS and +13.49 ps of hold at FF on the same path.
+buffer on it after routing. In run top-r14 sign-off reads it at
++7.74 ps of setup at SS and +0.71 ps of hold at FF in A0, and flat timing
+at +22.0 ps of setup at SS and -5.6 ps of hold at FF, a miss (Known
+limitations). In B0 sign-off reads +8.69 ps of setup at SS and
+hold at FF above the block's worst, +4.75 ps on another path, and flat
+timing -0.3 ps of hold at FF.
 
 Resets
 ------
@@ -255,7 +254,7 @@ and the top stitches its own flops into three chains.
    * - ``2s+1:2s`` (s = 0 to 3)
      - ``clk_core``
      - two chains of ``u_slice_s``
-     - 2,499 and 2,498
+     - 2,499 each
    * - 9:8
      - ``clk_core``
      - two chains of ``u_nack``
@@ -269,14 +268,14 @@ and the top stitches its own flops into three chains.
      - the top's flops
      - 85
 
-The lengths are those of runs slice-r11, nack-r13 and top-r13. In shift
+The lengths are those of runs slice-r12, nack-r13 and top-r14. In shift
 mode ``scan_en`` and ``test_mode`` are high and both clocks run at
 100 MHz. The longest chain therefore takes 25.0 us to load. The clock gates take their
 test enable from ``scan_en``. Every stage is an ``SDFHx1``, which has only
 an inverted output, so every stage inverts. The pattern generator takes each
 chain's polarity from the final netlist, counting the inverters on the chain
 nets too. The scan shift
-simulation of run top-r13 passes on all 13 chains.
+simulation of run top-r14 passes on all 13 chains.
 
 Only the functional and shift modes are timed. A capture cycle with
 ``test_mode`` high and ``scan_en`` low has no timing mode of its own.
@@ -356,9 +355,9 @@ drops add:
      - Run
    * - ``rrt_slice``
      - 0.9%
-     - 0.53%
-     - 0.55%
-     - slice-r11
+     - 0.52%
+     - 0.54%
+     - slice-r12
    * - ``rrt_nack``
      - 0.9%
      - 0.44%
@@ -366,9 +365,9 @@ drops add:
      - nack-r13
    * - ``rrt_top``
      - 2.0%
-     - 1.43%
-     - 1.31%
-     - top-r13
+     - 1.44%
+     - 1.32%
+     - top-r14
 
 With the worst partition, the sum is 2.0% (targets script on the same
 runs). Each figure is sign-off's static analysis of its level, with
@@ -384,15 +383,15 @@ follows:
      - Power
      - Run
    * - ``rrt_slice``, each of four
-     - 34.05 mW
-     - slice-r11
+     - 34.03 mW
+     - slice-r12
    * - ``rrt_nack``
      - 25.78 mW
      - nack-r13
    * - ``rrt_top``, whole block
-     - 167.50 mW, of which 162.00 mW in the partitions and 5.50 mW in the
+     - 167.26 mW, of which 161.90 mW in the partitions and 5.36 mW in the
        top's own cells
-     - top-r13
+     - top-r14
 
 A0 and B0
 ---------
@@ -441,20 +440,15 @@ drops into the same chip floorplan.
        path (two in run nack-r13), so the top's hold margin on the port
        grows without taking its setup
 
-The B0 ECO of re-layout r6 changed no instance at the slice (run
-slice-r11), 3 at the NACK partition (run nack-r13: two delay cells on the
+The B0 ECO of re-layout r7 changed no instance at the slice (run
+slice-r12), 3 at the NACK partition (run nack-r13: two delay cells on the
 branches of ``tx_ready`` where its hold paths leave its setup path, and
-one resized cell) and 35 at the top (run top-r13, all added); the
-project's count reads 0.00%, 0.02% and 0.14% of each level's instances
+one resized cell) and 12 at the top (run top-r14, all added); the
+project's count reads 0.00%, 0.02% and 0.05% of each level's instances
 against 3%, and every B0 configuration passes sign-off's ``frozen`` check
 against its A0 database. The partition's B0 constraints move the port's
-budgets to 827 ps and -5 ps to follow the top's real arrival. Both partitions' B0 runs and the A0 top sign off. The B0 top does not:
-sign-off's ``electrical`` check finds the inputs of five of the six clock
-drivers that the top's A0 ECO stage added to split an overloaded leaf at
-116.9 to 125.6 ps of slew at SS (135.2 ps at FF) against the 110 ps that
-the B0 constraints set on data paths, which sign-off applies to them. B0
-keeps the A0 clock tree, so a B0 top that passes needs a new A0 top
-first (Known limitations).
+budgets to 827 ps and -5 ps to follow the top's real arrival. Every B0
+configuration signs off.
 
 Estimates
 ---------
@@ -489,19 +483,21 @@ Function (design plan, sections Data formats and Protocol models):
 - With every header missing the context cache, throughput falls to 1,333
   headers per 1,000 cycles (bench run ``misses``).
 
-Implementation, re-layout r6:
+Implementation, re-layout r7:
 
-- The B0 top is not signed off: sign-off's ``electrical`` check fails on
-  the inputs of five clock drivers that the A0 top's ECO stage added to
-  split a leaf of 103 port registers, at 116.9 to 125.6 ps of slew at SS
-  against B0's 110 ps; its timing passes (+3.87 ps of setup at SS,
-  +5.34 ps of hold at FF). A chip that takes the B0 top must accept those
-  five slews or wait for a B0 top built on a mended A0 top.
+- Flat timing misses hold at FF on ``tx_ready``, in both modes: -5.6 ps
+  into ``u_nack/tx_desc[56]`` in A0 and -0.3 ps into
+  ``u_nack/u_tx_buffer.loaded[0]`` in B0. Sign-off, which times the NACK
+  partition by its views, passes the same path (A0 +0.71 ps of hold,
+  +7.74 ps of setup), because the view's hold arc reads 6.35 ps earlier
+  and its setup arc 14.3 ps later than the flat path. Every other path
+  passes flat timing (A0 func SS setup +11.6 ps, hold +13.6 ps). A chip
+  that times the block flat sees the miss on ``tx_ready``'s hold at FF
+  under the block's own budgets for that pin.
 - The NACK partition's databases are those of clean build clean-r5 (run
   nack-r13): its RTL and flow did not change, the flow found every stage's
   inputs unchanged, and its sign-off runs on this build gave clean-r5's
   figures again.
-- Flat timing passes in both modes at SS and FF, A0 and B0: A0 func SS setup +6.4 ps, FF hold +2.8 ps on ``tx_ready``; B0 FF hold +5.1 ps.
 - Hold into the top from a partition output is judged on the views'
   single clock-to-output table, which reads better than flat timing does.
 - The block holds no spare cells, so a fix after tapeout cannot be made in

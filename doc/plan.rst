@@ -899,7 +899,7 @@ measured on the A0 routed database before A0 is frozen.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 2902e5b, the last commit that changed it.
+The RTL is frozen at commit 0f68d28, the last commit that changed it.
 Each change after layout started had a failing test behind it, which stays
 in the testbench, and every level was laid out again from the changed RTL.
 Coverage stands at 100% of lines and branches at every level, and coverage
@@ -1083,23 +1083,21 @@ what the top will see:
 The top's hold cell on the port stays in B0; what removing it would give
 is read from the B0 top's figures (record Release 1.1).
 
-In re-layout r6 (run top-r13) the A0 window closed again. The top's ECO
-stage, which times setup at SS and hold at FF in one session, left the
-port chain at HB3xp67 and BUFx2 in LVT, and sign-off read -1.20 ps of
-setup at SS and +7.32 ps of hold at FF, where flat timing read +11.9 and
-+1.1 ps. The partition's views read setup 13 ps worse and hold 6.2 ps
-better than flat timing, so each judge had room, but the stage's one
-session measured neither. The top's tx_ready stage
-(``flow/eco_top_window.tcl``) therefore resizes the two cells on the
+The top's ECO stage times setup at SS and hold at FF in one session,
+which matches neither sign-off nor flat timing on this port: the
+partition's views read setup 13 ps worse and hold 6.2 ps better than flat
+timing. In re-layout r6 the port chain that the stage left (HB3xp67 and
+BUFx2 in LVT) read -1.20 ps of setup in sign-off. The top's tx_ready
+stage (``flow/eco_top_window.tcl``) therefore resizes the two cells on the
 routed database to the pair that a trial of 135 pairs, in sessions of one
 corner as sign-off runs them, found best against both: HB4xp67 and BUFx3
-in SLVT, estimated at +1.96 ps of setup in sign-off's reading and
-+2.91 ps of hold in flat timing's. The stage then legalizes, routes and
-extracts as the ECO stage does, and repairs nothing. On this build it also
-carries the edits that brought the top's port skew under sign-off's
-window (four repeaters on the clock tree resized, one of them fed from an
-earlier net, the split leaf's drivers in SLVT) and a delay cell on one
-scan input (record Re-layout r6).
+in SLVT. The stage then legalizes, routes and extracts as the ECO stage
+does, and repairs nothing. It can also carry clock edits and delay cells
+that a build's sign-off readings call for. Re-layout r6 needed four
+clock repeaters resized and one scan input delayed (that stage is kept
+outside the build, under ``eco/relayout-r6``). Re-layout r7 (run top-r14)
+needed neither, and the resized chain read +7.74 ps of setup at SS and
++0.71 ps of hold at FF in sign-off's sessions (+4.50 and -1.10 ps before).
 
 The scan chains run straight from the top's pins to the partitions. In
 shift mode the top gives the tester 3000 ps (30% of 10 ns). The longest top

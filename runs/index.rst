@@ -533,6 +533,26 @@ typical-only SRAM views, so all of them are estimates until sign-off.
      - 0
      - 0
      - 33,334 cells at global route; first sign-off failed slack on tx_ready (-1.2 ps), then clocks (port skew 79.6 ps at SS); the tx_ready stage mended both
+   * - slice-r12
+     - 0f68d28 RTL, re-layout r7
+     - slice
+     - GDS, sign-off A0 and B0: both pass, and both release runs
+     - +11.62 (sign-off); +1.4 at global route
+     - 0
+     - +10.32 (A0), +5.32 (B0)
+     - 0
+     - 0
+     - 22,089 synthesized, 29,468 placed cells, 52.02% at placement
+   * - top-r14
+     - 0f68d28 RTL, on slice-r12 and nack-r13, re-layout r7
+     - top
+     - GDS, sign-off A0 and B0
+     - +7.74 (A0 sign-off); -4.7 at global route
+     - 0
+     - +0.71 (A0 sign-off); -17.3 at global route
+     - 0
+     - 0
+     - 33,064 cells at global route; no clock leaf split; the tx_ready stage resized the port chain only
    * - nack-r4
      - e0f30b0 with the queue's straps
      - NACK
@@ -599,5 +619,6 @@ Records, by title:
 - Release 1.1
 - Clean build clean-r5 (runs slice-r10, nack-r13, top-r12): the mended RTL
 - Re-layout r6 (runs slice-r11, top-r13, on nack-r13)
+- Re-layout r7 (runs slice-r12, top-r14, on nack-r13)
 
 The layout pictures are in the pictures folder.

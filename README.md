@@ -19,73 +19,75 @@ under `runs/`.
 
 ## Status
 
-**Re-layout r6 (record under `runs/`): the RTL of commit 2902e5b, laid out
-at every level, A0 and B0. SIGNOFF PASS in the `--record` runs of five
-configurations; `rrt_top_b0` fails sign-off's `electrical` check on five
-clock-tree pins (see Open). A0 and B0 flat timing pass.**
-The slice RTL changed after clean build clean-r5 to mend two losses of
-header rate under a full-rate AckReq stream (review rows DR-41 and DR-42):
-owed ACKs whose timeout ops raised one another (0.96 headers a cycle
-after a NAK), and timeout ops raised from stale store words of cached
-connections (0.96 with 14 such connections). Each has a bench test that
-fails on the RTL before the mend (`owed_ack_rate`, `stale_store_rate`).
-The RTL is frozen at 2902e5b. The slice (run slice-r11) and the top (run
-top-r13) were built again; the NACK partition's RTL and flow did not
-change, so its databases are those of run nack-r13. The figures below
-come from commit a1813be, whose `runs/signoff.csv` holds the `--record`
-runs. Clean build clean-r5 (commit 875e0df) and release 1.1 (commit
-0fbe3ec) stand for older RTL and are superseded.
+**Re-layout r7 (record under `runs/`): the RTL of commit 0f68d28, laid out
+at every level, A0 and B0. SIGNOFF PASS in the `--record` runs of all six
+configurations, and in the release runs of all six. Flat timing fails
+hold at FF on `tx_ready` by 5.6 ps in A0 and 0.3 ps in B0 (see Open).**
+The slice RTL changed after re-layout r6 to mend the header rate of two
+slices under full-rate AckReq streams (review row DR-44): with event
+credits coming back every other cycle, the owed ACKs of half the
+connections went out by timeout ops that took header cycles (1,928 to
+1,962 headers per 1,000 cycles on two slices). The test
+`two_slice_rate` fails on the RTL before the mend, and
+`hurry_behind_owed_ack` covers the shortened wait that the mend kept. The
+RTL is frozen at 0f68d28. The slice (run slice-r12) and the top (run
+top-r14) were built again; the NACK partition's RTL and flow did not
+change, so its databases are those of run nack-r13, signed off again on
+this commit's testbench. The figures below come from commit dbfebce,
+whose `runs/signoff.csv` holds the `--record` runs. Re-layout r6 (commit
+827568b) stands for older RTL and is superseded.
 
 - A0: **SIGNOFF PASS** for `rrt_slice`, `rrt_nack` and `rrt_top`.
-- B0: **SIGNOFF PASS** for `rrt_slice_b0` and `rrt_nack_b0`. **SIGNOFF
-  FAIL** for `rrt_top_b0`: slack passes, but the inputs of five of the
-  six drivers that the A0 ECO stage added to split an overloaded clock
-  leaf read 117 to 126 ps of slew at SS (135 ps at FF) against B0's
-  110 ps, which sign-off applies to them.
+- B0: **SIGNOFF PASS** for `rrt_slice_b0`, `rrt_nack_b0` and `rrt_top_b0`.
 - Release runs (`--release`, from a checkout beside the locked limits):
-  SIGNOFF PASS for `rrt_slice`, `rrt_nack`, `rrt_slice_b0` and
-  `rrt_nack_b0`. SIGNOFF PASS for `rrt_top` (30 passed). No release run of `rrt_top_b0` was made, since
-  its `--record` run fails.
-- Own checks (`make signoff` after the six runs): scan shift through all 13 chains, four-state reset simulation, the floorplan checks of all three levels, the targets script at every level, A0 and B0 flat timing, the B0 counter (at most 0.14%) and the B0 dry run (at most 0.02%) pass. `make b0-slew-misses` **fails**: 5 pins over 110 ps at SS, all on the clock tree (see Open). So `make signoff` ends with two failed steps, `rrt_top_b0` and the B0 slew list.
+  SIGNOFF PASS for all six: `rrt_slice` (29 passed), `rrt_slice_b0` (30),
+  `rrt_nack` (29), `rrt_nack_b0` (30), `rrt_top` (30) and `rrt_top_b0`
+  (31), on the bench of commit ca64daa.
+- Own checks (`make signoff` after the six runs): scan shift through all
+  13 chains, four-state reset simulation, the floorplan checks of all
+  three levels, the targets script at every level, the B0 counter (at most
+  0.05%), the B0 dry run (at most 0.00%) and the B0 slew list pass. A0 and
+  B0 flat timing **fail** hold at FF on `tx_ready` (see Open), so `make
+  signoff` ends with two failed steps.
 
 | Target | Limit | A0 | B0 | Run |
 |---|---|---|---|---|
-| Clock, routed and extracted, slice | setup and hold slack at least 0, both modes, SS and FF (B0: 10 ps hold uncertainty) | **SIGNOFF PASS**: setup +6.37 ps, hold +10.19 ps | **SIGNOFF PASS**: setup +6.37 ps, hold +5.19 ps | slice-r11 |
+| Clock, routed and extracted, slice | setup and hold slack at least 0, both modes, SS and FF (B0: 10 ps hold uncertainty) | **SIGNOFF PASS**: setup +11.62 ps, hold +10.32 ps | **SIGNOFF PASS**: setup +11.62 ps, hold +5.32 ps | slice-r12 |
 | Clock, NACK partition | same | **SIGNOFF PASS**: setup +6.75 ps, hold +10.06 ps | **SIGNOFF PASS**: setup +1.33 ps (`tx_ready`), hold +5.06 ps | nack-r13 |
-| Clock, top | same, and the clock rules | **SIGNOFF PASS**: setup +2.25 ps (`tx_ready`), hold +3.32 ps at FF; clock pins at most 27.8 ps at TT (limit 60 ps), port skew 54.3 ps (limit 55.6 ps) | **SIGNOFF FAIL** (`electrical`): setup +3.87 ps, hold +5.34 ps at FF pass; 5 pins over 110 ps at SS, worst `eco_clock_split_5/A` 125.6 ps; 0.14% of instances changed | top-r13 |
-| Flat timing of the whole block | setup and hold at least 0, SS and FF, both modes | pass in all 4 runs: func SS setup +6.4 ps, hold +27.7 ps; FF hold +2.8 ps (`tx_ready` into `u_nack/tx_desc[56]`) | pass in all 4 runs: func SS setup +6.4 ps, hold +22.7 ps; FF hold +5.1 ps | top-r13 on slice-r11 and nack-r13 |
+| Clock, top | same, and the clock rules | **SIGNOFF PASS**: setup +7.74 ps, hold +0.71 ps at FF (both `tx_ready`); clock pins at most 33.7 ps at TT (limit 60 ps), port skew 31.4 ps (limit 55.6 ps) | **SIGNOFF PASS**: setup +8.69 ps (`tx_ready`), hold +4.75 ps at FF; 0 pins over 110 ps; 0.05% of instances changed | top-r14 |
+| Flat timing of the whole block | setup and hold at least 0, SS and FF, both modes | **fails** at FF in both modes: hold -5.6 ps (`tx_ready` into `u_nack/tx_desc[56]`); func SS setup +11.6 ps, hold +13.6 ps | **fails** at FF in both modes: hold -0.3 ps (`tx_ready` into `u_nack/u_tx_buffer.loaded[0]`); func SS setup +11.6 ps, hold +7.6 ps | top-r14 on slice-r12 and nack-r13 |
 | Headers per 1,000 cycles, both ports | at least 1,900 | 2,000 | same RTL | bench `test=workload` |
-| Header rate of one slice under a full-rate AckReq stream | one header per cycle on cache hits | 1,000 in every 1,000-cycle window after a NAK (four stream shapes) and with 14 stale store words | same RTL | bench `test=owed_ack_rate`, `test=stale_store_rate` |
+| Header rate of one slice under a full-rate AckReq stream | one header per cycle on cache hits | 1,000 in every 1,000-cycle window after a NAK (four stream shapes) and with 14 stale store words; 2,000 on two slices with 1 to 16 connections each | same RTL | bench `test=owed_ack_rate`, `test=stale_store_rate`, `test=two_slice_rate` |
 | Header to verdict latency | at most 12 cycles | 11 (miss), 10 (hit) | same RTL | bench `test=latency` |
 | All-miss headers per 1,000 cycles | record only | 1,333 | same RTL | bench `test=misses` |
-| Utilization at placement, slice | 52% | 52.1% | same database | slice-r11 (targets script) |
+| Utilization at placement, slice | 52% | 52.0% | same database | slice-r12 (targets script) |
 | Utilization at placement, NACK partition | 54% | 54.0% | same database | nack-r13 (targets script) |
-| Plain channels between partitions | at most 12 um | 6 um | same | top-r13 (targets script) |
-| SLVT share of cells | at most 32% per level | 1.1% slice, 1.2% NACK, 1.5% top (targets script) | | slice-r11, nack-r13, top-r13 |
-| Hold buffers | under 10% of cell area per level | 7.6% slice, 5.9% NACK, 9.4% top (final databases, targets script) | | slice-r11, nack-r13, top-r13 |
-| Static IR drop | under 3% (0.9% partition, 2.0% top) | 0.55% slice, 0.47% NACK, 1.43% top (sign-off, worst rail); 2.0% with the worst partition (targets script) | same grid | slice-r11, nack-r13, top-r13 |
+| Plain channels between partitions | at most 12 um | 6 um | same | top-r14 (targets script) |
+| SLVT share of cells | at most 32% per level | 1.1% slice, 1.2% NACK, 1.3% top (targets script) | | slice-r12, nack-r13, top-r14 |
+| Hold buffers | under 10% of cell area per level | 7.0% slice, 5.9% NACK, 8.5% top (final databases, targets script) | | slice-r12, nack-r13, top-r14 |
+| Static IR drop | under 3% (0.9% partition, 2.0% top) | 0.54% slice, 0.47% NACK, 1.44% top (sign-off, worst rail); 2.0% with the worst partition (targets script) | same grid | slice-r12, nack-r13, top-r14 |
 | TX path inside the block | under 400 ps | 249.3 ps from `tx_ready`, 182.8 ps to the pins (NACK partition) | not measured | nack-r13 (targets script) |
-| Power | record only | 34.05 mW slice, 25.78 mW NACK partition, 167.50 mW whole block at the top | | slice-r11, nack-r13, top-r13 |
-| B0 changes | at most 3% of instances per level | | `make b0-count`: 0 of 29,885 slice, 3 of 17,813 NACK, 35 of 24,203 top (0.00%, 0.02%, 0.14%) | slice-r11, nack-r13, top-r13 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | top 28/30 and 19/20; slice 93.3% and 95%; NACK 86.7% and 90% | same RTL | sign-off runs of re-layout r6 |
+| Power | record only | 34.03 mW slice, 25.78 mW NACK partition, 167.26 mW whole block at the top | | slice-r12, nack-r13, top-r14 |
+| B0 changes | at most 3% of instances per level | | `make b0-count`: 0 of 29,472 slice, 3 of 17,813 NACK, 12 of 23,884 top (0.00%, 0.02%, 0.05%) | slice-r12, nack-r13, top-r14 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | top 28/30 and 19/20; slice 93.3% and 90%; NACK 86.7% and 90% | same RTL | `--record` runs of re-layout r7 |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | same RTL | same |
-| Cell counts (synthesized) | estimates | slice 22,137, NACK 13,781, top 16,363 | same | slice-r11, nack-r13, top-r13 |
+| Cell counts (synthesized) | estimates | slice 22,089, NACK 13,781, top 16,363 | same | slice-r12, nack-r13, top-r14 |
 
-![Top level at the final stage of run top-r13](runs/pictures/rrt_top_final.png)
+![Top level at the final stage of run top-r14](runs/pictures/rrt_top_final.png)
 
 Closed:
 
 - Specification, interface, review table, reference model and merge vectors.
-- Full-size RTL of every level, `CACHE_ENTRIES` at 16, frozen at 2902e5b.
+- Full-size RTL of every level, `CACHE_ENTRIES` at 16, frozen at 0f68d28.
 - The self-checking testbench: twelve runs pass on the RTL. One of them
-  holds the six directed tests of DR-35 to DR-38, DR-41 and DR-42, each of
-  which fails on the RTL before its mend. Mutants and coverage run in CI.
+  holds the nine directed tests of DR-35 to DR-38, DR-41, DR-42 and DR-44,
+  each of which fails on the RTL before its mend. Mutants and coverage run
+  in CI.
 - Both Murphi models under `make model` (15.4 million states in 140 s and
-  5.6 million in 190 s), following the mend.
+  6.7 million in 234 s), following the mend.
 - Constraints for `func` and `shift` at every level, and the B0 constraints.
-- A0 at every level and B0 at both partitions on re-layout r6, with
-  SIGNOFF PASS in their `--record` runs.
-- A0 and B0 flat timing pass in all runs.
+- A0 and B0 at every level on re-layout r7, with SIGNOFF PASS in their
+  `--record` runs.
 - The B0 dry run ends at every level: it takes the wires out of its copy of
   each routed database, because OpenROAD's setup repair on a routed block
   builds buffer trees from global routes that the session does not have,
@@ -93,14 +95,23 @@ Closed:
 - The B0 top's slew: the stage splits long data nets at free sites before
   repair (`eco/eco_top_b0.tcl`), and `make b0-slew-misses` holds the pins
   over 110 ps at SS in sign-off's extraction to those that a pending row
-  names (none now), clock pins never.
+  names (none now), clock pins never. It passes on this build.
 - The top's A0 ECO stage splits clock leaves over 70 ps at SS, extracted,
-  before repair (`flow/eco_top.tcl`).
+  before repair, with a BUFx12 driver for every part (`flow/eco_top.tcl`),
+  so that the parts' inputs stay under B0's 110 ps (review row DR-43: the
+  BUFx24 drivers of re-layout r6 read up to 126 ps at SS). Run top-r14 had
+  no leaf over 70 ps, so the split did not run in this build; the BUFx12
+  choice rests on one-corner sessions on re-layout r6's database (89 ps
+  at SS, 92 ps at FF).
 - The top's tx_ready stage (`flow/eco_top_window.tcl`, after the ECO
-  stage) sizes the port chain of `tx_ready` against sign-off's and flat
-  timing's readings, which the ECO stage's own session matches neither of,
-  and carries this build's clock edits for port skew (run top-r13 first
-  failed `clocks`, 79.6 ps at SS against 55.6 ps).
+  stage) sizes the port chain of `tx_ready` against sign-off's readings,
+  which the ECO stage's own session does not match, and can carry clock
+  edits and delay cells for a build. Run top-r14 needed none. Re-layout
+  r6's stage, with the clock edits of that build, is kept outside the
+  build under `eco/relayout-r6` and runs at commit 827568b.
+- `make handoff` on this build wrote all six sets of hand-off views
+  (A0 and B0 of every level), each with its sign-off verdict PASS in the
+  manifest.
 - The floorplan check follows the pin plan at every level and runs on
   every placed database in the own checks (`make floorplans`).
 - `make signoff` has one target for each of the six configurations, then
@@ -114,20 +125,23 @@ Closed:
 
 Open:
 
-- B0 top: **SIGNOFF FAIL** on `electrical` (run top-r13). The A0 ECO
-  stage split a clock leaf of 103 port registers (249 ps at SS) into seven
-  parts, whose added BUFx24 drivers all hang on one net; their inputs read
-  116.9 to 125.6 ps of slew at SS and up to 135.2 ps at FF, which passes
-  A0's 160 ps but not the 110 ps that the B0 constraints set on data paths
-  and that sign-off applies to these pins. B0 keeps the A0 clock tree, so
-  the mend is in the A0 ECO stage (fewer parts, or a buffer on the split's
-  input net), followed by a new A0 top, its sign-off and the B0 top; it
-  was not made in this build. `make b0-slew-misses` fails for the same
-  pins. Timing passes (setup +3.87 ps, hold +5.34 ps at FF).
-- Release runs of `rrt_top_b0` were not made (it fails sign-off).
-- `make handoff` was not run on this build, so no hand-off views of
-  re-layout r6 were written.
-
+- Flat timing **fails** hold at FF on `tx_ready` in both modes: -5.6 ps
+  into `u_nack/tx_desc[56]` in A0 and -0.3 ps into
+  `u_nack/u_tx_buffer.loaded[0]` in B0, where sign-off, on the NACK
+  partition's views, reads +0.71 ps of hold and +7.74 ps of setup in A0.
+  The view's hold arc is 6.35 ps earlier and its setup arc 14.3 ps later
+  than the flat path (flat setup +22.0 ps), and the two judges leave no
+  pair of port-chain cells that passes both: a trial of 432 pairs of hold
+  cell and port buffer in one-corner sessions on the final database gave
+  at best +2.43 ps of sign-off setup with -2.22 ps of flat hold
+  (HB4xp67 and BUFx4 in SLVT). Delay cells cost about twice as much at SS
+  as they gain at FF. The B0 NACK partition's delay cells on the port's
+  hold branches bring B0 within 0.3 ps; the A0 NACK partition has none.
+  A trial that moved the hold cell 15 and 30 um away, to put delay in
+  wire, which slows down less from FF to SS, was stopped twice by the
+  machine's memory limit beside the sign-off runs and gave no figure.
+  Delay cells on the NACK partition's hold branches in A0, as B0 has,
+  are the next attempt; both need a new NACK partition layout or ECO.
 - Mutants: three survive at the top's run. `rrt_regfile_64x64.v:12` (the
   descriptor queue's read enable stuck at 1) adds only reads whose data no
   output uses, and `rrt_top_regs.v:264` (`slice_done` stuck at 1) clears
@@ -135,12 +149,16 @@ Open:
   of 18 core cycles hides at the rated clocks; both are invisible at the
   ports under legal inputs. `rrt_slice_cache.v:193` (the cache scanner
   reading a just-filled entry 1) changes only when a timeout op runs, an
-  order the specification leaves free. None has a test.
-- The tx_ready stage's clock edits and hold cell name instances and nets
-  of this build (`max_length15876`, `eco_clock_split_0` and so on); the
-  stage fails when one is missing, so a flow change upstream needs the
-  edits found again. Its cell choices came from trials in one-corner
-  sessions, not from a repair command.
+  order the specification leaves free. None has a test. The partitions'
+  own runs leave more, which earlier records did not list and which were
+  not analysed here: at the slice `rrt_slice_cache.v:199` (bit 5 of the
+  cache scanner's timer word), `rrt_slice_cache.v:71` (bit 80 of entry
+  0's context), `rrt_slice.v:458` (`l_to_f` stuck at 1 as F's load
+  enable) and `rrt_slice.v:825` (`take_cache` stuck at 0 in the cache
+  scanner's advance); at the NACK partition `rrt_nack.v:282`
+  (`d_descriptor[27]`), `rrt_nack.v:49` and `rrt_nack_ack_table.v:211`
+  (reset terms), and `rrt_nack_ack_table.v:210`, `:219` and `:227` (the
+  ACK table's age scan index). None has a test yet.
 - Weaknesses: `test=ack_age` catches the age-scan fault in only 2 or 3 of
   the 64 cycle alignments that it sweeps, and its stimulus came from
   reading the NACK partition's code. `test=slot_starvation` waits 3,000
@@ -162,10 +180,18 @@ Open:
   state. A partition view's clock-to-output arc is one table, the latest
   path, which the top times early with the 0.95 derate; the flat script
   checks the difference. A top's detailed route takes about 23 GB and must
-  not run beside other large jobs. For about 35 minutes two makes built
-  the slice in one folder at once (stopped; a third build into an empty
-  folder gave the same outputs up to global routing). The layout pictures under
-  `runs/pictures` are reduced in size and colours.
+  not run beside other large jobs. `test=two_slice_rate` loads only slices
+  0 and 2, each from one port, with one stream pattern; its bench steps
+  time at 1 ns a cycle, not 1.111 ns, and its bound of 1,740 cycles for
+  the last ACK after the stream catches a lost ACK, not a slow one (436 to
+  557 cycles seen). `test=hurry_behind_owed_ack` infers the moment a
+  scanner finds the expired gap from the verdict ports, and its bound of
+  26 cycles between ops, of which 2 are its own allowance for the find,
+  stands 8 cycles above the RTL's 18 and 8 below a faulty 34. The
+  transaction-level reference model does not carry the rules for the last
+  event slot (reservations and the hold for an owed-ACK op).
+  The layout pictures under `runs/pictures` are reduced in size and
+  colours.
 
 ## Building and testing
 
